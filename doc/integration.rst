@@ -1,0 +1,227 @@
+===========================================
+Amrum-PPF integration notes
+===========================================
+
+Amrum-PPF is placed four times in the GPU, once per raster pipe. Each copy is
+an L-shaped hard block whose north-east notch holds the raster setup of its
+pipe. It takes tile descriptors from the tile scheduler on its west edge,
+reads the L2 through an AXI4 read master on its south edge, and sends
+triangles to raster setup across the two inner edges of the notch. These
+notes give what the GPU top must provide and keep for the block to work as
+specified. Ports and registers are given in the interface specification, and
+the design in the specification.
+
+1. Placement and ports
+======================
+
+The pin edges and the delay that the top may spend outside each port group
+are given in the specification, section 8.3. The triangle port has the
+tightest budget (340 ps both ways), because raster setup sits in the notch
+next to the lanes. Both clock pins are at the middle of the west edge. Over
+the block, M8 and M9 belong to the block's power grid, which the bumps of
+section 6.1 feed directly.
+
+2. Clocks
+=========
+
+2.1 Clock sources
+-----------------
+
+``core_clk`` runs at 1.05 GHz. ``reg_clk`` runs at 525 MHz and is divided by
+2 from the source of ``core_clk`` outside the block. Its rising edges must
+coincide with every second rising edge of ``core_clk`` at the block's pins.
+Both clocks must keep running while either reset is held, because the reset
+synchronizers are clocked. ``core_clk`` must also keep running while the
+block is idle. The block gates its internal clocks and counts credits on the
+free-running clock.
+
+In scan shift both clock pins run at 100 MHz in phase, with ``scan_mode``
+and ``scan_en`` at 1. In functional operation both must be 0.
+
+2.2 Skew between the clock pins
+-------------------------------
+
+The skew between the ``core_clk`` and ``reg_clk`` pins of the block must stay
+within 20 ps, in either direction, at each corner. The block's constraints
+add these 20 ps to the uncertainty of all paths between the two clocks
+(50 ps for setup, 28 ps for hold), and its timing holds only within that
+budget (specification, section 3.2).
+
+This is a checked requirement of the top. The top's timing run must report
+the difference between the arrivals at the two pins of each copy, at the
+slow and at the fast corner, and fail above 20 ps.
+
+3. Resets
+=========
+
+3.1 Rules
+---------
+
+The top must keep the following rules.
+
+* Each reset is held low for at least 4 cycles of its clock, with that
+  clock running.
+* A block reset holds ``core_rst_n`` and ``reg_rst_n`` low together for at
+  least 4 ``core_clk`` cycles. A shorter overlap is outside the
+  specification, and may act as a block reset or as two separate resets.
+* At a block reset the L2 port must be idle, with no read outstanding, or
+  the L2 must be reset together with the block. The block forgets its
+  outstanding IDs at a block reset, and would take an old beat for the
+  answer to a new read with the same ID.
+* Raster setup's input buffer is reset by ``core_rst_n``, the same reset as
+  the block's credit counter, so that both start with no credit granted.
+* The AXI4-Lite master that drives the ``csr_`` port is reset with
+  ``reg_rst_n``, because a register transaction in flight at that reset gets
+  no response.
+
+Each reset passes a two-flip-flop synchronizer inside the block, so it acts
+at the ports a few cycles after the pin changes. The interface specification,
+section 3.1, gives the exact latency.
+
+3.2 Effect of each reset
+------------------------
+
+A core reset alone drops all accepted tiles and their triangles, clears the
+held credits and the counters, and initializes the directory again (64
+cycles), with ``tile_ready`` low until that is done. The GPU must therefore
+send the dropped tiles again if their triangles are still needed. The
+registers keep their values. Reads outstanding at the reset turn stale, and
+their beats are accepted and discarded after it, so the L2 need not be reset.
+A read address already offered on the AR channel stays offered with the same
+payload until the L2 accepts it, because AXI4 forbids withdrawing it, and its
+data is discarded too.
+
+A register reset alone returns the registers to their reset values and
+clears ``ERROR``. ``CTRL.ENABLE`` resets to 0, so ``tile_ready`` falls, but
+the tiles already accepted are completed with the configuration captured when
+each was accepted. Software must write the registers again before it enables
+the block.
+
+A block reset does both and also clears the read master's record of
+outstanding reads, which is why the L2 rule above applies. The state of each
+port and register after each kind of reset is listed in the interface
+specification, section 3.2.
+
+4. Triangle port and credits
+============================
+
+The triangle port has no ready signal. Raster setup grants one credit per
+entry of its input buffer, by holding ``tri_credit`` high for one
+``core_clk`` cycle per credit, and must accept each triangle for which
+``tri_valid`` is high. Credits are counted only while ``tri_credit_ready`` is
+high. A pulse while it is low is ignored and the credit is lost, so raster
+setup must grant only while ``tri_credit_ready`` is high.
+
+After a core reset the block holds no credit. Once ``tri_credit_ready``
+rises (interface specification, section 1.5), raster setup grants its whole
+buffer depth. The block can hold up to 255 credits.
+
+Raster setup's buffer depth sets the sustained rate. For one triangle per
+cycle its credits must cover the whole loop: the cycles from the head's use
+of a credit to ``tri_valid`` (at most 8, specification section 2.5), raster
+setup's cycles to free the entry, and the block's ``tri_credit`` input
+register.
+
+5. Tile descriptors and parameter buffers
+=========================================
+
+The tile scheduler must set the last-tile flag on the last tile of each
+frame. After a tile with that flag, and before a tile whose parameter-buffer
+base differs from the previous tile's, the block drains its window and
+fetches and then writes its whole directory in 64 cycles, with ``tile_ready``
+low throughout. A block staged from one parameter buffer is therefore never
+delivered for a tile of another, even when a buffer is rewritten in place at
+the same base.
+
+The base and ``LOOKAHEAD`` are captured when each tile is accepted. Software
+may write them at any time, and a new value applies from the next tile
+accepted. A parameter buffer must not change in memory until the last
+triangle of all tiles that read it has left the block, because a block can
+be fetched at any time up to then.
+
+Each change of parameter buffer stalls the pipe for the drain and the 64
+cycles of directory writes, because the next tile is taken only after both.
+
+6. Power
+========
+
+6.1 Bump map
+------------
+
+Supply comes from a bump array of 50 um pitch over the whole outline. Bump
+(i, j) has its centre at (25 + 50i, 25 + 50j) um from the lower-left corner
+of the block's bounding box, and is VDD where i + j is even and VSS where it
+is odd. The block's M9 straps run under each bump, so the top must place
+the block with its bounding box on this grid, in an orientation that keeps
+each VDD strap under a VDD bump. The floorplan chapter lists the bumps that
+feed the block.
+
+6.2 IR drop share
+-----------------
+
+Static IR drop must stay within 3% per rail at 1.25 times full-load power,
+which is 16.8 mV at full-load power (specification, section 6.2). The limit
+holds for the block's own drop and the top's together. The block's drop is
+measured from ideal sources on the M9 straps under each bump's 16 um landing
+pad. The top's drop up to those pads, in the bumps, the package and any grid
+of the top, adds to it.
+
+The block is signed off against the whole 2.4%, so the top's share is what
+the block's measured drop leaves. The sign-off run of the routed block gives
+that drop (``ir_drop_mv``), and it has not been run yet.
+
+6.3 Power figures
+-----------------
+
+Full-load, quarter-load and idle power are given in the power reports of the
+hand-off, at the typical corner with activity from the sustained workload.
+No figure has been measured yet.
+
+7. Hand-off views
+=================
+
+The Makefile builds the views below from a clean checkout.
+
+=============== ============================================================ ==================
+View            Content                                                      Corners and modes
+=============== ============================================================ ==================
+GDS             Merged layout of the routed block
+LEF             Abstract with the L outline, pins, obstructions and the
+                M9 supply straps
+Liberty         Timing model of the ports                                    Slow, fast, typical
+Netlist         Final Verilog netlist with the scan chains
+SPEF            Parasitics of the routed block
+SDC             Constraints of the block                                     func, shift
+Power reports   Idle, quarter-load and full-load power                       Typical
+IR map          Static drop of each rail at full-load power                  Typical
+=============== ============================================================ ==================
+
+Each corner's timing model is written in a separate session and from
+constraints without driving cells, so that the top's drivers are not
+counted twice. The macros have a typical view only, so the timing inside the
+models rests on derated estimates for the macro paths.
+
+8. What is not checked
+======================
+
+The block's sign-off leaves the following unchecked.
+
+* The 20 ps skew and the phase of ``reg_clk`` at the pins are assumed by the
+  block and checked only in the top's timing run.
+* The L2 is assumed to follow AXI4 and to return all beats of each read it
+  accepts, including reads whose ID went stale at a core reset. An L2 that
+  drops such reads leaves their IDs stale and the block never idle.
+* Raster setup must not grant more than 255 credits. An overflow is
+  outside the specification and is not checked.
+* Static IR drop is checked at the typical corner only. Dynamic drop and
+  current density are not checked.
+* Macro timing and power come from the kit's abstract SRAM models with a
+  typical view only, so each figure that rests on them is an estimate.
+* ASAP7 has no antenna rules, so antennas are not checked. The kit has no
+  DRC deck beyond the flow's, so DRC is held to the classes of error that a
+  stock block of the kit shows. The flow's LVS target fails as installed,
+  so LVS is the sign-off command's alone.
+* Scan is simulated in shift only. No capture patterns or fault coverage are
+  produced.
+* Timing across the boundary is closed by the top against the delays of the
+  specification, section 8.3, and is not checked flat from the block.
