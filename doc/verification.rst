@@ -1,0 +1,349 @@
+===========================================
+Amrum-PPF verification
+===========================================
+
+The top-level testbench checks Amrum-PPF from its pins against the
+Amrum-PPF interface specification. It drives tiles, lists, L2 data, credits
+and register accesses, and it derives the triangle stream that must come out
+from the tiles it sends and the memory it serves. It never looks inside the
+design, and it overrides no parameter. The same bench runs in the two-state
+simulator that sign-off uses and in the four-state simulator. The commands
+are in tools/ (``tools/sim.mk``).
+
+1. Testbench
+============
+
+1.1 Structure
+-------------
+
+The bench top ``amrum_ppf_tb`` holds the design once, as ``dut``, and the
+models below. Shared state (the memory, the tiles sent and accepted, the
+counts seen at the pins and the knobs of the models) sits in the package
+``ppf_tb_pkg``.
+
+========================= ================================================================
+Module                    Function
+========================= ================================================================
+``ppf_tb_tiles``          Offers tile descriptors and checks every case of a low
+                          ``tile_ready``
+``ppf_tb_l2``             AXI4 L2 model with random latency, reordering, interleaving,
+                          AR back-pressure and error responses by address, and the
+                          read-channel checks
+``ppf_tb_raster``         Raster setup with an input buffer of a set depth, a set
+                          consumption rate and the credit checks
+``ppf_tb_scoreboard``     Compares every triangle, header and data, with the expected one
+``ppf_tb_csr``            AXI4-Lite master with random channel order and response delays,
+                          and the register port checks
+``ppf_tb_resets``         Reset windows of both domains and the quiet-port checks
+``amrum_ppf_tb``          Clocks, resets, the twelve runs and the verdict
+========================= ================================================================
+
+1.2 Stimulus and sampling
+-------------------------
+
+``core_clk`` has the period given by ``+period_ns`` (0.952 ns by default).
+``reg_clk`` toggles at every rising edge of ``core_clk``, so it rises with
+every second one. Inputs change at the falling edge of ``core_clk``. Every
+model samples 1 ps before the rising edge, so it sees what the flip-flops of
+the design see, in RTL and in a netlist without delays. Nothing is judged
+until both resets have acted once, because a gate-level run starts from
+random state.
+
+1.3 Memory and expected stream
+------------------------------
+
+The data of the 32-byte block at address A is a fixed function of A and of a
+memory generation, spread over all 256 bits by a 64-bit mixing function, so
+a block from a wrong address, a stale buffer or a wrong corner never matches.
+Lists are written into a sparse memory at addresses that no parameter buffer
+reaches, and the L2 returns them for list reads. Errors are injected by
+address, for block fetches and list beats alike.
+
+When a tile is accepted, the bench records it with the parameter-buffer base
+and memory generation of that moment. The expected triangles follow from the
+interface specification, sections 1.3 to 1.5: the header fields exactly, the
+corner data of each block address, and the error flags of every corner whose
+block address returns an error. A tile whose list returns an error ends
+before the first failing beat in list order. A core reset drops every
+accepted tile once it has acted.
+
+The sustained-workload and peak runs read the case files of the workload
+generator (``tests/cases``), which include the generator's expected stream.
+The bench rebuilds that stream from the tiles and lists by its own reading
+of the specification and fails if the two differ.
+
+1.4 Checks in every run
+-----------------------
+
+The following checks are active in every run.
+
+================================ ==============================================================
+Port                             Check
+================================ ==============================================================
+Triangle port                    Every triangle in tile order and list order, with exact header
+                                 and data. No triangle that is not expected. ``tri_valid`` never
+                                 without a credit counted at an earlier edge, counted only while
+                                 ``tri_credit_ready`` is high. Never more than 255 credits.
+                                 ``tri_credit_ready`` high outside core resets.
+AR channel                       Payload held until ``axi_arready``, also across a core reset
+                                 alone. No ID issued again while outstanding or stale. IDs 0 to
+                                 31 with ``axi_arlen`` 0 for blocks that an accepted tile
+                                 references. IDs 32 to 35 with at most 8 beats, inside the list
+                                 of one accepted tile, never across 4 KB. ``axi_arsize`` 101,
+                                 ``axi_arburst`` 01, 32-byte aligned.
+Tile port                        ``tile_ready`` low while ``CTRL.ENABLE`` is 0, during a core
+                                 reset and the 64 cycles after it, while BIST is requested or
+                                 running, and from the acceptance of a tile that flushes the
+                                 directory until 56 cycles after the last triangle ahead of the
+                                 flush has left.
+Register port                    ``csr_bvalid`` and ``csr_rvalid`` held with their response and
+                                 data until taken. No response without an accepted access.
+Resets                           During a core reset, ``tile_ready``, ``axi_rready``,
+                                 ``tri_valid`` and ``tri_credit_ready`` low and no new read
+                                 offered. During a block reset, ``axi_arvalid`` low. During a
+                                 register reset, every ``csr_`` ready and valid low.
+Unknown values                   No control output unknown once the resets have acted (four-state
+                                 runs only).
+End of run                       Every offered tile accepted and every expected triangle seen.
+                                 ``ERROR`` equal to the errors delivered. ``TRIANGLE_COUNT``,
+                                 ``TILE_COUNT`` and ``FETCH_COUNT`` equal to the counts at the
+                                 pins since the last core reset.
+================================ ==============================================================
+
+A reset is taken to act after the third edge of its clock once the pin is
+seen low, and to end at the earliest after the second edge once the pin is
+seen high (interface specification, section 3.1). The directory
+initialization takes 64 cycles and may start once the head has taken the
+last triangle, which reaches the port up to 8 cycles later, so 56 cycles is
+the bound that the pins allow after a flush.
+
+2. Runs
+=======
+
+Each run is selected with ``+test=NAME``, has its own watchdog, and ends with
+``BENCH PASS`` or ``BENCH FAIL``. ``+seed=N`` changes the bench's own random
+draws (1 by default). Every run prints ``FIGURE cycles N``. The runs are
+listed below.
+
+============== ===================================================== =====================================
+Run            Stimulus                                              Run-specific checks and figures
+============== ===================================================== =====================================
+``workload``   Sustained mesh case (192 tiles, 11,744 triangles),    ``sustained_triangles_per_kcycle``
+               raster taking one triangle per cycle, 16 credits,     from the end of warm-up to the last
+               L2 latency 20 to 200 cycles                           triangle, ``warm_end_ns``,
+                                                                     ``steady_end_ns``
+``quarter``    The same case, raster taking one triangle in four     ``quarter_triangles_per_kcycle``,
+               cycles                                                ``quarter_warm_end_ns``,
+                                                                     ``quarter_steady_end_ns``
+``peak``       Peak case: one tile stages 256 blocks, four tiles of  ``peak_triangles_per_kcycle``, the
+               512 triangles hit them, corners in three banks, a     slowest 1,000-cycle window of a
+               credit every cycle, L2 latency 20 to 40 cycles; then  1,600-cycle span, fails below 1,000.
+               single credits with staged triangles waiting          ``head_to_valid_cycles``, fails
+                                                                     above 8
+``idle``       Tiles that use every credit (8), an idle block, the   ``STATUS.IDLE`` while idle and
+               raster returning 8 credits while idle, then more      after the credits, low while
+               tiles; tile streams with gaps                         triangles wait. ``idle_start_ns``,
+                                                                     ``idle_end_ns``
+``evict``      Bank conflicts and repeated corners; hot sets of 12   ``DEMAND_COUNT`` above 0, else the
+               blocks in three banks at once with credits withheld;  case was not reached.
+               A, B, A in one bank beside live ways; re-references   ``evict_demand_reads``,
+               soon after eviction; three hot blocks beside new      ``evict_fetches``,
+               blocks of the same set; a random mix over two sets    ``evict_first_use_fetches``
+               per bank with AR back-pressure
+``axi``        AR ready 50%, R gaps 30%, interleaved bursts, tile    Cut of the tile at the failing
+               gaps; one-triangle and empty tiles; lists across      beat, flags of every corner with
+               4 KB; fetch errors; list errors on beats 0, 3 and 9;  an error, ``ERROR`` both bits.
+               AR held while tiles are offered; a tile of 65,535     At least 4 and at most 8 tiles
+               triangles                                             accepted with AR held
+``core_reset`` Core reset with at least 8 reads outstanding and a    Counters since the reset.
+               read offered and not accepted; two core resets 150    ``core_reset_ignored_credits``,
+               cycles apart with the L2 at 1,500 to 2,500 cycles;    fails at 0
+               credits pulsed every cycle from the pin's rise, a
+               tile offered through every reset
+``reg_reset``  Register reset while tiles stream; a read and a       First read returns ``0x200``, every
+               write held from the pin's rise; accepted tiles        register at its reset value,
+               complete; a new base and enable after                 ``ERROR`` cleared, counters kept
+``bist``       BIST when idle; the same blocks again after it; BIST  ``BIST_DONE``, ``BIST_PASS``,
+               requested with tiles in flight                        ``BIST_RESULT`` 0, ``DIR_INIT``
+                                                                     falls, ``BIST_DONE`` falls in the
+                                                                     second run. ``bist_idle_cycles``,
+                                                                     ``bist_busy_cycles``
+``lookahead``  Credits withheld, ``LOOKAHEAD`` 16, then 512 with a   Blocks fetched ahead of the raster
+               write of 16 after acceptance; one new block per       exactly ``LOOKAHEAD`` + 2.
+               triangle                                              ``lookahead_16_fetches_ahead``,
+                                                                     ``lookahead_512_fetches_ahead``
+``frames``     Same block indices in three buffers (a new base,      ``STATUS.IDLE`` and ``tile_ready``
+               then the same base rewritten); idle after the last    within 2,000 cycles after a frame.
+               tile of a frame; a base change inside a frame; a      Longest gap between triangles at
+               tile of 10,200 triangles with blocks dead before and  most 300 cycles,
+               back after the position wrap                          ``frames_longest_gap_cycles``
+``csr``        Register map after a block reset, reserved bits,      Reset values, clamping (0, 15, 16,
+               clamping, strobes, unmapped and unaligned addresses,  300, 513, 1023), SLVERR with data 0,
+               a read and a write in one cycle, read-only writes,    old value for a read in the write's
+               W1C, traffic with ``ENABLE`` low, ``STATUS`` during   cycle, ``STATUS.CORE_RESET`` and
+               and after a core reset                                ``DIR_INIT``, counters cleared
+============== ===================================================== =====================================
+
+The warm-up of the two stream runs ends when staging has been filled once
+(1,536 fetches) and the window once (512 triangles). In the peak run the L2
+answers list reads within 40 cycles, because four list bursts of 32 entries
+cover a round trip of at most 128 cycles at one triangle per cycle, and a
+slower L2 would measure the list reader instead of the head. For the long
+tile of the ``frames`` run the L2 answers within 20 to 60 cycles, so a gap
+above 300 cycles can only be a stall inside the block. The ``axi`` bound of 8 accepted tiles with AR held
+assumes that the list reader holds at most a few tiles beside the tile queue
+of 4, which the specification does not state.
+
+The ``evict`` and ``frames`` cases place blocks by the bank hash of the
+specification at 6 banks. At another bank count the cases still run and are
+still checked, but their bank conflicts fall elsewhere.
+
+3. Review findings
+==================
+
+The design review's findings and the second review's cases are covered by
+the runs below.
+
+===== ============================================================================================
+Case  Covered by
+===== ============================================================================================
+R1    ``frames``: the same indices under a new base and under a rewritten base, data checked
+R2    ``evict``: A, B, A in one bank beside three live ways of A's set, data checked
+R3    ``frames``: 10,200 triangles, four blocks dead from slot 200 and used again after the
+      wrap, new blocks of their set every 1,000 slots, gap bound
+R4    ``evict``: hot sets with a full evicted-in-use table, watchdog against a deadlock
+R5    ``evict``: hot sets in three banks, so that several banks evict in use in one cycle
+R6    Not visible at the pins: a dropped link costs replacement quality only. The
+      ``workload`` rate is the only trace of it
+R7    ``idle``: the last triangle leaves with no credit, 8 credits returned while idle
+R8    ``core_reset``: two core resets before a slow L2 drains, no ID reused while stale
+R9    ``core_reset``: credits pulsed every cycle from the pin's rise, counted only while
+      ``tri_credit_ready`` is high, with slow returns so that one extra credit shows
+R10   Not a bench item (floorplan check)
+R11   Not a bench item (hash check of the reference model); the bench runs at 6 banks
+S1    ``evict``: re-references soon after eviction, so demand lookups hit re-staged ways
+S2    Not a bench item (timing constraints)
+S3    ``core_reset``: AR held by the L2 through the reset, payload checked until accepted
+S4    ``frames``: ``STATUS.IDLE``, ``DIR_INIT`` and ``tile_ready`` after the last tile of a
+      frame with nothing else to do
+S5    ``evict``: new blocks of a set beside three hot blocks, data checked and
+      ``evict_first_use_fetches`` printed. The victim order itself is not visible at the pins
+===== ============================================================================================
+
+4. X check
+==========
+
+``tb/xcheck_tb.sv`` is a short four-state run from an all-X start: a block
+reset, a tile of 24 triangles, a core reset alone in mid-traffic, a register
+reset alone and more tiles. After the sixth cycle it fails on any unknown
+value of ``tile_ready``, ``axi_arvalid``, ``axi_rready``, ``tri_valid``,
+``tri_credit_ready`` or a ``csr_`` ready or valid, and it fails if no
+triangle was sent. ``make xcheck`` runs it on the RTL and ``make
+xcheck-netlist`` on a netlist (``XCHECK_NETLIST``), with the kit's cell
+models renamed for each threshold in the build folder.
+
+It was seen to fail on a bad input: with the reset of the tile queue's flush
+count removed from a copy of ``ppf_tile_queue.sv`` in the build folder, it
+reported ``tile_ready`` unknown from cycle 130 and ended with ``XCHECK
+FAIL``.
+
+5. Checks seen to fail
+======================
+
+Each check of the bench was seen to fail once on a bad input. The bad inputs
+were variants of a behavioural stand-in of the top, kept in the build folder
+only, each run in the four-state simulator with one test.
+
+======================== ============== =============================================================
+Fault in the stand-in    Run            First message
+======================== ============== =============================================================
+ID reused while out      ``axi``        ``axi_arid 0 issued again while outstanding``
+No 4 KB split            ``axi``        ``list burst at 0101000f40 of 8 beats crosses a 4 KB
+                                        boundary``
+Triangle without credit  ``lookahead``  ``tri_valid without a credit held``
+AR dropped in reset      ``core_reset`` ``axi_arvalid fell before axi_arready``
+Short flush              ``frames``     ``tile_ready high 4 cycles after the last triangle before a
+                                        directory initialization``
+One header bit           ``workload``   ``triangle 77 of tile 35 ... differs``
+``csr_bvalid`` dropped   ``csr``        ``csr_bvalid or csr_bresp changed before csr_bready``
+``axi_rready`` in reset  ``core_reset`` ``axi_rready high during a core reset``
+Window 4 too deep        ``lookahead``  ``lookahead 16: 22 blocks fetched with 0 triangles sent,
+                                        expected 18``
+======================== ============== =============================================================
+
+The same stand-in also failed the ``evict`` run's reach check (it has no
+demand path) and the ``peak`` rate check. The mutant check of sign-off tests
+the bench against the RTL.
+
+6. Results
+==========
+
+The figures below come from the sign-off bench check (``--only
+lock,design,bench``) on the RTL of this revision, which built the bench with
+Verilator 5.046 and ran all twelve runs in 32 s, build included.
+
+============================================ =========== ==============================
+Figure                                       Value       Run
+============================================ =========== ==============================
+``sustained_triangles_per_kcycle``           363         ``workload``
+``warm_end_ns``                              6,081       ``workload``
+``cycles``                                   33,253      ``workload``
+``quarter_triangles_per_kcycle``             204         ``quarter``
+``peak_triangles_per_kcycle``                795         ``peak`` (fails, goal 1,000)
+``head_to_valid_cycles``                     5           ``peak``
+``evict_demand_reads``                       720         ``evict``
+``lookahead_16_fetches_ahead``               18          ``lookahead``
+``lookahead_512_fetches_ahead``              514         ``lookahead``
+``frames_longest_gap_cycles``                92          ``frames``
+``core_reset_ignored_credits``               3           ``core_reset``
+============================================ =========== ==============================
+
+Eleven runs pass and ``peak`` fails, which ``tb/pending`` lists. In the
+four-state simulator the same eleven runs end with ``BENCH PASS``, but every
+run exits with status 1 because assertions inside the RTL fire at the first
+clock edge, before reset has acted. The X check passes on the RTL with the
+same exit status. Both are listed in ``tb/pending``. No netlist has been
+simulated yet.
+
+7. Not checked
+==============
+
+The following is not checked, for the reasons given.
+
+- The tile queue's depth of 4 is not checked exactly, because the pins do not
+  show when the list reader takes a tile. The ``axi`` run checks a range.
+- Replacement quality (links, next-use and the victim order) is not visible
+  at the pins beyond fetch counts and rates, which the bench prints without a
+  limit.
+- ``DEMAND_COUNT`` is only checked to be 0 after a reset and above 0 in
+  ``evict``, because the number of read-throughs depends on the design's
+  choices.
+- ``FETCH_COUNT`` is not compared in ``core_reset``, because a read offered
+  before a core reset and accepted after it may count on either side.
+- The exact cycle in which ``tile_ready`` rises after a flush, a reset or
+  BIST is not checked, only that it stays low for the bounds of section 1.4
+  and that it rises again.
+- ``BIST_RESULT`` bits are checked at 0 only. No run makes a macro fail, so
+  the per-macro bits and ``BIST_PASS`` at 0 are unchecked. BIST aborted by a
+  core reset is not run.
+- ``LOOKAHEAD`` writes with bits above bit 9 set are not run, because the
+  specification does not say whether the clamp applies to the whole word.
+- Scan ports are held at 0. Scan shift is checked by the scan simulation,
+  not by this bench.
+- ``ERROR`` after a stale beat with an error response is not judged.
+
+8. Running
+==========
+
+``make sim`` builds the bench with Verilator as sign-off does and runs every
+test, or those in ``TEST`` (``make sim TEST="peak csr"``). ``make
+sim-4state`` runs the same tests in the four-state simulator. Logs go to
+``build/tb``. A run passes only when its last line is ``BENCH PASS`` (and, in
+the four-state simulator, when it exits with status 0).
+
+The bench files, in compile order after the design and its macro and cell
+models, are ``tb/ppf_tb_pkg.sv``, ``tb/ppf_tb_resets.sv``,
+``tb/ppf_tb_tiles.sv``, ``tb/ppf_tb_l2.sv``, ``tb/ppf_tb_raster.sv``,
+``tb/ppf_tb_scoreboard.sv``, ``tb/ppf_tb_csr.sv`` and
+``tb/amrum_ppf_tb.sv``. The bench reads ``tests/cases/sustained_*.mem`` and
+``tests/cases/peak_*.mem`` from the project root.

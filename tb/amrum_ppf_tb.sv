@@ -1,0 +1,1453 @@
+// ============================================================================
+// amrum_ppf_tb.sv  Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module amrum_ppf_tb;
+
+  import ppf_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and sampling points
+  // ==========================================================================
+
+  // Inputs change at the falling edge of core_clk. Every model samples at
+  // strobe, 1 ps ahead of the rising edge, so that it sees what the design's
+  // flip-flops see, in RTL and in a netlist alike. prestrobe, 1 ps earlier,
+  // updates the reset windows that the models read at strobe.
+  logic core_clk      = 1'b0;
+  logic reg_clk       = 1'b0;
+  logic prestrobe     = 1'b0;
+  logic strobe        = 1'b0;
+  logic reg_edge_next = 1'b0;
+  real  period_ns     = 0.952;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
+    forever begin
+      #(period_ns / 2.0 - 0.002);
+      cycle++;
+      reg_edge_next = !reg_clk;
+      prestrobe     = 1'b1;
+      #(0.001);
+      strobe        = 1'b1;
+      #(0.001);
+      core_clk      = 1'b1;
+      reg_clk       = !reg_clk;
+      #(period_ns / 2.0);
+      core_clk      = 1'b0;
+      prestrobe     = 1'b0;
+      strobe        = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Design and models
+  // ==========================================================================
+
+  logic         core_rst_n = 1'b0;
+  logic         reg_rst_n  = 1'b0;
+
+  logic         tile_valid;
+  logic         tile_ready;
+  logic [63:0]  tile_desc;
+
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [39:0]  axi_araddr;
+  logic [5:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [255:0] axi_rdata;
+  logic [5:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  logic         tri_valid;
+  logic [831:0] tri_data;
+  logic         tri_credit;
+  logic         tri_credit_ready;
+
+  logic         csr_awvalid;
+  logic         csr_awready;
+  logic [11:0]  csr_awaddr;
+  logic         csr_wvalid;
+  logic         csr_wready;
+  logic [31:0]  csr_wdata;
+  logic [3:0]   csr_wstrb;
+  logic         csr_bvalid;
+  logic         csr_bready;
+  logic [1:0]   csr_bresp;
+  logic         csr_arvalid;
+  logic         csr_arready;
+  logic [11:0]  csr_araddr;
+  logic         csr_rvalid;
+  logic         csr_rready;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+
+  logic         scan_mode = 1'b0;
+  logic         scan_en   = 1'b0;
+  logic [15:0]  scan_in   = '0;
+  logic [15:0]  scan_out;
+
+  amrum_ppf dut (
+    .core_clk         (core_clk),
+    .reg_clk          (reg_clk),
+    .core_rst_n       (core_rst_n),
+    .reg_rst_n        (reg_rst_n),
+    .tile_valid       (tile_valid),
+    .tile_ready       (tile_ready),
+    .tile_desc        (tile_desc),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_arid         (axi_arid),
+    .axi_arlen        (axi_arlen),
+    .axi_arsize       (axi_arsize),
+    .axi_arburst      (axi_arburst),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rid          (axi_rid),
+    .axi_rresp        (axi_rresp),
+    .axi_rlast        (axi_rlast),
+    .tri_valid        (tri_valid),
+    .tri_data         (tri_data),
+    .tri_credit       (tri_credit),
+    .tri_credit_ready (tri_credit_ready),
+    .csr_awvalid      (csr_awvalid),
+    .csr_awready      (csr_awready),
+    .csr_awaddr       (csr_awaddr),
+    .csr_wvalid       (csr_wvalid),
+    .csr_wready       (csr_wready),
+    .csr_wdata        (csr_wdata),
+    .csr_wstrb        (csr_wstrb),
+    .csr_bvalid       (csr_bvalid),
+    .csr_bready       (csr_bready),
+    .csr_bresp        (csr_bresp),
+    .csr_arvalid      (csr_arvalid),
+    .csr_arready      (csr_arready),
+    .csr_araddr       (csr_araddr),
+    .csr_rvalid       (csr_rvalid),
+    .csr_rready       (csr_rready),
+    .csr_rdata        (csr_rdata),
+    .csr_rresp        (csr_rresp),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  ppf_tb_resets u_resets (
+    .prestrobe        (prestrobe),
+    .strobe           (strobe),
+    .reg_edge_next    (reg_edge_next),
+    .core_rst_n       (core_rst_n),
+    .reg_rst_n        (reg_rst_n),
+    .tile_ready       (tile_ready),
+    .axi_arvalid      (axi_arvalid),
+    .axi_rready       (axi_rready),
+    .tri_valid        (tri_valid),
+    .tri_credit_ready (tri_credit_ready),
+    .csr_awready      (csr_awready),
+    .csr_wready       (csr_wready),
+    .csr_bvalid       (csr_bvalid),
+    .csr_arready      (csr_arready),
+    .csr_rvalid       (csr_rvalid)
+  );
+
+  ppf_tb_tiles u_tiles (
+    .core_clk   (core_clk),
+    .strobe     (strobe),
+    .tile_valid (tile_valid),
+    .tile_desc  (tile_desc),
+    .tile_ready (tile_ready)
+  );
+
+  ppf_tb_l2 u_l2 (
+    .core_clk    (core_clk),
+    .strobe      (strobe),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_arid    (axi_arid),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rid     (axi_rid),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast)
+  );
+
+  ppf_tb_raster u_raster (
+    .core_clk         (core_clk),
+    .strobe           (strobe),
+    .core_rst_n       (core_rst_n),
+    .tri_valid        (tri_valid),
+    .tri_credit_ready (tri_credit_ready),
+    .tri_credit       (tri_credit)
+  );
+
+  ppf_tb_scoreboard u_scoreboard (
+    .strobe    (strobe),
+    .tri_valid (tri_valid),
+    .tri_data  (tri_data)
+  );
+
+  ppf_tb_csr u_csr (
+    .core_clk      (core_clk),
+    .strobe        (strobe),
+    .reg_edge_next (reg_edge_next),
+    .csr_awvalid   (csr_awvalid),
+    .csr_awready   (csr_awready),
+    .csr_awaddr    (csr_awaddr),
+    .csr_wvalid    (csr_wvalid),
+    .csr_wready    (csr_wready),
+    .csr_wdata     (csr_wdata),
+    .csr_wstrb     (csr_wstrb),
+    .csr_bvalid    (csr_bvalid),
+    .csr_bready    (csr_bready),
+    .csr_bresp     (csr_bresp),
+    .csr_arvalid   (csr_arvalid),
+    .csr_arready   (csr_arready),
+    .csr_araddr    (csr_araddr),
+    .csr_rvalid    (csr_rvalid),
+    .csr_rready    (csr_rready),
+    .csr_rdata     (csr_rdata),
+    .csr_rresp     (csr_rresp)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  localparam int unsigned PEAK_SPAN = 1600;
+
+  longint unsigned watchdog_cycles = 100000;
+  bit              check_fetch_count = 1'b1;
+
+  initial begin : watchdog
+    forever begin
+      @(negedge core_clk);
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog after %0d cycles: %0d tiles offered, %0d tiles with triangles expected, %0d reads outstanding",
+                       cycle, offer_queue.size(), expect_queue.size(), u_l2.outstanding()));
+        $display("FIGURE cycles %0d", cycle);
+        $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+        $finish;
+      end
+    end
+  end
+
+  task automatic cycles(input int unsigned count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic int unsigned now_ns();
+    return $rtoi($realtime);
+  endfunction
+
+  task automatic wait_drained(input int unsigned limit, input string what);
+    int unsigned waited;
+    waited = 0;
+    while (!drained()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: not drained after %0d cycles (%0d tiles offered, %0d tiles expected, triangle %0d of the first)",
+                       what, limit, offer_queue.size(), expect_queue.size(), expect_number));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_reads_done(input int unsigned limit);
+    int unsigned waited;
+    waited = 0;
+    while (u_l2.outstanding() != 0 && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (u_l2.outstanding() != 0) fail($sformatf("%0d reads still outstanding after %0d cycles", u_l2.outstanding(), limit));
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    u_csr.write(address, data, 4'hF, response);
+    if (response !== RESP_OKAY) fail($sformatf("write of %h to %h answered %b", data, address, response));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    u_csr.read(address, data, response);
+    if (response !== RESP_OKAY) fail($sformatf("read of %h answered %b", address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic set_enable(input bit enable);
+    if (enable) begin
+      enable_expected = 1'b1;
+      write_register(REG_CTRL, 32'h1);
+    end else begin
+      write_register(REG_CTRL, 32'h0);
+      enable_low_from = cycle + 4;
+      enable_expected = 1'b0;
+    end
+  endtask
+
+  // The base is captured at acceptance, so it changes only while no tile
+  // can be accepted.
+  task automatic set_base(input logic [39:0] base);
+    while (offer_queue.size() != 0 && enable_expected) @(negedge core_clk);
+    write_register(REG_PB_BASE_LO, {base[31:5], 5'b0});
+    write_register(REG_PB_BASE_HI, {24'b0, base[39:32]});
+    pb_base_model = base[39:5];
+  endtask
+
+  task automatic set_lookahead(input int unsigned distance);
+    while (offer_queue.size() != 0 && enable_expected) @(negedge core_clk);
+    write_register(REG_LOOKAHEAD, distance);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    read_register(REG_STATUS, status);
+  endtask
+
+  task automatic wait_status(input int unsigned bit_number, input bit value, input int unsigned limit,
+                             input string what);
+    logic [31:0]     status;
+    longint unsigned start;
+    start = cycle;
+    read_status(status);
+    while (status[bit_number] !== value && cycle - start < limit) begin
+      cycles(20);
+      read_status(status);
+    end
+    if (status[bit_number] !== value) fail($sformatf("%s: STATUS %h after %0d cycles", what, status, limit));
+  endtask
+
+  task automatic check_error_register();
+    logic [31:0] data;
+    read_register(REG_ERROR, data);
+    if (!error_unknown && data[1:0] !== {fetch_error_seen, list_error_seen}) begin
+      fail($sformatf("ERROR reads %h, expected LIST %0d FETCH %0d", data, list_error_seen, fetch_error_seen));
+    end
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    read_register(REG_TRIANGLE_COUNT, data);
+    if (data !== triangles_since[31:0]) fail($sformatf("TRIANGLE_COUNT %0d, %0d triangles seen", data, triangles_since));
+    read_register(REG_TILE_COUNT, data);
+    if (data !== tiles_since[31:0]) fail($sformatf("TILE_COUNT %0d, %0d tiles accepted", data, tiles_since));
+    if (check_fetch_count) begin
+      read_register(REG_FETCH_COUNT, data);
+      if (data !== fetches_since[31:0]) fail($sformatf("FETCH_COUNT %0d, %0d fetches issued", data, fetches_since));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic block_reset();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reg_rst_n  = 1'b0;
+    cycles(10);
+    core_rst_n = 1'b1;
+    reg_rst_n  = 1'b1;
+    cycles(8);
+  endtask
+
+  task automatic core_reset(input int unsigned length);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cycles(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  // reg_clk rises at the core edge after a strobe that has reg_edge_next
+  task automatic reg_reset(input int unsigned reg_cycles);
+    do @(posedge strobe); while (!reg_edge_next);
+    @(negedge core_clk);
+    reg_rst_n = 1'b0;
+    cycles(2 * reg_cycles);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic start_run(input logic [39:0] base, input int unsigned lookahead = 512);
+    block_reset();
+    set_base(base);
+    if (lookahead != 512) write_register(REG_LOOKAHEAD, lookahead);
+    set_enable(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Lists
+  // ==========================================================================
+
+  logic [63:0]     entries [$];
+  longint unsigned list_next = 64'(LIST_BASE) + 64'h0100_0000;
+
+  function automatic logic [39:0] place_list(input int unsigned count);
+    logic [39:0] address;
+    address   = list_next[39:0];
+    list_next = list_next + 64'(32 * ((count + 3) / 4)) + 64'd64;
+    return address;
+  endfunction
+
+  // Next list placed this many bytes below a 4 KB boundary
+  function automatic void place_below_page(input int unsigned bytes);
+    list_next = ((list_next + 64'h1FFF) & ~64'hFFF) - 64'(bytes);
+  endfunction
+
+  task automatic add_tile(input int unsigned tile_x, input int unsigned tile_y, input bit last = 1'b0);
+    logic [39:0]     address;
+    longint unsigned word;
+    address = place_list(entries.size());
+    word    = 64'(address >> 3);
+    foreach (entries[number]) list_memory[word + 64'(number)] = entries[number];
+    offer_queue.push_back(make_desc(address, entries.size(), tile_x, tile_y, last));
+    entries.delete();
+  endtask
+
+  function automatic void push_triangle(input logic [19:0] index0, input logic [19:0] index1,
+                                        input logic [19:0] index2);
+    entries.push_back(make_entry(index0, index1, index2, 4'(random_below(16))));
+  endfunction
+
+  // Triangle k uses blocks first+k, first+k+1 and first+k+2, one new block each
+  function automatic void push_strip(input logic [19:0] first, input int unsigned count);
+    for (int unsigned number = 0; number < count; number++) begin
+      push_triangle(first + 20'(number), first + 20'(number) + 20'd1, first + 20'(number) + 20'd2);
+    end
+  endfunction
+
+  // Block index in a given bank and set (bank hash of the architecture)
+  function automatic logic [19:0] index_in(input int unsigned bank, input int unsigned set, input int unsigned which);
+    int unsigned tag;
+    tag = ((bank + CASE_BANKS * 64 - set) % CASE_BANKS) + CASE_BANKS * which;
+    return 20'((tag << 6) | set);
+  endfunction
+
+  // ==========================================================================
+  // Case files of the workload generator
+  // ==========================================================================
+
+  logic [63:0]  case_tiles  [0:1023];
+  logic [63:0]  case_list   [0:32767];
+  logic [183:0] case_expect [0:32767];
+
+  task automatic load_case(input string name, input int unsigned tile_limit, output int unsigned triangles);
+    int unsigned     tiles;
+    int unsigned     mismatches;
+    int unsigned     offset;
+    logic [63:0]     desc;
+    logic [63:0]     entry;
+    logic [183:0]    expected;
+    longint unsigned word;
+    for (int number = 0; number < 1024; number++) case_tiles[number] = '1;
+    $readmemh({"tests/cases/", name, "_tiles.mem"}, case_tiles);
+    $readmemh({"tests/cases/", name, "_list.mem"}, case_list);
+    $readmemh({"tests/cases/", name, "_expect.mem"}, case_expect);
+
+    tiles = 0;
+    while (tiles < 1024 && case_tiles[tiles] !== 64'hFFFF_FFFF_FFFF_FFFF) tiles++;
+    if (tiles == 0 || tiles == 1024) begin
+      fail($sformatf("case %s: tile file not read or without its end line", name));
+      triangles = 0;
+      return;
+    end
+    if (tile_limit != 0 && tile_limit < tiles) tiles = tile_limit;
+
+    // The generator's expected stream must agree with the bench's reading
+    triangles  = 0;
+    mismatches = 0;
+    for (int unsigned tile = 0; tile < tiles; tile++) begin
+      desc   = case_tiles[tile];
+      offset = int'(({desc_list(desc), 5'b0} - LIST_BASE) >> 3);
+      word   = 64'(desc_list(desc)) << 2;
+      for (int unsigned number = 0; number < desc_count(desc); number++) begin
+        entry = case_list[offset + number];
+        if ($isunknown(entry)) begin
+          fail($sformatf("case %s: list word %0d not read", name, offset + number));
+          triangles = 0;
+          return;
+        end
+        list_memory[word + 64'(number)] = entry;
+        expected = {expected_header(desc, number, entry, 3'b0), block_address(PB_CASE[39:5], entry[19:0]),
+                    block_address(PB_CASE[39:5], entry[39:20]), block_address(PB_CASE[39:5], entry[59:40])};
+        if (expected !== case_expect[triangles]) begin
+          mismatches++;
+          if (mismatches <= 4) begin
+            fail($sformatf("case %s: triangle %0d, bench %h, generator %h", name, triangles, expected,
+                           case_expect[triangles]));
+          end
+        end
+        triangles++;
+      end
+      offer_queue.push_back(desc);
+    end
+    note($sformatf("case %s: %0d tiles, %0d triangles offered", name, tiles, triangles));
+  endtask
+
+  // ==========================================================================
+  // Sustained workload and quarter load
+  // ==========================================================================
+
+  // Steady state is taken once staging has been filled once (1,536 fetches
+  // at six banks) and the window has been filled once (512 triangles).
+  task automatic run_stream(input string prefix, input int unsigned interval, input int unsigned tile_limit);
+    int unsigned     triangles;
+    longint unsigned warm_cycle;
+    longint unsigned warm_triangles;
+    int unsigned     warm_ns;
+    longint unsigned rate;
+
+    start_run(PB_CASE);
+    raster_depth    = 16;
+    raster_interval = interval;
+    l2_latency_min  = 20;
+    l2_latency_max  = 200;
+    load_case("sustained", tile_limit, triangles);
+    watchdog_cycles = cycle + 64'(triangles) * 64'(interval + 3) + 20000;
+
+    while (!(fetches_since >= 1536 && triangles_since >= 512) && !drained()) @(negedge core_clk);
+    warm_cycle     = cycle;
+    warm_triangles = triangles_total;
+    warm_ns        = now_ns();
+
+    wait_drained(triangles * (interval + 3) + 20000, prefix);
+    if (last_triangle_cycle <= warm_cycle) begin
+      fail($sformatf("%s: the stream ended before steady state", prefix));
+      rate = 0;
+    end else begin
+      rate = (triangles_total - warm_triangles) * 1000 / (last_triangle_cycle - warm_cycle);
+    end
+    $display("FIGURE %swarm_end_ns %0d", prefix, warm_ns);
+    $display("FIGURE %ssteady_end_ns %0d", prefix, $rtoi(period_ns * real'(last_triangle_cycle)));
+    if (prefix == "") begin
+      $display("FIGURE sustained_triangles_per_kcycle %0d", rate);
+    end else begin
+      $display("FIGURE %striangles_per_kcycle %0d", prefix, rate);
+    end
+    wait_reads_done(2000);
+  endtask
+
+  // ==========================================================================
+  // Peak rate and head-to-valid latency
+  // ==========================================================================
+
+  task automatic run_peak();
+    int unsigned     triangles;
+    longint unsigned first;
+    longint unsigned count;
+    longint unsigned start;
+    int unsigned     latency;
+    int unsigned     worst;
+    int unsigned     lowest;
+    int unsigned     probes;
+    bit              sent [$];
+
+    // Four list bursts of 32 entries cover a round trip of 128 cycles at one
+    // triangle per cycle. List reads are answered within 40 cycles here, so
+    // that the list reader never limits the rate.
+    raster_depth    = 16;
+    raster_interval = 1;
+    l2_latency_min  = 20;
+    l2_latency_max  = 40;
+    start_run(PB_CASE);
+    load_case("peak", 0, triangles);
+    watchdog_cycles = cycle + 64'(triangles) * 4 + 20000;
+
+    // Every 1,000-cycle window of a 1,600-cycle span that starts at the
+    // 100th triangle after the staging tile
+    first = 64'(desc_count(case_tiles[0])) + 100;
+    while (triangles_since < first && !drained()) @(negedge core_clk);
+    start = cycle;
+    for (int step = 0; step < PEAK_SPAN; step++) begin
+      count = triangles_total;
+      @(negedge core_clk);
+      sent.push_back(triangles_total != count);
+    end
+    count  = 0;
+    lowest = 1000;
+    for (int step = 0; step < PEAK_SPAN; step++) begin
+      count += sent[step];
+      if (step >= 1000) count -= sent[step - 1000];
+      if (step >= 999 && count < lowest) lowest = int'(count);
+    end
+    $display("FIGURE peak_triangles_per_kcycle %0d", lowest);
+    if (lowest < 1000) begin
+      fail($sformatf("peak: %0d triangles in the slowest 1,000 cycles from cycle %0d, corners in three banks",
+                     lowest, start));
+    end
+
+    // Single credits with staged triangles waiting at the head
+    worst  = 0;
+    probes = 0;
+    for (int probe = 0; probe < 10; probe++) begin
+      raster_hold = 1'b1;
+      while (u_raster.held != 0) @(negedge core_clk);
+      cycles(40);
+      if (expect_queue.size() == 0 || (expect_queue.size() == 1 && expect_queue[0].cut - expect_number < 4)) break;
+      count = triangles_total;
+      raster_single = 1;
+      while (triangles_total == count && expect_queue.size() != 0) @(negedge core_clk);
+      latency = int'(last_triangle_cycle - u_raster.credit_cycle);
+      if (latency > worst) worst = latency;
+      probes++;
+    end
+    raster_hold = 1'b0;
+    $display("FIGURE head_to_valid_cycles %0d", worst);
+    if (probes < 8) fail($sformatf("peak: only %0d credit probes fitted", probes));
+    if (worst > HEAD_TO_VALID) fail($sformatf("peak: tri_valid %0d cycles after the only credit, limit %0d", worst, HEAD_TO_VALID));
+    wait_drained(20000, "peak");
+    $display("FIGURE peak_fetches %0d", fetches_since);
+  endtask
+
+  // ==========================================================================
+  // Idle gaps and credits returned while idle
+  // ==========================================================================
+
+  task automatic run_idle();
+    logic [31:0] status;
+    logic [19:0] next_index;
+    raster_depth    = 8;
+    raster_stall    = 1'b1;
+    start_run(40'h00_2000_0000);
+    watchdog_cycles = 60000;
+    next_index      = 20'h00100;
+
+    // The tile uses every credit, the block goes idle, the raster frees its
+    // buffer while the block is idle, and the next tile uses those credits.
+    for (int round = 0; round < 3; round++) begin
+      push_strip(next_index, 8);
+      next_index += 20'd16;
+      add_tile(round, 1);
+      wait_drained(5000, "idle tile");
+      if (u_raster.held != 0) fail($sformatf("idle: %0d credits left after the tile", u_raster.held));
+      wait_status(STATUS_IDLE, 1'b1, 2000, "idle after the tile");
+      if (round == 0) $display("FIGURE idle_start_ns %0d", now_ns());
+      raster_stall = 1'b0;
+      cycles(round == 0 ? 2000 : 300);
+      read_status(status);
+      if (status[STATUS_IDLE] !== 1'b1) fail($sformatf("idle: STATUS %h after credits were returned", status));
+      if (u_raster.held != 8) fail($sformatf("idle: %0d credits counted while idle, 8 returned", u_raster.held));
+      if (round == 0) $display("FIGURE idle_end_ns %0d", now_ns());
+      raster_stall = 1'b1;
+    end
+    raster_stall = 1'b0;
+
+    // Streams of tiles with gaps, and STATUS.IDLE low while busy
+    for (int stream = 0; stream < 4; stream++) begin
+      for (int tile = 0; tile < 1 + stream; tile++) begin
+        push_strip(next_index, 20 + 30 * tile);
+        next_index += 20'd64;
+        add_tile(tile, stream + 2);
+      end
+      if (stream == 1) begin
+        raster_hold = 1'b1;
+        cycles(100);
+        read_status(status);
+        if (status[STATUS_IDLE] !== 1'b0) fail($sformatf("idle: STATUS %h with triangles waiting for credits", status));
+        raster_hold = 1'b0;
+      end
+      wait_drained(10000, "idle stream");
+      cycles(100 + 150 * stream);
+    end
+    wait_status(STATUS_IDLE, 1'b1, 2000, "idle at the end");
+  endtask
+
+  // ==========================================================================
+  // Bank conflicts, eviction in use and replacement
+  // ==========================================================================
+
+  task automatic run_evict();
+    logic [31:0] demand;
+    logic [31:0] fetched;
+    logic [19:0] hot [3][12];
+    logic [19:0] block_x;
+    logic [19:0] block_y;
+    logic [19:0] live [4];
+    int unsigned filler;
+
+    start_run(40'h00_3000_0000);
+    watchdog_cycles = 250000;
+    raster_depth    = 16;
+
+    // Bank conflicts and repeated corners
+    for (int number = 0; number < 300; number++) begin
+      int unsigned bank;
+      bank = random_below(CASE_BANKS);
+      case (number % 5)
+        0: push_triangle(index_in(bank, 5, 0), index_in(bank, 6, 0), index_in((bank + 1) % 6, 7, 0));
+        1: push_triangle(index_in(bank, 5, 1), index_in((bank + 2) % 6, 9, 0), index_in(bank, 5, 2));
+        2: push_triangle(index_in(bank, 8, 0), index_in(bank, 8, 0), index_in((bank + 3) % 6, 9, 1));
+        3: push_triangle(index_in(bank, 10, 0), index_in(bank, 10, 0), index_in(bank, 10, 0));
+        default: push_triangle(index_in(bank, 11, 0), index_in(bank, 12, 1), index_in(bank, 13, 2));
+      endcase
+    end
+    add_tile(0, 0);
+    wait_drained(20000, "bank conflicts");
+
+    // Hot sets in three banks at once: in-use evictions in several banks per
+    // cycle, a full evicted-in-use table and demand reads.
+    for (int bank = 0; bank < 3; bank++) begin
+      for (int which = 0; which < 12; which++) hot[bank][which] = index_in(bank * 2, 20 + bank, which);
+    end
+    // Nearly every corner here is read through, one L2 round trip per
+    // triangle, so the tiles stay short and the L2 fast.
+    l2_latency_min = 20;
+    l2_latency_max = 40;
+    raster_hold    = 1'b1;
+    for (int tile = 0; tile < 2; tile++) begin
+      for (int number = 0; number < 120; number++) begin
+        push_triangle(hot[0][random_below(12)], hot[1][random_below(12)], hot[2][random_below(12)]);
+      end
+      add_tile(tile, 1);
+    end
+    cycles(600);
+    raster_hold = 1'b0;
+    wait_drained(30000, "hot sets");
+    l2_latency_max = 200;
+
+    // A, B, A in one bank with live ways in the set of A
+    filler = 0;
+    for (int round = 0; round < 40; round++) begin
+      int unsigned bank;
+      int unsigned set;
+      bank = round % CASE_BANKS;
+      set  = 30 + round % 8;
+      for (int way = 0; way < 4; way++) live[way] = index_in(bank, set, 4 * round + way);
+      block_x = index_in(bank, set, 4 * round + 200);
+      block_y = index_in(bank, set + 8, 4 * round + 200);
+      push_triangle(live[0], index_in((bank + 1) % 6, 50, filler), index_in((bank + 2) % 6, 51, filler));
+      push_triangle(live[1], index_in((bank + 3) % 6, 52, filler), index_in((bank + 4) % 6, 53, filler));
+      push_triangle(live[2], index_in((bank + 1) % 6, 54, filler), index_in((bank + 2) % 6, 55, filler));
+      push_triangle(block_x, index_in((bank + 1) % 6, 56, filler), index_in((bank + 2) % 6, 57, filler));
+      push_triangle(block_y, index_in((bank + 3) % 6, 58, filler), index_in((bank + 4) % 6, 59, filler));
+      push_triangle(block_x, index_in((bank + 1) % 6, 60, filler), index_in((bank + 2) % 6, 61, filler));
+      push_triangle(index_in((bank + 1) % 6, 50, filler), block_x, block_y);
+      push_triangle(live[0], live[1], index_in((bank + 5) % 6, 62, filler));
+      push_triangle(live[2], block_x, index_in((bank + 5) % 6, 63, filler));
+      filler++;
+    end
+    add_tile(0, 2);
+    wait_drained(30000, "A B A");
+
+    // Few blocks of one set, re-referenced soon after eviction, so that
+    // demand lookups hit re-staged ways
+    for (int number = 0; number < 300; number++) begin
+      push_triangle(index_in(4, 40, random_below(7)), index_in(5, 41, random_below(3)),
+                    index_in(0, 42, random_below(6)));
+    end
+    add_tile(0, 3);
+    raster_interval = 3;
+    raster_jitter   = 4;
+    wait_drained(30000, "demand hits");
+    raster_interval = 1;
+    raster_jitter   = 0;
+
+    // First-use replacement: three hot blocks stay in use while new blocks
+    // of the same set are prefetched for uses far ahead
+    read_register(REG_FETCH_COUNT, fetched);
+    l2_latency_max = 40;
+    for (int number = 0; number < 600; number++) begin
+      push_triangle(index_in(2, 45, number % 3),
+                    (number % 150 < 20) ? index_in(2, 45, 10 + number / 150) : index_in(4, 47, number % 2),
+                    index_in(3, 46, number % 2));
+    end
+    add_tile(0, 4);
+    wait_drained(20000, "first use");
+    l2_latency_max = 200;
+    read_register(REG_FETCH_COUNT, demand);
+    $display("FIGURE evict_first_use_fetches %0d", demand - fetched);
+
+    // Random mix over a small pool in two sets per bank
+    l2_ar_ready_pct = 70;
+    l2_latency_max  = 60;
+    raster_jitter   = 3;
+    for (int tile = 0; tile < 2; tile++) begin
+      for (int number = 0; number < 200; number++) begin
+        push_triangle(index_in(random_below(6), 16 + random_below(2), random_below(8)),
+                      index_in(random_below(6), 16 + random_below(2), random_below(8)),
+                      index_in(random_below(6), 18, random_below(9)));
+      end
+      add_tile(tile, 5);
+    end
+    wait_drained(40000, "random mix");
+    raster_jitter   = 0;
+    l2_ar_ready_pct = 100;
+    l2_latency_max  = 200;
+
+    read_register(REG_DEMAND_COUNT, demand);
+    $display("FIGURE evict_demand_reads %0d", demand);
+    $display("FIGURE evict_fetches %0d", fetches_since);
+    if (demand == 0) fail("evict: no block was read through to the head, so eviction in use was not reached");
+  endtask
+
+  // ==========================================================================
+  // AXI ordering, back-pressure, errors and list layout
+  // ==========================================================================
+
+  task automatic run_axi();
+    int unsigned     accepted;
+    int unsigned     longest;
+    logic [19:0]     pool;
+    logic [39:0]     address;
+
+    start_run(40'h00_4000_0000);
+    watchdog_cycles = 400000;
+    raster_depth    = 16;
+
+    // Reordering, interleaving, gaps and AR back-pressure
+    l2_ar_ready_pct = 50;
+    l2_r_gap_pct    = 30;
+    l2_interleave   = 1'b1;
+    tile_gap_pct    = 20;
+    for (int tile = 0; tile < 8; tile++) begin
+      push_strip(20'h01000 + 20'(tile * 400), 1 + random_below(300));
+      add_tile(tile, 0);
+    end
+    push_triangle(20'h00010, 20'h00011, 20'h00012);
+    add_tile(9, 0);
+    add_tile(10, 0);
+    push_triangle(20'h00020, 20'h00022, 20'h00021);
+    add_tile(11, 0);
+
+    // Lists across a 4 KB boundary
+    place_below_page(64);
+    push_strip(20'h05000, 70);
+    add_tile(12, 0);
+    place_below_page(32);
+    push_strip(20'h05100, 33);
+    add_tile(13, 0);
+    place_below_page(224);
+    push_strip(20'h05200, 40);
+    add_tile(14, 0);
+    wait_drained(40000, "reordering");
+
+    // Fetch errors: the data is staged and flagged
+    for (int block = 0; block < 6; block++) begin
+      error_beats[64'(block_address(pb_base_model, 20'h06000 + 20'(7 * block)) >> 5)] = 1'b1;
+    end
+    push_strip(20'h06000, 60);
+    add_tile(0, 1);
+
+    // List errors: the tile ends before the failing beat
+    address = list_next[39:0];
+    error_beats[64'(address >> 5) + 3] = 1'b1;
+    push_strip(20'h07000, 40);
+    add_tile(1, 1);
+    address = list_next[39:0];
+    error_beats[64'(address >> 5)] = 1'b1;
+    push_strip(20'h07100, 10);
+    add_tile(2, 1);
+    address = list_next[39:0];
+    error_beats[64'(address >> 5) + 9] = 1'b1;
+    push_strip(20'h07200, 70);
+    add_tile(3, 1);
+    push_strip(20'h07300, 30);
+    add_tile(4, 1);
+    wait_drained(40000, "errors");
+    l2_ar_ready_pct = 100;
+    l2_r_gap_pct    = 0;
+    tile_gap_pct    = 0;
+
+    // AR held: the tile queue fills and tile_ready falls
+    wait_reads_done(2000);
+    l2_ar_hold = 1'b1;
+    accepted   = int'(tiles_since);
+    for (int tile = 0; tile < 12; tile++) begin
+      push_strip(20'h08000 + 20'(tile * 64), 48);
+      add_tile(tile, 2);
+    end
+    cycles(400);
+    accepted = int'(tiles_since) - accepted;
+    longest  = int'(u_tiles.ready_low);
+    note($sformatf("axi: %0d tiles accepted with AR held, tile_ready low for the last %0d cycles", accepted, longest));
+    if (accepted < 4 || accepted > 8) fail($sformatf("axi: %0d tiles accepted with the AR channel held", accepted));
+    if (longest < 200) fail("axi: tile_ready did not stay low with the tile queue full");
+    l2_ar_hold = 1'b0;
+    wait_drained(40000, "AR held");
+
+    // The longest tile, over a pool of blocks staged by its own start
+    begin
+      int unsigned length;
+      if (!$value$plusargs("max_tile=%d", length)) length = 65535;
+      l2_latency_min = 20;
+      l2_latency_max = 60;
+      pool = 20'h09000;
+      for (int unsigned number = 0; number < length; number++) begin
+        push_triangle(pool + 20'(number % 240), pool + 20'(number % 240) + 20'd1, pool + 20'(number % 240) + 20'd2);
+      end
+      add_tile(63, 63, 1'b1);
+      watchdog_cycles = cycle + 64'(length) * 3 + 20000;
+      wait_drained(length * 3 + 10000, "longest tile");
+    end
+  endtask
+
+  // ==========================================================================
+  // Core reset alone
+  // ==========================================================================
+
+  task automatic run_core_reset();
+    longint unsigned start;
+    logic [31:0]     data;
+
+    start_run(40'h00_5000_0000);
+    watchdog_cycles   = 120000;
+    check_fetch_count = 1'b0;
+    raster_depth      = 16;
+    l2_latency_min    = 100;
+    l2_latency_max    = 400;
+
+    // Reads outstanding and an offered read not accepted
+    for (int tile = 0; tile < 5; tile++) begin
+      push_strip(20'h10000 + 20'(tile * 512), 300);
+      add_tile(tile, 0);
+    end
+    while (triangles_since < 200) @(negedge core_clk);
+    l2_ar_hold = 1'b1;
+    start = cycle;
+    while (!(axi_arvalid === 1'b1 && u_l2.outstanding() >= 8) && cycle - start < 5000) @(negedge core_clk);
+    if (axi_arvalid !== 1'b1) fail("core_reset: no read offered before the reset");
+    note($sformatf("core_reset: reset with %0d reads outstanding and a read offered", u_l2.outstanding()));
+    core_reset(6);
+    cycles(30);
+    l2_ar_hold = 1'b0;
+    l2_latency_min = 20;
+    l2_latency_max = 200;
+    wait_drained(40000, "after the first core reset");
+    check_counters();
+
+    // Two core resets before a slow L2 drains
+    l2_latency_min = 1500;
+    l2_latency_max = 2500;
+    push_strip(20'h20000, 200);
+    add_tile(0, 1);
+    start = cycle;
+    while (u_l2.outstanding() < 20 && cycle - start < 5000) @(negedge core_clk);
+    core_reset(6);
+    cycles(150);
+    core_reset(5);
+    cycles(20);
+    l2_latency_min = 20;
+    l2_latency_max = 200;
+    for (int tile = 0; tile < 3; tile++) begin
+      push_strip(20'h30000 + 20'(tile * 512), 200);
+      add_tile(tile, 2);
+    end
+    wait_drained(40000, "after two core resets");
+    wait_reads_done(4000);
+    check_counters();
+
+    // Credits pulsed on both sides of the rise of tri_credit_ready
+    push_strip(20'h40000, 120);
+    add_tile(0, 3);
+    while (triangles_since < 30) @(negedge core_clk);
+    raster_depth     = 4;
+    raster_pulse_any = 1'b1;
+    core_reset(6);
+    while (u_raster.held < 4) @(negedge core_clk);
+    raster_pulse_any = 1'b0;
+    $display("FIGURE core_reset_ignored_credits %0d", u_raster.ignored_pulses);
+    if (u_raster.ignored_pulses == 0) fail("core_reset: no credit was pulsed before tri_credit_ready rose");
+    // Slow returns, so that a credit counted by mistake shows at once
+    raster_interval = 20;
+    push_strip(20'h41000, 80);
+    add_tile(1, 3);
+    wait_drained(40000, "after credits around the reset");
+    raster_depth    = 16;
+    raster_interval = 1;
+
+    // Counters restart
+    read_register(REG_TRIANGLE_COUNT, data);
+    if (data !== triangles_since[31:0]) fail($sformatf("TRIANGLE_COUNT %0d after a core reset, %0d seen", data, triangles_since));
+  endtask
+
+  // ==========================================================================
+  // Register reset alone
+  // ==========================================================================
+
+  task automatic run_reg_reset();
+    logic [31:0] data_read;
+    logic [1:0]  read_response;
+    logic [1:0]  write_response;
+    logic [39:0] address;
+
+    start_run(40'h00_6000_0000);
+    watchdog_cycles = 100000;
+    raster_depth    = 16;
+    raster_interval = 2;
+
+    // A list error, so that ERROR is set before the reset
+    address = list_next[39:0];
+    error_beats[64'(address >> 5) + 1] = 1'b1;
+    push_strip(20'h11000, 20);
+    add_tile(0, 0);
+    wait_drained(10000, "list error");
+    check_error_register();
+
+    for (int tile = 0; tile < 8; tile++) begin
+      push_strip(20'h12000 + 20'(tile * 256), 200);
+      add_tile(tile, 1);
+    end
+    while (tiles_since < 5) @(negedge core_clk);
+
+    // Reset, then a read and a write held from the first cycle after it
+    reg_reset(5);
+    fork
+      u_csr.read(REG_LOOKAHEAD, data_read, read_response, 1'b1);
+      u_csr.write(REG_PB_BASE_LO, 32'h7000_0000, 4'hF, write_response, 1'b1);
+    join
+    if (read_response !== RESP_OKAY || data_read !== 32'h200) begin
+      fail($sformatf("reg_reset: first read after the reset gave %h (%b), expected 00000200", data_read, read_response));
+    end
+    if (write_response !== RESP_OKAY) fail($sformatf("reg_reset: first write after the reset answered %b", write_response));
+    expect_register(REG_PB_BASE_LO, 32'h7000_0000);
+    expect_register(REG_CTRL, 32'h0);
+    expect_register(REG_PB_BASE_HI, 32'h0);
+    expect_register(REG_ERROR, 32'h0);
+    expect_register(REG_BIST_CTRL, 32'h0);
+
+    // Tiles accepted before the reset complete with their own base
+    while (expect_queue.size() != 0) @(negedge core_clk);
+    cycles(200);
+    if (offer_queue.size() == 0) fail("reg_reset: every tile was accepted, none waited for ENABLE");
+    set_base(40'h00_7000_0000);
+    set_enable(1'b1);
+    wait_drained(40000, "after the register reset");
+  endtask
+
+  // ==========================================================================
+  // Memory BIST
+  // ==========================================================================
+
+  task automatic run_bist_once(input string what, input bit check_done_falls);
+    logic [31:0]     status;
+    bit              done_fell;
+    longint unsigned start;
+    write_register(REG_BIST_CTRL, 32'h1);
+    cycles(4);
+    bist_hold = 1'b1;
+    done_fell = 1'b0;
+    start     = cycle;
+    read_status(status);
+    while (!(status[STATUS_BIST_DONE] === 1'b1 && status[STATUS_BIST_BUSY] === 1'b0 && done_fell) &&
+           cycle - start < 150000) begin
+      if (status[STATUS_BIST_DONE] === 1'b0 || !check_done_falls) done_fell = 1'b1;
+      cycles(50);
+      read_status(status);
+    end
+    bist_hold = 1'b0;
+    $display("FIGURE bist_%s_cycles %0d", what, cycle - start);
+    if (status[STATUS_BIST_DONE] !== 1'b1) fail($sformatf("bist %s: not done, STATUS %h", what, status));
+    if (check_done_falls && !done_fell) fail($sformatf("bist %s: BIST_DONE never fell during the run", what));
+    if (status[STATUS_BIST_PASS] !== 1'b1) fail($sformatf("bist %s: BIST_PASS is 0, STATUS %h", what, status));
+    expect_register(REG_BIST_RESULT, 32'h0);
+    wait_status(STATUS_DIR_INIT, 1'b0, 2000, "directory initialized after BIST");
+    write_register(REG_BIST_CTRL, 32'h0);
+  endtask
+
+  task automatic run_bist();
+    start_run(40'h00_8800_0000);
+    watchdog_cycles = 400000;
+    raster_depth    = 16;
+
+    push_strip(20'h22000, 300);
+    add_tile(0, 0);
+    wait_drained(20000, "before BIST");
+    wait_reads_done(2000);
+    run_bist_once("idle", 1'b0);
+
+    // The same blocks again: staging must have been invalidated
+    push_strip(20'h22000, 300);
+    add_tile(1, 0);
+    wait_drained(20000, "after BIST");
+
+    // A request with traffic in flight waits for idle
+    raster_interval = 3;
+    for (int tile = 0; tile < 3; tile++) begin
+      push_strip(20'h23000 + 20'(tile * 512), 300);
+      add_tile(tile, 1);
+    end
+    while (tiles_since < 3 || expect_queue.size() == 0) @(negedge core_clk);
+    run_bist_once("busy", 1'b1);
+    raster_interval = 1;
+    push_strip(20'h22000, 200);
+    add_tile(2, 0);
+    wait_drained(40000, "after the second BIST");
+  endtask
+
+  // ==========================================================================
+  // Lookahead distance seen from the pins
+  // ==========================================================================
+
+  task automatic run_lookahead();
+    longint unsigned fetched;
+    longint unsigned delivered;
+    longint unsigned stable;
+    raster_hold     = 1'b1;
+    start_run(40'h00_9000_0000, 16);
+    watchdog_cycles = 60000;
+    l2_latency_min  = 20;
+    l2_latency_max  = 100;
+
+    // Distances 16 and 512, each tile with one new block per triangle
+    for (int step = 0; step < 2; step++) begin
+      int unsigned distance;
+      distance = (step == 0) ? 16 : 512;
+      if (step == 1) set_lookahead(512);
+      fetched   = fetches_since;
+      delivered = triangles_total;
+      push_strip(20'h30000 + 20'(step * 2048), distance + 200);
+      add_tile(step, 0);
+
+      // A change after acceptance does not apply to the accepted tile
+      if (step == 1) begin
+        while (offer_queue.size() != 0) @(negedge core_clk);
+        write_register(REG_LOOKAHEAD, 16);
+      end
+
+      stable = 0;
+      while (stable < 600) begin
+        longint unsigned previous;
+        previous = fetches_since;
+        @(negedge core_clk);
+        stable = (fetches_since == previous && u_l2.outstanding() == 0) ? stable + 1 : 0;
+      end
+      // Credits left from the previous step are spent at the start of this one
+      delivered = triangles_total - delivered;
+      $display("FIGURE lookahead_%0d_fetches_ahead %0d", distance, fetches_since - fetched - delivered);
+      if (fetches_since - fetched != delivered + 64'(distance + 2)) begin
+        fail($sformatf("lookahead %0d: %0d blocks fetched with %0d triangles sent, expected %0d",
+                       distance, fetches_since - fetched, delivered, delivered + 64'(distance + 2)));
+      end
+      raster_hold = 1'b0;
+      wait_drained(20000, "lookahead");
+      raster_hold = 1'b1;
+    end
+    raster_hold = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Frames, parameter-buffer changes and the position range
+  // ==========================================================================
+
+  task automatic run_frames();
+    logic [31:0]     status;
+    longint unsigned start;
+    start_run(40'h00_A000_0000);
+    watchdog_cycles = 150000;
+    raster_depth    = 16;
+
+    // Same indices in three buffers: a new base, then the same base rewritten
+    for (int frame = 0; frame < 3; frame++) begin
+      if (frame == 1) set_base(40'h00_A400_0000);
+      if (frame == 2) begin
+        wait_drained(20000, "frame");
+        wait_reads_done(2000);
+        memory_generation++;
+      end
+      for (int tile = 0; tile < 3; tile++) begin
+        push_strip(20'h00400 + 20'(tile * 100), 150);
+        add_tile(tile, frame, tile == 2);
+      end
+    end
+    wait_drained(40000, "frames");
+
+    // The directory is rewritten while nothing else happens
+    start = cycle;
+    wait_status(STATUS_IDLE, 1'b1, 2000, "idle after the last tile of a frame");
+    read_status(status);
+    if (status[STATUS_DIR_INIT] !== 1'b0) fail($sformatf("frames: STATUS %h when idle", status));
+    while (tile_ready !== 1'b1 && cycle - start < 2000) @(negedge core_clk);
+    if (tile_ready !== 1'b1) fail("frames: tile_ready stayed low after the frame ended");
+
+    // A base change inside a frame, without a last tile ahead of it
+    push_strip(20'h00400, 100);
+    add_tile(0, 5);
+    set_base(40'h00_A800_0000);
+    push_strip(20'h00400, 100);
+    add_tile(1, 5);
+    wait_drained(20000, "base change");
+
+    // More than 8,192 triangles with reuse across the position range. Four
+    // blocks of one set die early, and blocks of that set come back after
+    // the positions have wrapped.
+    l2_latency_min = 20;
+    l2_latency_max = 60;
+    u_scoreboard.gap_watch   = 1'b1;
+    u_scoreboard.longest_gap = 0;
+    for (int number = 0; number < 200; number++) begin
+      push_triangle(index_in(2, 9, number % 4), 20'h40000 + 20'(number), 20'h40001 + 20'(number));
+    end
+    for (int number = 200; number < 10200; number++) begin
+      if (number % 1000 == 500) begin
+        push_triangle(index_in(2, 9, 4 + number / 1000), index_in(3, 9, 0), 20'h50000 + 20'(number % 2000));
+      end else if (number >= 8300 && number < 8400) begin
+        push_triangle(index_in(2, 9, number % 4), 20'h40000 + 20'(number - 8200), 20'h40001 + 20'(number - 8200));
+      end else begin
+        push_triangle(20'h50000 + 20'(number % 2000), 20'h50001 + 20'(number % 2000), 20'h50002 + 20'(number % 2000));
+      end
+    end
+    add_tile(0, 6);
+    wait_drained(60000, "position range");
+    u_scoreboard.gap_watch = 1'b0;
+    $display("FIGURE frames_longest_gap_cycles %0d", u_scoreboard.longest_gap);
+    if (u_scoreboard.longest_gap > 300) begin
+      fail($sformatf("frames: %0d cycles between triangles across the position range", u_scoreboard.longest_gap));
+    end
+  endtask
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  task automatic expect_response(input logic [11:0] address, input bit is_write, input logic [1:0] expected);
+    logic [31:0] data;
+    logic [1:0]  response;
+    if (is_write) begin
+      u_csr.write(address, 32'hFFFF_FFFF, 4'hF, response);
+    end else begin
+      u_csr.read(address, data, response);
+      if (expected == RESP_SLVERR && data !== 32'h0) fail($sformatf("read of %h gave data %h with SLVERR", address, data));
+    end
+    if (response !== expected) begin
+      fail($sformatf("%s of %h answered %b, expected %b", is_write ? "write" : "read", address, response, expected));
+    end
+  endtask
+
+  task automatic run_csr();
+    logic [31:0]     data;
+    logic [31:0]     old;
+    logic [1:0]      read_response;
+    logic [1:0]      write_response;
+    longint unsigned start;
+
+    block_reset();
+    watchdog_cycles = 80000;
+    cycles(200);
+
+    // Reset values
+    expect_register(REG_CTRL, 32'h0);
+    expect_register(REG_PB_BASE_LO, 32'h0);
+    expect_register(REG_PB_BASE_HI, 32'h0);
+    expect_register(REG_LOOKAHEAD, 32'h200);
+    expect_register(REG_STATUS, 32'h1, 32'hFFFF_FFEF);
+    expect_register(REG_ERROR, 32'h0);
+    expect_register(REG_BIST_CTRL, 32'h0);
+    expect_register(REG_BIST_RESULT, 32'h0);
+    expect_register(REG_TRIANGLE_COUNT, 32'h0);
+    expect_register(REG_TILE_COUNT, 32'h0);
+    expect_register(REG_FETCH_COUNT, 32'h0);
+    expect_register(REG_DEMAND_COUNT, 32'h0);
+
+    // Reserved bits
+    write_register(REG_PB_BASE_LO, 32'hFFFF_FFFF);
+    expect_register(REG_PB_BASE_LO, 32'hFFFF_FFE0);
+    write_register(REG_PB_BASE_HI, 32'hFFFF_FFFF);
+    expect_register(REG_PB_BASE_HI, 32'h0000_00FF);
+    write_register(REG_BIST_CTRL, 32'hFFFF_FFFE);
+    expect_register(REG_BIST_CTRL, 32'h0);
+    write_register(REG_ERROR, 32'hFFFF_FFFF);
+    expect_register(REG_ERROR, 32'h0);
+
+    // LOOKAHEAD clamping
+    write_register(REG_LOOKAHEAD, 0);
+    expect_register(REG_LOOKAHEAD, 16);
+    write_register(REG_LOOKAHEAD, 15);
+    expect_register(REG_LOOKAHEAD, 16);
+    write_register(REG_LOOKAHEAD, 16);
+    expect_register(REG_LOOKAHEAD, 16);
+    write_register(REG_LOOKAHEAD, 300);
+    expect_register(REG_LOOKAHEAD, 300);
+    write_register(REG_LOOKAHEAD, 513);
+    expect_register(REG_LOOKAHEAD, 512);
+    write_register(REG_LOOKAHEAD, 1023);
+    expect_register(REG_LOOKAHEAD, 512);
+
+    // Byte strobes
+    write_register(REG_PB_BASE_LO, 32'h1234_5678);
+    u_csr.write(REG_PB_BASE_LO, 32'hAABB_CCDD, 4'b0101, write_response);
+    expect_register(REG_PB_BASE_LO, 32'h12BB_56C0);
+    u_csr.write(REG_PB_BASE_LO, 32'h0000_0000, 4'b0000, write_response);
+    expect_register(REG_PB_BASE_LO, 32'h12BB_56C0);
+    write_register(REG_LOOKAHEAD, 100);
+    u_csr.write(REG_LOOKAHEAD, 32'h0000_0100, 4'b0010, write_response);
+    expect_register(REG_LOOKAHEAD, 32'h164);
+
+    // Unmapped and unaligned addresses
+    expect_response(12'h030, 1'b0, RESP_SLVERR);
+    expect_response(12'h0FC, 1'b0, RESP_SLVERR);
+    expect_response(12'hFFC, 1'b0, RESP_SLVERR);
+    expect_response(12'h001, 1'b0, RESP_SLVERR);
+    expect_response(12'h00E, 1'b0, RESP_SLVERR);
+    expect_response(12'h030, 1'b1, RESP_SLVERR);
+    expect_response(12'h005, 1'b1, RESP_SLVERR);
+    expect_response(12'h00D, 1'b1, RESP_SLVERR);
+    expect_register(REG_PB_BASE_LO, 32'h12BB_56C0);
+    expect_register(REG_LOOKAHEAD, 32'h164);
+
+    // A read and a write of one register in one cycle
+    write_register(REG_LOOKAHEAD, 200);
+    begin
+      bit same;
+      same = 1'b0;
+      for (int attempt = 0; attempt < 6 && !same; attempt++) begin
+        old = (attempt % 2) ? 400 : 200;
+        fork
+          u_csr.write(REG_LOOKAHEAD, (attempt % 2) ? 200 : 400, 4'hF, write_response, 1'b1);
+          u_csr.read(REG_LOOKAHEAD, data, read_response, 1'b1);
+        join
+        if (u_csr.write_edge == u_csr.read_edge) begin
+          same = 1'b1;
+          if (data !== old) fail($sformatf("read in the cycle of a write returned %0d, expected the old %0d", data, old));
+        end
+      end
+      if (!same) fail("csr: the slave never accepted a read and a write in one cycle, so that case is unchecked");
+    end
+
+    // Traffic for the counters, with ENABLE low for a while
+    set_base(40'h00_B000_0000);
+    write_register(REG_LOOKAHEAD, 512);
+    raster_depth = 16;
+    tile_gap_pct = 30;
+    push_strip(20'h00100, 50);
+    add_tile(0, 0);
+    cycles(300);
+    if (tiles_since != 0) fail("csr: a tile was accepted with ENABLE at 0");
+    set_enable(1'b1);
+    for (int tile = 1; tile < 6; tile++) begin
+      push_strip(20'h00100 + 20'(tile * 40), 60 + random_below(100));
+      add_tile(tile, 0);
+    end
+    wait_drained(30000, "csr traffic");
+    set_enable(1'b0);
+    push_strip(20'h00800, 20);
+    add_tile(7, 0);
+    cycles(200);
+    set_enable(1'b1);
+    error_beats[64'(block_address(pb_base_model, 20'h00900) >> 5)] = 1'b1;
+    push_strip(20'h00900, 20);
+    add_tile(8, 0);
+    wait_drained(30000, "csr traffic");
+    wait_reads_done(2000);
+    cycles(20);
+    check_counters();
+
+    // Read-only registers ignore writes
+    read_register(REG_TRIANGLE_COUNT, old);
+    write_register(REG_TRIANGLE_COUNT, 32'h0);
+    write_register(REG_TILE_COUNT, 32'h0);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    write_register(REG_BIST_RESULT, 32'hFFFF_FFFF);
+    expect_register(REG_TRIANGLE_COUNT, old);
+    expect_register(REG_BIST_RESULT, 32'h0);
+
+    // ERROR is write-one-to-clear
+    expect_register(REG_ERROR, 32'h2);
+    write_register(REG_ERROR, 32'h1);
+    expect_register(REG_ERROR, 32'h2);
+    write_register(REG_ERROR, 32'h2);
+    expect_register(REG_ERROR, 32'h0);
+    fetch_error_seen = 1'b0;
+
+    // STATUS during and after a core reset; ERROR and registers are kept
+    error_beats[64'(block_address(pb_base_model, 20'h00A00) >> 5)] = 1'b1;
+    push_strip(20'h00A00, 8);
+    add_tile(9, 0);
+    wait_drained(10000, "csr error");
+    expect_register(REG_ERROR, 32'h2);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cycles(6);
+    read_status(data);
+    if (data[STATUS_CORE_RESET] !== 1'b1 || data[STATUS_IDLE] !== 1'b0) fail($sformatf("csr: STATUS %h during a core reset", data));
+    cycles(20);
+    core_rst_n = 1'b1;
+    start = cycle;
+    read_status(data);
+    if (data[STATUS_CORE_RESET] !== 1'b1 && data[STATUS_DIR_INIT] !== 1'b1) begin
+      fail($sformatf("csr: STATUS %h right after a core reset, %0d cycles after the pin rose", data, cycle - start));
+    end
+    wait_status(STATUS_DIR_INIT, 1'b0, 2000, "directory after a core reset");
+    expect_register(REG_ERROR, 32'h2);
+    expect_register(REG_CTRL, 32'h1);
+    expect_register(REG_LOOKAHEAD, 32'h200);
+    expect_register(REG_TRIANGLE_COUNT, 32'h0);
+    expect_register(REG_TILE_COUNT, 32'h0);
+    expect_register(REG_FETCH_COUNT, 32'h0);
+    expect_register(REG_DEMAND_COUNT, 32'h0);
+    wait_status(STATUS_IDLE, 1'b1, 2000, "idle after a core reset");
+    tile_gap_pct = 0;
+  endtask
+
+  // ==========================================================================
+  // Test selection and verdict
+  // ==========================================================================
+
+  initial begin : main
+    longint unsigned seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_random(seed);
+    $display("NOTE test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":   run_stream("", 1, 0);
+      "quarter":    run_stream("quarter_", 4, 0);
+      "peak":       run_peak();
+      "idle":       run_idle();
+      "evict":      run_evict();
+      "axi":        run_axi();
+      "core_reset": run_core_reset();
+      "reg_reset":  run_reg_reset();
+      "bist":       run_bist();
+      "lookahead":  run_lookahead();
+      "frames":     run_frames();
+      "csr":        run_csr();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // Common end checks
+    wait_drained(20000, "end of run");
+    if (test_name != "csr") begin
+      wait_reads_done(4000);
+      cycles(20);
+      check_error_register();
+      check_counters();
+    end
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    end
+    $finish;
+  end
+
+endmodule
