@@ -1,0 +1,100 @@
+# ============================================================================
+# sim.mk  Simulator rules for the testbench and the X check
+# ============================================================================
+
+VERILATOR ?= verilator
+POPPY     ?= poppy
+
+TB_DIR      := $(BUILD)/tb
+TB_TOP      := amrum_ppf_tb
+TB_FILES    := tb/ppf_tb_pkg.sv tb/ppf_tb_resets.sv tb/ppf_tb_tiles.sv tb/ppf_tb_l2.sv \
+               tb/ppf_tb_raster.sv tb/ppf_tb_scoreboard.sv tb/ppf_tb_csr.sv tb/amrum_ppf_tb.sv
+TB_MODELS   := tb/macros/fakeram7_256x256.sv tb/macros/fakeram_256x128.sv \
+               tb/macros/fakeregfile_64x64.sv tb/macros/fakeregfile_128x64.sv \
+               tb/cells/ICGx2_ASAP7_75t_L.v
+TB_DATA     := $(wildcard tests/cases/*.mem)
+TB_TESTS    := workload quarter peak idle evict axi core_reset reg_reset bist lookahead frames csr
+TB_PERIOD   := 0.952
+TB_THREADS  ?= 2
+
+# One or more runs: make sim TEST="peak csr"
+TEST ?= $(TB_TESTS)
+
+.PHONY: sim sim-build sim-4state xcheck xcheck-netlist
+
+# ----------------------------------------------------------------------------
+# Two-state runs, built as sign-off builds the bench
+# ----------------------------------------------------------------------------
+
+$(TB_DIR)/verilator/sim: $(TB_MODELS) $(RTL_FILES) $(TB_FILES)
+	@mkdir -p $(TB_DIR)/verilator
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP) \
+	    -j $(TB_THREADS) -Mdir $(TB_DIR)/verilator -o sim $^ > $(TB_DIR)/verilator/build.log 2>&1 \
+	    || { grep -m 20 '%Error' $(TB_DIR)/verilator/build.log; exit 1; }
+
+sim-build: $(TB_DIR)/verilator/sim
+
+# A run passes only when its last line is BENCH PASS
+sim: $(TB_DIR)/verilator/sim $(TB_DATA)
+	@failed=0; \
+	for test in $(TEST); do \
+	    start=$$(date +%s.%N); \
+	    $(TB_DIR)/verilator/sim +test=$$test +period_ns=$(TB_PERIOD) > $(TB_DIR)/$$test.log 2>&1; \
+	    last=$$(grep -v '^- ' $(TB_DIR)/$$test.log | tail -1); \
+	    printf '%-11s %6.1f s  %s\n' $$test $$(echo "$$(date +%s.%N) - $$start" | bc) "$$last"; \
+	    [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Four-state runs of the same bench
+# ----------------------------------------------------------------------------
+
+sim-4state: $(TB_MODELS) $(RTL_FILES) $(TB_FILES) $(TB_DATA)
+	@mkdir -p $(TB_DIR)/poppy
+	@failed=0; \
+	for test in $(TEST); do \
+	    start=$$(date +%s.%N); \
+	    $(POPPY) sim $(TB_MODELS) $(RTL_FILES) $(TB_FILES) --top $(TB_TOP) --seed 1 \
+	        +test=$$test +period_ns=$(TB_PERIOD) > $(TB_DIR)/poppy/$$test.log 2>&1; \
+	    status=$$?; \
+	    last=$$(tail -1 $(TB_DIR)/poppy/$$test.log); \
+	    printf '%-11s %6.1f s  %s\n' $$test $$(echo "$$(date +%s.%N) - $$start" | bc) "$$last"; \
+	    [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# X check: no control output unknown after reset, from an all-X start
+# ----------------------------------------------------------------------------
+
+XCHECK_RTL ?= $(RTL_FILES)
+
+xcheck: $(TB_MODELS) $(XCHECK_RTL) tb/xcheck_tb.sv
+	@mkdir -p $(TB_DIR)
+	$(POPPY) sim $(TB_MODELS) $(XCHECK_RTL) tb/xcheck_tb.sv --top xcheck_tb --seed 1 \
+	    +period_ns=$(TB_PERIOD) > $(TB_DIR)/xcheck.log 2>&1; \
+	    status=$$?; tail -3 $(TB_DIR)/xcheck.log; \
+	    [ $$status -eq 0 ] && [ "$$(tail -1 $(TB_DIR)/xcheck.log)" = "XCHECK PASS" ]
+
+# The kit ships cell models for one threshold only; the others differ in the
+# name suffix alone, so copies are renamed into the build folder.
+XCHECK_NETLIST ?= $(FINAL_NETLIST)
+KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+$(TB_DIR)/cells/stamp: $(KIT_CELL_MODELS)
+	@mkdir -p $(TB_DIR)/cells
+	for model in $(KIT_CELL_MODELS); do \
+	    name=$$(basename $$model); \
+	    cp $$model $(TB_DIR)/cells/$$name; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(TB_DIR)/cells/$${name/RVT/LVT}; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(TB_DIR)/cells/$${name/RVT/SLVT}; \
+	done
+	touch $@
+
+xcheck-netlist: $(TB_DIR)/cells/stamp $(TB_MODELS) tb/xcheck_tb.sv
+	@test -n "$(XCHECK_NETLIST)" || { echo "xcheck-netlist: no netlist given (XCHECK_NETLIST)"; exit 1; }
+	$(POPPY) sim -nospecify $(TB_MODELS) $(wildcard $(TB_DIR)/cells/*.v) $(XCHECK_NETLIST) tb/xcheck_tb.sv \
+	    --top xcheck_tb --seed 1 +period_ns=$(TB_PERIOD) > $(TB_DIR)/xcheck_netlist.log 2>&1; \
+	    status=$$?; tail -3 $(TB_DIR)/xcheck_netlist.log; \
+	    [ $$status -eq 0 ] && [ "$$(tail -1 $(TB_DIR)/xcheck_netlist.log)" = "XCHECK PASS" ]

@@ -1,0 +1,80 @@
+# ============================================================================
+# tools.mk  Tool commands, synthesis and equivalence rules
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+# Other files name the steps, not the tools: SYN, PNR, SIM and EQUIV.
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+SYN     ?= $(GATESYN)
+PNR     ?= $(LAYPNR)
+SIM     ?= $(POPPY)
+EQUIV   ?= $(EQCHECK)
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+export PLATFORM_DIR
+
+# Kit views at the slow corner, every threshold that the layout may use
+KIT_LIBS := $(foreach vt,LVT SLVT RVT, \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64,$(LIB_DIR)/$(macro).lib)
+
+TOOL_VERSIONS := $(shell $(GATESYN) --version; $(EQCHECK) --version)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYN_LOG := $(SYN_DIR)/synth.log
+
+$(SYN_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(TOOL_VERSIONS))
+
+$(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
+	$(GATESYN) tools/synth.tcl $(SYN_DIR) $(THREADS) $(SDC_FUNC) flat -- $(RTL_FILES) > $(SYN_LOG) 2>&1 \
+	    || { tail -20 $(SYN_LOG); exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(SYN_LOG)
+
+# Cell count by unit, from a run that keeps the units' hierarchy
+$(SYN_UNITS_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(TOOL_VERSIONS))
+
+$(SYN_UNITS_DIR)/cells.txt: $(SYN_UNITS_DIR)/inputs.sha256
+	$(GATESYN) tools/synth.tcl $(SYN_UNITS_DIR) $(THREADS) $(SDC_FUNC) units -- $(RTL_FILES) \
+	    > $(SYN_UNITS_DIR)/synth.log 2>&1 || { tail -20 $(SYN_UNITS_DIR)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# A run named NAME proves $(EQUIV_NETLIST_NAME) against the RTL. eqcheck
+# refuses a path through a link and inputs in its working folder, so it runs
+# in the real build folder with its inputs one folder below.
+.PRECIOUS: $(BUILD)/equiv/%/inputs.sha256
+
+$(BUILD)/equiv/%/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) $(EQUIV_NETLIST_$*) $(SYN_NETLIST) tools/equiv_job.tcl,$(TOOL_VERSIONS))
+
+$(BUILD)/equiv/%/pass: $(BUILD)/equiv/%/inputs.sha256 $(SYN_NETLIST)
+	@test -n "$(EQUIV_NETLIST_$*)" || { echo "equivalence run $* has no netlist"; exit 1; }
+	rm -f $@
+	$(eval work := $(realpath $(BUILD))/equiv/$*)
+	rm -rf $(work)/in && mkdir -p $(work)/in
+	$(GATESYN) ref --top amrum_ppf $(addprefix --lib ,$(KIT_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	    --ignore-assertions -o $(work)/in/reference.v --findings $(work)/in/reference.findings \
+	    $(RTL_FILES) > $(work)/reference.log 2>&1 || { tail -20 $(work)/reference.log; exit 1; }
+	tclsh tools/equiv_job.tcl $(work) $(EQUIV_NETLIST_$*) $(SYN_DIR)/hints $(KIT_LIBS) $(MACRO_LIBS)
+	cd $(work) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep 'Verdict' $(work)/run.log
+	touch $@
