@@ -1,0 +1,118 @@
+# ============================================================================
+# Makefile  Build, check and sign-off targets of amrum_ppf
+# ============================================================================
+
+SHELL   := /bin/bash
+DESIGN  := amrum_ppf
+BUILD   := build
+THREADS ?= 4
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC  := constraints/amrum_ppf_func.sdc
+SDC_SHIFT := constraints/amrum_ppf_shift.sdc
+SIGNOFF   := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+
+SYN_DIR       := $(BUILD)/syn
+SYN_NETLIST   := $(SYN_DIR)/$(DESIGN).v
+SYN_UNITS_DIR := $(SYN_DIR)/units
+
+# Checks that CI runs on the sources; mutants join once the bench passes
+BENCH_CHECKS ?= lock,design,bench
+
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-units floorplan place route early bench check-floorplan \
+        flow-check equiv equiv-flow ci signoff FORCE
+FORCE:
+
+all: synth
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+
+# A stage's stamp holds the hashes of its inputs and settings, and is
+# rewritten only when they change. A stage depends on its stamp alone, so a
+# fresh checkout with the same content reuses the stages in build/.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+include $(wildcard tools/sim.mk flow/flow.mk model/model.mk)
+
+synth: $(SYN_NETLIST)
+
+synth-units: $(SYN_UNITS_DIR)/cells.txt
+
+floorplan: $(FLOORPLAN_DEF)
+	@test -n "$(FLOORPLAN_DEF)" || { echo "flow/flow.mk sets no FLOORPLAN_DEF"; exit 1; }
+
+place: $(PLACED_DEF)
+	@test -n "$(PLACED_DEF)" || { echo "flow/flow.mk sets no PLACED_DEF"; exit 1; }
+
+route: $(ROUTED_DEF)
+	@test -n "$(ROUTED_DEF)" || { echo "flow/flow.mk sets no ROUTED_DEF"; exit 1; }
+
+# The flow reaches detailed routing, or stops at placement while its later
+# stages are not written.
+FLOW_LAST_STAGE := $(if $(ROUTED_DEF),route,place)
+FLOW_LAST_DEF   := $(or $(ROUTED_DEF),$(PLACED_DEF))
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
+
+early: $(PLACED_DEF)
+	@test -n "$(PLACED_DEF)" || { echo "flow/flow.mk sets no PLACED_DEF"; exit 1; }
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(BUILD)/signoff_early
+
+check-floorplan: $(PLACED_DEF)
+	@test -n "$(CHECK_FLOORPLAN)" || { echo "flow/flow.mk sets no CHECK_FLOORPLAN"; exit 1; }
+	$(CHECK_FLOORPLAN)
+
+flow-check: $(FLOW_LAST_DEF)
+	@test -n "$(CHECK_FLOW)" || { echo "flow/flow.mk sets no CHECK_FLOW"; exit 1; }
+	$(CHECK_FLOW)
+
+EQUIV_NETLIST_synth := $(SYN_NETLIST)
+EQUIV_NETLIST_flow   = $(FINAL_NETLIST)
+
+equiv: $(BUILD)/equiv/synth/pass
+
+equiv-flow: $(BUILD)/equiv/flow/pass
+	@test -n "$(FINAL_NETLIST)" || { echo "flow/flow.mk sets no FINAL_NETLIST"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# CI and sign-off
+# ----------------------------------------------------------------------------
+
+# CI runs the bench on the sources, the flow as far as it goes, the flow's own
+# judgement of its reports, the constraints and floorplan checks on the
+# placed design, and equivalence on the flow's last netlist. Every step runs
+# even when an earlier one fails.
+CI_STEPS        = bench $(FLOW_LAST_STAGE) flow-check early check-floorplan equiv-flow
+
+ci:
+	@passed=0; failed=; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	echo "$$passed passed, $$(echo $$failed | wc -w) failed"; \
+	[ -z "$$failed" ]
+
+# A whole sign-off run, after the flow has rebuilt every stage to GDS and the
+# project's own checks have run.
+signoff: $(SYN_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_EXTRAS)
+	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "flow/flow.mk sets no FINAL_DEF or FINAL_GDS"; exit 1; }
+	$(SIGNOFF)

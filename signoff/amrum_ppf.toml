@@ -1,0 +1,81 @@
+# ============================================================================
+# amrum_ppf.toml  Sign-off configuration of amrum_ppf
+# ============================================================================
+
+include = "signoff/amrum_ppf.limits.toml"
+design  = "design.json"
+
+# A whole run at about 90,000 cells takes some of the tools close to their
+# time-outs on this machine.
+patience = 2
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/syn/amrum_ppf.v"
+def   = "build/pnr/results/asap7/amrum_ppf/base/6_final.def"
+gds   = "build/pnr/results/asap7/amrum_ppf/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/amrum_ppf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/amrum_ppf_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros and cell models
+# ----------------------------------------------------------------------------
+
+# The kit ships the views. The behavioural models are the project's own,
+# with the LEF's pins and no OR on write.
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# The integrated clock gate has no model that its Liberty gives.
+[sim]
+models = ["tb/cells/ICGx2_ASAP7_75t_L.v"]
+
+# ----------------------------------------------------------------------------
+# Scan and crossings
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*", "scan_en"]
+stage  = "layout"
+reason = "the scan flops are swapped in and the 16 chains stitched after placement, so the RTL and the synthesized netlist have no scan path; both are compared in functional mode"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each synchronized by two flops in every clock domain that it resets"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "warm_end_ns"
