@@ -30,7 +30,7 @@ module ppf_mbist #(
   localparam int WINDOW_GROUP = NUM_BANKS;
   localparam int DRAIN_CYCLES = 4;
 
-  // Result bits that belong to a bank this build does not have
+  // Result bits of the banks that this build has and of the window group
   localparam logic [27:0] RESULT_MASK = {4'hF, 24'((64'd1 << (4 * NUM_BANKS)) - 64'd1)};
 
   // ==========================================================================

@@ -217,7 +217,7 @@ module ppf_read_master (
   assign beat_is_list = beat_id[5];
 
   // Beats of stale or unknown IDs, and every beat during a core reset, are
-  // accepted and dropped; their last beat still frees the ID.
+  // accepted and dropped. Their last beat still frees the ID.
   assign beat_drop = core_reset | ~outstanding[beat_id];
 
   assign list_r_valid = beat_valid & ~beat_drop & beat_is_list;

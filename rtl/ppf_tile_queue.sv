@@ -45,8 +45,9 @@ module ppf_tile_queue (
 
   assign accept = tile_valid & tile_ready;
 
-  // A tile after a last-tile flag, after a core reset or after BIST finds
-  // the directory initialized already, so only a base change needs a flush.
+  // A base change needs a flush only while the directory holds the previous
+  // tile's blocks, which it does not after a last-tile flag, a core reset or
+  // BIST.
   assign flush_before = previous_valid & ~previous_last & (pb_base != previous_base);
 
   always_ff @(posedge clk) begin
