@@ -2,23 +2,9 @@
 -- dir_pipeline.m  Directory pipeline of the slices, cycle by cycle
 -- ============================================================================
 
--- One rule is one core_clk cycle. Sizes and variants are -D switches to
--- the preprocessor. BANK_COUNT and SET_COUNT give the slices and their
--- sets, TABLE_SIZE the evicted-in-use entries. Corner k of a triangle lies
--- in bank k, and block numbers are local to their bank. Set 0 of a bank
--- holds three blocks and set 1 one block. With one set the blocks and the
--- ways are scalarsets, so that symmetry reduction applies.
---
--- SCRUB keeps last-seen positions behind the head until a scrub clears
--- them, with BEHIND_LIMIT positions told apart. Without it a way dies as the
--- head passes, which is what the scrub gives as long as no position aliases.
---
--- The variants, each of which must make a check fail:
---   ONE_BYPASS     the lookup bypasses only the newest update
---   FREE_ONE       in-use ways are eligible while one table entry is free
---   NO_HEAD_GUARD  the tail may take a way that the head triangle references
---   LATE_EIU       an eviction in use reaches the table one cycle later
---   NO_SCRUB       the slices never scrub
+-- One rule is one core_clk cycle. Corner k of a triangle lies in bank k,
+-- and block numbers are local to their bank. With one set per bank the
+-- blocks and ways are scalarsets, so that symmetry reduction applies.
 
 #ifndef BANK_COUNT
 #define BANK_COUNT 1
@@ -351,9 +337,10 @@ begin
   endif;
 end;
 
--- Positions are kept relative to the head. They stop at -BEHIND, and the
--- alias check runs on the merged view, because an RF word may be stale
--- behind an update that is still on its way.
+-- Positions are kept relative to the head. Without SCRUB a way dies as the
+-- head passes, which is what the scrub gives while no position aliases.
+-- With SCRUB a position stops at -BEHIND, and the alias check runs on the
+-- merged view, because an RF word may be stale behind an update on its way.
 procedure age(var f: WayFields);
 begin
   if f.valid & f.live then
@@ -581,7 +568,11 @@ begin
       s := set_of(b);
       switch head[k].st
       case H_IDLE:
+#ifdef NO_TABLE_CHECK
+        if false then
+#else
         if in_eiu(k, b) then
+#endif
           issue := false;
           demand[k] := true;
           w := view(k, s);
@@ -627,7 +618,7 @@ begin
           x := t.way[k];
         endif;
         w := current(k, s);
-        if !w[x].valid | w[x].tag != t.blk[k] then
+        if pending[k][s][x] | !w[x].valid | w[x].tag != t.blk[k] then
           error "head read a block that its triangle does not reference";
         endif;
       endif;

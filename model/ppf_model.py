@@ -19,6 +19,7 @@ FETCH_IDS = 32
 LIST_IDS = 4
 LIST_BURST_BEATS = 8
 EIU_ENTRIES = 16
+FIRST_USE_DEPTH = 8
 
 
 # ----------------------------------------------------------------------------
@@ -155,8 +156,9 @@ class RateModel:
     # the R channel carries one beat per cycle.
 
     def __init__(self, tiles, entries, banks, latency, credit_interval=1, lookahead=WINDOW_SLOTS,
-                 credit_depth=16):
+                 credit_depth=16, first_use_depth=FIRST_USE_DEPTH):
         self.banks = banks
+        self.first_use_depth = first_use_depth
         self.latency = latency
         self.credit_interval = credit_interval
         self.lookahead = lookahead
@@ -205,6 +207,7 @@ class RateModel:
         head = 0
         head_busy_until = 0
         demand_waiting = {}
+        first_use = [0] * banks
         credits = 0
         credit_phase = 0
         leave_cycle = [None] * self.total
@@ -269,6 +272,7 @@ class RateModel:
             eiu = [entry for entry in eiu if entry[1] >= head]
 
             # head
+            head_banks = set()
             if cycle >= head_busy_until and head < tail:
                 blocks = corners[head]
                 ready = True
@@ -301,6 +305,7 @@ class RateModel:
                     per_bank = collections.Counter(
                         bank_of(b, banks) for b in set(blocks) if b in location)
                     head_busy_until = cycle + max(per_bank.values() or [1])
+                    head_banks = {bank_of(b, banks) for b in blocks}
                     for block in blocks:
                         uses = window_uses[block]
                         while uses and uses[0] <= head:
@@ -308,6 +313,11 @@ class RateModel:
                         demand_waiting.pop((head, block), None)
                     leave_cycle[head] = cycle
                     head += 1
+
+            # first-use writes take the next-use RF port when the head leaves it free
+            for bank in range(banks):
+                if bank not in head_banks and first_use[bank]:
+                    first_use[bank] -= 1
 
             # tail
             if cycle < tail_busy_until:
@@ -327,6 +337,12 @@ class RateModel:
             misses = [b for b in distinct if b not in location]
             if fetch_ids_busy + len(misses) > FETCH_IDS:
                 stats["tail_wait_fetch_id"] += 1
+                continue
+
+            fresh = collections.Counter(
+                bank_of(b, banks) for b in distinct if b not in location or not window_uses[b])
+            if any(first_use[bank] + number > self.first_use_depth for bank, number in fresh.items()):
+                stats["tail_wait_first_use"] += 1
                 continue
 
             eiu_free = EIU_ENTRIES - len(eiu)
@@ -381,6 +397,8 @@ class RateModel:
                 ar_queue.append(("fetch", (key, way), 1))
                 stats["fetches"] += 1
 
+            for bank, number in fresh.items():
+                first_use[bank] += number
             for block in distinct:
                 window_uses[block].append(tail)
             per_bank = collections.Counter(bank_of(b, banks) for b in distinct)
@@ -402,10 +420,12 @@ def best_window(leave_cycle, span=1000):
     return best
 
 
-def measure(tiles, entries, banks, latency, credit_interval=1):
+def measure(tiles, entries, banks, latency, credit_interval=1, first_use_depth=FIRST_USE_DEPTH,
+            lookahead=WINDOW_SLOTS):
     # Warm-up ends when the window is full and as many blocks have been
     # allocated as staging holds
-    model = RateModel(tiles, entries, banks, latency, credit_interval)
+    model = RateModel(tiles, entries, banks, latency, credit_interval, lookahead=lookahead,
+                      first_use_depth=first_use_depth)
     leave_cycle, staging_turned, stats = model.run()
     total = len(leave_cycle)
     warm = max(WINDOW_SLOTS, staging_turned if staging_turned is not None else total)
@@ -442,6 +462,23 @@ def command_hash(args):
     return 1 if failures else 0
 
 
+def command_grid(args):
+    # Both triangles of every quad of 64 grid rows, from an arbitrary start
+    print("%-6s %s" % ("width", " ".join("%d banks" % banks for banks in range(3, 7))))
+    for width in args.width:
+        shares = []
+        for banks in range(3, 7):
+            spread = 0
+            total = 0
+            for i in range(args.start, args.start + 64 * width):
+                for trio in ((i, i + width, i + 1), (i + 1, i + width, i + width + 1)):
+                    total += 1
+                    spread += len({bank_of(x, banks) for x in trio}) == 3
+            shares.append("%6.0f%%" % (100.0 * spread / total))
+        print("%-6d %s" % (width, " ".join(shares)))
+    return 0
+
+
 def command_stream(args):
     tiles, entries = read_case(args.tiles, args.list)
     errors = frozenset(int(a, 16) for a in args.error_address)
@@ -452,16 +489,18 @@ def command_stream(args):
 
 def command_rate(args):
     tiles, entries = read_case(args.tiles, args.list)
-    print("%-6s %-8s %-10s %-10s %-10s %-12s %-9s %-9s %-7s %-7s" % (
-        "banks", "latency", "sustained", "best_1k", "warm_tri", "warm_cycle", "fetches", "demand", "split", "eiu"))
+    print("%-6s %-8s %-10s %-10s %-10s %-12s %-9s %-9s %-7s %-7s %-9s" % (
+        "banks", "latency", "sustained", "best_1k", "warm_tri", "warm_cycle", "fetches", "demand", "split", "eiu",
+        "first_use"))
     for banks in args.banks:
         for latency in args.latency:
-            result = measure(tiles, entries, banks, latency, args.credit_interval)
+            result = measure(tiles, entries, banks, latency, args.credit_interval, args.first_use_depth,
+                             args.lookahead)
             stats = result["stats"]
-            print("%-6d %-8d %-10.0f %-10d %-10d %-12d %-9d %-9d %-7d %-7d" % (
+            print("%-6d %-8d %-10.0f %-10d %-10d %-12d %-9d %-9d %-7d %-7d %-9d" % (
                 banks, latency, result["per_kcycle"], result["best_kcycle"], result["warm_triangle"],
                 result["warm_cycle"], stats["fetches"], stats["demand_reads"], stats["tail_split"],
-                stats["evicted_in_use"]))
+                stats["evicted_in_use"], stats["tail_wait_first_use"]))
     return 0
 
 
@@ -471,6 +510,10 @@ def main():
 
     hash_parser = commands.add_parser("hash")
     hash_parser.add_argument("--rejected", action="store_true")
+
+    grid_parser = commands.add_parser("grid")
+    grid_parser.add_argument("--width", type=int, nargs="+", default=[16, 17, 33, 58, 62, 64])
+    grid_parser.add_argument("--start", type=int, default=0x21340)
 
     stream_parser = commands.add_parser("stream")
     stream_parser.add_argument("tiles")
@@ -484,9 +527,11 @@ def main():
     rate_parser.add_argument("--banks", type=int, nargs="+", default=[3, 4, 5, 6])
     rate_parser.add_argument("--latency", type=int, nargs="+", default=[40])
     rate_parser.add_argument("--credit-interval", type=int, default=1)
+    rate_parser.add_argument("--first-use-depth", type=int, default=FIRST_USE_DEPTH)
+    rate_parser.add_argument("--lookahead", type=int, default=WINDOW_SLOTS)
 
     args = parser.parse_args()
-    handlers = {"hash": command_hash, "stream": command_stream, "rate": command_rate}
+    handlers = {"hash": command_hash, "grid": command_grid, "stream": command_stream, "rate": command_rate}
     return handlers[args.command](args)
 
 

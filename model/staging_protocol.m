@@ -2,16 +2,6 @@
 -- staging_protocol.m  Staging protocol of one set, message level
 -- ============================================================================
 
--- Sizes and variants are -D switches to the preprocessor. The variants,
--- each of which must make a check fail:
---   EVICT_PENDING    victim choice ignores the pending flag
---   NO_DEMAND_LOCK   a demand hit does not lock its way
---   NO_EIU           an eviction in use is not recorded
---   DEMAND_ALLOCATE  a demand miss allocates a way instead of reading through
---   RESET_FORGETS    a core reset forgets outstanding IDs
---   FLUSH_KEEP       the directory init after a flush leaves the ways valid
---   HEAD_SKIP        the head may send the second triangle while the first waits
-
 #ifndef WINDOW_SIZE
 #define WINDOW_SIZE 3
 #endif
