@@ -3,3 +3,6 @@ syn_trial,c7c7fcf,synthesis,-29,,,,,17326,113935,NUM_BANKS 6; RTL uncommitted (c
 syn_trial_nb5,c7c7fcf,synthesis,-23,,,,,15870,102822,NUM_BANKS 5 in a scratch copy of the same RTL; estimate at SS; SLVT 8.9%
 syn_trial_nb4,c7c7fcf,synthesis,-24,,,,,14244,89810,NUM_BANKS 4 in a scratch copy of the same RTL; estimate at SS; SLVT 7.4%
 syn_trial_nb3,c7c7fcf,synthesis,-19,,,,,12783,78754,NUM_BANKS 3 in a scratch copy of the same RTL; estimate at SS; SLVT 8.4%; nearest to 88000 placed instances
+place_r1,c7c7fcf,placement,-72.5,-1089.6,12.0,5229,,20453,125910,NUM_BANKS 6 netlist b806be1aec77 (111207 cells); stock placement without setup repair; H/W 0.92; 135318 placed instances; RTL and flow uncommitted; SS with ideal clocks; overflow is global route tracks
+place_r2,c7c7fcf,placement,0,0,11.8,4008,,20562,127662,NUM_BANKS 6 netlist 0959231fdd76 (112799 cells); trial N: setup repair after resize; H/W 1.1; notch column 16 um; own scan_en tree; 40% density within 40 um of the notch corner; worst slack +54.1 ps; 137265 placed instances
+place_r3,a2387b0,placement,0,0,11.9,1168,,15268,86592,NUM_BANKS 3 netlist 34a0aa80e7d0 (79616 cells); H/W 1.3; clock gate test enables on scan_mode; worst slack +51.3 ps; 93409 placed instances; floorplan check passes; flow uncommitted

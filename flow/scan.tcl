@@ -1,0 +1,371 @@
+# ============================================================================
+# scan.tcl  Scan flop swap and chain stitching
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scan twins
+# ----------------------------------------------------------------------------
+
+# Returns {scan_master output_inverter} for a flop master, or "" for any other
+# cell. The scan flops have only QN, so a flop with a Q output gets an
+# inverter behind its twin.
+proc scan_twin {master} {
+    if {[regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} $master -> edge size vt]} {
+        return [list SDF${edge}x${size}_ASAP7_75t_$vt ""]
+    }
+    if {[regexp {^DFF([HL])Qx4_ASAP7_75t_(\w+)$} $master -> edge vt]} {
+        return [list SDF${edge}x4_ASAP7_75t_$vt INVx2_ASAP7_75t_$vt]
+    }
+    return ""
+}
+
+# ----------------------------------------------------------------------------
+# Swap, after the floorplan
+# ----------------------------------------------------------------------------
+
+# Each flop is rebuilt under its own name, with D, CLK and its output on the
+# old nets and SE on scan_en. SI stays open until the chains are stitched.
+proc scan_swap {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    set inverters 0
+    set others {}
+
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set twin [scan_twin [$master getName]]
+        if {$twin eq ""} {
+            if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                lappend others [$inst getName]
+            }
+            continue
+        }
+        lassign $twin twin_name inverter_name
+
+        set name [$inst getName]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set nets [[$iterm getMTerm] getName] $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block [$db findMaster $twin_name] $name]
+
+        [$scan findITerm D] connect [dict get $nets D]
+        [$scan findITerm CLK] connect [dict get $nets CLK]
+        [$scan findITerm SE] connect $scan_enable
+        if {$inverter_name eq ""} {
+            if {[dict exists $nets QN]} {
+                [$scan findITerm QN] connect [dict get $nets QN]
+            }
+        } else {
+            set inner [odb::dbNet_create $block ${name}_qn]
+            [$scan findITerm QN] connect $inner
+            set inverter [odb::dbInst_create $block [$db findMaster $inverter_name] ${name}_q]
+            [$inverter findITerm A] connect $inner
+            if {[dict exists $nets Q]} {
+                [$inverter findITerm Y] connect [dict get $nets Q]
+            }
+            incr inverters
+        }
+        incr swapped
+    }
+
+    # The clock gates that synthesis added have their test enable tied low.
+    # They take scan_mode like the wrappers' gates, or their registers
+    # would shift only while the functional enable happens to be high.
+    set test_mode [[$block findBTerm scan_mode] getNet]
+    set gates 0
+    set clock_gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend clock_gates $inst
+        }
+    }
+    foreach inst $clock_gates {
+        set enable [$inst findITerm SE]
+        set tied [$enable getNet]
+        if {$tied eq "NULL" || [llength [$tied getBTerms]] > 0} {
+            continue
+        }
+        set driver ""
+        foreach iterm [$tied getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+            continue
+        }
+        $enable disconnect
+        $enable connect $test_mode
+        incr gates
+        set loads 0
+        foreach iterm [$tied getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $tied
+        }
+    }
+
+    puts "scan  $swapped flops swapped, $inverters with an output inverter, $gates clock gates on scan_mode"
+    if {[llength $others] > 0} {
+        utl::error FLW 930 "[llength $others] flops have no scan twin, first [lindex $others 0]."
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Stitch, after global placement
+# ----------------------------------------------------------------------------
+
+# Clock port behind a clock pin, through buffers, inverters and clock gates
+proc scan_clock_root {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# Position on a Hilbert curve over an n by n grid
+proc hilbert_index {n x y} {
+    set index 0
+    for {set s [expr {$n / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
+        set rx [expr {($x & $s) > 0}]
+        set ry [expr {($y & $s) > 0}]
+        set index [expr {$index + $s * $s * ((3 * $rx) ^ $ry)}]
+        if {$ry == 0} {
+            if {$rx == 1} {
+                set x [expr {$n - 1 - $x}]
+                set y [expr {$n - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+proc scan_stitch {} {
+    set block [ord::get_db_block]
+    set chain_count $::env(SCAN_CHAINS)
+    set first_stage $::env(SCAN_SYNC_FIRST_STAGE)
+    set bbox [$block getDieArea]
+    set grid 4096
+
+    # Scan flops by clock domain, in Hilbert order of their places
+    set domains {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {![$inst isPlaced]} {
+            utl::error FLW 931 "Scan flop [$inst getName] is not placed."
+        }
+        set root [scan_clock_root [$inst findITerm CLK]]
+        if {$root eq ""} {
+            utl::error FLW 932 "No clock port found behind [$inst getName]."
+        }
+        lassign [$inst getLocation] x y
+        set gx [expr {int(($grid - 1) * ($x - [$bbox xMin]) / double([$bbox dx]))}]
+        set gy [expr {int(($grid - 1) * ($y - [$bbox yMin]) / double([$bbox dy]))}]
+        dict lappend domains $root [list [hilbert_index $grid $gx $gy] $inst]
+    }
+
+    # Chains per domain in proportion to its flops, at least one each
+    set total 0
+    dict for {root flops} $domains {
+        incr total [llength $flops]
+    }
+    set shares {}
+    set assigned 0
+    dict for {root flops} $domains {
+        set exact [expr {double($chain_count) * [llength $flops] / $total}]
+        set count [expr {max(1, int($exact))}]
+        dict set shares $root $count
+        lappend remainders [list [expr {$exact - $count}] $root]
+        incr assigned $count
+    }
+    foreach item [lsort -real -decreasing -index 0 $remainders] {
+        if {$assigned >= $chain_count} {
+            break
+        }
+        set root [lindex $item 1]
+        dict incr shares $root
+        incr assigned
+    }
+    if {$assigned != $chain_count} {
+        utl::error FLW 933 "$assigned chains planned for $chain_count scan ports."
+    }
+
+    # Cut each domain's curve into chains of equal length
+    set chains {}
+    dict for {root flops} $domains {
+        set flops [lsort -integer -index 0 $flops]
+        set count [dict get $shares $root]
+        set size [llength $flops]
+        for {set c 0} {$c < $count} {incr c} {
+            set first [expr {$c * $size / $count}]
+            set last [expr {($c + 1) * $size / $count - 1}]
+            set chain {}
+            foreach item [lrange $flops $first $last] {
+                lappend chain [lindex $item 1]
+            }
+
+            # Start at the end nearer the west edge, where the ports are
+            if {[lindex [[lindex $chain end] getLocation] 0] < [lindex [[lindex $chain 0] getLocation] 0]} {
+                set chain [lreverse $chain]
+            }
+
+            # A synchronizer's first stage never drives a scan output
+            set end [expr {[llength $chain] - 1}]
+            for {set k $end} {$k >= 0} {incr k -1} {
+                if {![string match $first_stage [[lindex $chain $k] getName]]} {
+                    break
+                }
+            }
+            if {$k < 0} {
+                utl::error FLW 934 "A chain in $root holds only synchronizer first stages."
+            }
+            if {$k != $end} {
+                set keeper [lindex $chain $k]
+                set chain [concat [lreplace $chain $k $k] [list $keeper]]
+            }
+
+            set start_y [lindex [[lindex $chain 0] getLocation] 1]
+            lappend chains [list $start_y $root $chain]
+        }
+    }
+
+    # Ports in index order from south to north take the chains by start
+    set index 0
+    foreach entry [lsort -integer -index 0 $chains] {
+        lassign $entry start_y root chain
+        set scan_in [$block findBTerm "scan_in\[$index\]"]
+        set scan_out [$block findBTerm "scan_out\[$index\]"]
+        if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+            utl::error FLW 935 "Port scan_in or scan_out \[$index\] is missing."
+        }
+
+        set previous [$scan_in getNet]
+        foreach inst $chain {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+
+        # The chain end replaces the tie that held the output low
+        set tied [$scan_out getNet]
+        $scan_out disconnect
+        $scan_out connect $previous
+        set loads 0
+        foreach iterm [$tied getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0 && [llength [$tied getBTerms]] == 0} {
+            foreach iterm [$tied getITerms] {
+                set inst [$iterm getInst]
+                $iterm disconnect
+                if {[string match TIE* [[$inst getMaster] getName]]} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+            odb::dbNet_destroy $tied
+        }
+
+        puts [format "scan  chain %2d  %-9s %5d flops" $index $root [llength $chain]]
+        incr index
+    }
+
+    # scan_en tree: leaf buffers drive runs of flops along the curve, and
+    # each upper level drives runs of the level below, up to one root on the
+    # port. The tree is kept from the repairs, which would chain it for slew.
+    set order {}
+    dict for {root flops} $domains {
+        lappend order {*}$flops
+    }
+    set level [scan_enable_level [lsort -integer -index 0 $order] SE $::env(SCAN_ENABLE_LEAF_FANOUT) \
+        BUFx4_ASAP7_75t_L scan_en_0]
+    set tree $level
+    set depth 1
+    while {[llength $level] > 1} {
+        set level [scan_enable_level $level A $::env(SCAN_ENABLE_BRANCH_FANOUT) BUFx8_ASAP7_75t_L scan_en_$depth]
+        lappend tree {*}$level
+        incr depth
+    }
+    set root [lindex $level 0 1]
+    [$root findITerm A] connect [[$block findBTerm scan_en] getNet]
+    foreach item $tree {
+        set buffer [lindex $item 1]
+        $buffer setDoNotTouch 1
+        [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    }
+    puts "scan  scan_en tree of [llength $tree] buffers in $depth levels"
+
+    # The buffers that placement put on scan_en and on the scan ports now
+    # drive nothing.
+    eliminate_dead_logic
+}
+
+# One level of the scan_en tree. Takes {curve_index inst} items in curve
+# order, gives each run of fanout items a buffer placed at their centre, and
+# returns the buffers as items of the next level.
+proc scan_enable_level {items pin fanout master prefix} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set buffers {}
+    for {set first 0} {$first < [llength $items]} {incr first $fanout} {
+        set run [lrange $items $first [expr {$first + $fanout - 1}]]
+        set count [llength $buffers]
+        set net [odb::dbNet_create $block ${prefix}_$count]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] ${prefix}_buffer_$count]
+        [$buffer findITerm Y] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach item $run {
+            set inst [lindex $item 1]
+            set iterm [$inst findITerm $pin]
+            $iterm disconnect
+            $iterm connect $net
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $buffer setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers [list [lindex $run 0 0] $buffer]
+    }
+    return $buffers
+}

@@ -1,0 +1,19 @@
+# ============================================================================
+# layout_image.tcl  Picture of a placed stage
+# ============================================================================
+
+foreach lef $::env(IMAGE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Cells, macros and pins on top of the die outline. The supply nets, rails
+# and fill would hide the rows and channels, so they stay off.
+save_image -width $::env(IMAGE_WIDTH) \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {Nets/Clock false} \
+    -display_option {{Misc/Scale bar} true} \
+    -display_option {{Misc/Detailed view} true} \
+    $::env(IMAGE_PNG)
