@@ -215,8 +215,12 @@ valid and lies between the head and the last-seen position. An in-use way
 without a trusted next use therefore ranks as used at the head. L1b compares
 the keys pairwise, ties going to the lower way, and L2 picks the eligible way
 that beats every other eligible way. A way is eligible unless it is pending,
-locked by a demand hit, referenced by the head's two triangles, or in use
-while the slice holds no table reservation (section 3).
+locked by a demand hit, or referenced by the head's two triangles. A way in
+use is eligible only while the slice holds a table reservation (section 3)
+and the lookup lies less than 64 slots ahead of the head. A lookup farther
+ahead waits for a way instead, because every reference that an evicted block
+leaves in the window costs the head an L2 round trip, while a wait far ahead
+of the head costs nothing. The distance is taken in L1a and registered.
 
 The head position in a slice lags the head by up to two cycles. A lag only
 makes ways look in use longer, which is safe.
@@ -241,14 +245,36 @@ Demand miss         Reported, nothing allocated
 Scrub               Live bit cleared in every way last seen behind the head
 =================== =================================================================
 
+Every lookup also clears the live bit of each other way of its set whose
+last-seen position lies behind the head, in the same RF 1 write. The write
+data carries a live bit per way, so a single masked write sets the
+referenced way and clears the dead ones.
+
 2.6 Scrub
 ---------
 
-A scrub reads RF 1 of the next set in turn and clears the live bit of every
-way whose last-seen position lies 1,024 or more slots from the head. A slice
-scrubs in a free L0 cycle once 32 cycles have passed since its last scrub,
-and forces a scrub, holding lookups for one cycle, at 63. Every set is thus
-scrubbed within 64 × 64 cycles.
+A dead way is one whose live bit is set while its last-seen position lies
+1,024 or more slots from the head. Its position would alias into the window
+once the head has moved 8,192 − 1,024 = 7,168 slots past it, so its live bit
+must be cleared before then.
+
+The slice clears dead ways in sweeps of at least 2,048 cycles. A covered flag
+per set is set when a lookup or a scrub of that set reaches L0, and all 64
+flags are cleared when a sweep starts. A lookup reads the whole RF 1 word
+and clears the dead ways of its set itself (section 2.5), so a set that a
+lookup visited needs no scrub in that sweep. A scrub reads RF 1 of the
+lowest set not yet covered and clears its dead ways. Scrubs take free L0
+cycles, never two in a row, because the registered set number cannot yet
+exclude the scrub of the previous cycle. In the last 256 cycles of a sweep a
+scrub is forced, holding lookups for that cycle. A sweep whose count has run
+out while a set is still uncovered stays open, with scrubs forced, until
+every set is covered.
+
+A way that dies during one sweep is cleared by the end of the next, within
+2 × 2,048 cycles and the rare cycles by which demands hold a sweep open. The
+head moves at most one slot a cycle, so at least 3,000 slots are left to
+spare. At one triangle per cycle with every set visited by lookups, no
+lookup cycle is spent on scrubs.
 
 2.7 Queues
 ----------
@@ -257,7 +283,16 @@ Allocations queue their fetch request (set, way, tag) in the slice for the
 fetch unit, and first uses queue their position for RF 2. Both queues hold 8
 entries. A lookup can still push into a queue from L0, L1a, L1b, L2 and its
 own acceptance, so a lookup is accepted only while both queues hold at most 3
-entries. The first-use queue writes RF 2 in cycles without a head write.
+entries.
+
+The first-use queue writes RF 2 in cycles without a head write. Once it holds
+3 entries, it takes the RF 2 port every cycle and the head's next-use write
+of that cycle is dropped. At one lookup per cycle RF 2 takes about one write
+per reference (one first use per run of uses, then one head write for each
+later use), so at three banks the head alone would keep the queue at its
+limit and hold the lookahead. The queue therefore never reaches the limit. A
+dropped next use leaves its way ranked as used at the head, which costs
+replacement quality only.
 
 2.8 Data SRAM and flags
 -----------------------
@@ -278,10 +313,11 @@ matches an entry with its index and a last-seen position at or ahead of the
 head.
 
 Each bank holds at most one free entry in reserve, and an in-use way is
-eligible only while its bank holds one. An eviction writes the bank's
-reserved entry two edges after its L2 cycle, the bank's own previous eviction
-bars a second one in the next cycle, and one bank without a reserve is given
-the lowest free entry per cycle. No search across banks sits behind the loop,
+eligible only while its bank holds one and the lookup lies within 64 slots
+of the head (section 2.4). An eviction writes the bank's reserved entry two
+edges after its L2 cycle, the bank's own previous eviction bars a second one
+in the next cycle, and one bank without a reserve is given the lowest free
+entry per cycle. No search across banks sits behind the loop,
 and every victim finds its entry. With six banks every bank can evict in use
 while 10 or fewer entries are held, and the table can still fill completely.
 
@@ -365,7 +401,8 @@ returns in the next, and the next-use field of each corner with a has-next
 flag is written into RF 2 of its bank, one group of banks per cycle. A
 corner without a link writes nothing. Its old next use lies at or behind
 the consumed slot and is no longer trusted, and the write port stays free for
-the first-use queue.
+the first-use queue. The slice drops a next-use write while its first-use
+queue holds 3 entries (section 2.7).
 
 6.5 Credits
 -----------
@@ -440,19 +477,70 @@ Has-next cleared by the head's link      The flag of a slot is reset once per us
 read, links only ahead of the head       dropped before they can set it
 Next use written only with a link        Halves RF 2 writes at peak rate, and the dropped value is
                                          untrusted anyway
-Opportunistic scrub from age 32, forced  Keeps RF 1 reads low at light load and the 64-cycle bound
-at 63
+First-use queue takes the RF 2 port at 3 At three banks and one lookup per cycle, RF 2 takes about one
+entries, the head's write is dropped     write per reference, and the lookahead must not wait for it
+Lookups clear the dead live bits of      A lookup reads the whole RF 1 word, so it does the scrub's work
+their set                                for its set in the same masked write
+Scrub sweeps of 2,048 cycles that skip   No lookup cycle is lost to scrubs at peak rate. The dead-way
+sets visited by lookups                  bound becomes two sweeps (4,096 cycles), as before
+In-use victims only within 64 slots of   A wait far ahead of the head is free, an in-use eviction costs
+the head                                 an L2 round trip at the head per reference left in the window
 RF 2 corner bits zero                    The head knows the corner of each consumed reference
+Assertions disabled while the core       Registers are unknown until the synchronized reset has acted,
+reset is 1 or unknown                    and the four-state simulator evaluates them from the first edge
 ======================================== ==============================================================
 
 10. Status
 ==========
 
-The staging RTL builds with the front units for 3 to 6 banks and passes the
-author's smoke tests with a reordering L2 model, error responses, in-use
-evictions, demand hits, read-throughs and held credits. A trial synthesis of
-``ppf_dir_slice`` alone at the SS corner met 0.952 ns by the synthesis
-layout estimate (9,100 cells, 1,720 of them registers). The register path
-of the L2 loop arrives at 480 ps through ten cells, and the L1b key compare
-is the longest path of the slice, at about 0 ps of slack before layout. The top-level testbench is the
-verification of record.
+The staging RTL builds with the front units for 3 to 6 banks. The top-level
+testbench is the verification of record. Its twelve runs pass in the
+sign-off bench check at the default of three banks, and in the same check on
+a scratch copy of the RTL with ``NUM_BANKS`` set to 6. The bench figures
+before and after the changes of sections 2.4 to 2.7 are listed below.
+
+============================== ============ ============ ============ ============
+Bench figure                   3 banks,     3 banks,     6 banks,     6 banks,
+                               before       after        before       after
+============================== ============ ============ ============ ============
+Quarter load, per 1,000 cycles 94, watchdog 248          203          250
+Peak, slowest 1,000 cycles     980          1,000        1,000        1,000
+Sustained, per 1,000 cycles    325          327          363          363
+Demand reads, evict run        1,272        1,192        922          926
+============================== ============ ============ ============ ============
+
+Before the change, the quarter-load run at three banks did not deadlock. Its
+lookahead ran 512 triangles ahead of a slow raster, filled hot sets with ways
+in use and evicted them as far as the table allowed. Each such eviction
+later cost the head one L2 round trip per reference left in the window,
+about 80 read-throughs per 10,000 cycles, and the run ended at the watchdog
+with about 9,600 of 11,744 triangles sent. At peak rate, one lookup cycle in
+64 went to a forced scrub in every slice, and the first-use queue filled
+whenever the head wrote RF 2, so the tail lost about 20 cycles in 1,000. The
+before figure of the quarter-load run and the counts of read-throughs,
+failed lookups and dead ways given in this section were taken by monitors
+bound into the bench for this analysis, which are not kept in the project.
+
+The RTL assertions are disabled while the core reset is 1 or unknown. The
+four-state X check and four-state runs of all twelve bench tests now pass
+without an assertion failure. Each assertion was seen to fail on a copy of
+the RTL broken for it, in a two-state bench run, and the head's bound
+assertion also in the four-state X check.
+
+A trial synthesis of ``ppf_dir_slice`` alone at the SS corner, with 300 ps
+port budgets, meets 0.952 ns by the synthesis layout estimate with 8 ps to
+spare (9,828 cells, 1,792 of them registers, against 9,100 and 4 ps before).
+Before layout, the register path of the L2 loop has 465 ps of slack, the L1b
+key compare 13 ps, and the new covered flags and scrub set 78 ps and 17 ps.
+
+The following remain open. No bench run reaches a forced scrub or a sweep
+held open, so those paths are covered only by reasoning. A copy of the RTL
+that never clears a live bit passes all twelve runs, so the bench cannot see
+a dead way whose position aliases. Outside BIST and directory
+initialization, no live way in any of the twelve runs lay more than 672
+slots behind the head, against the 7,168 at which aliasing begins. At three
+banks no bench run commits a read-through of the oldest triangle, and at six
+banks one does. A corner that waits under the 64-slot rule is looked up
+again every few cycles, which costs RF reads at light load (about 11,000
+failed lookups in the three-bank quarter-load run, and 3,900 at six banks,
+where there were none before).

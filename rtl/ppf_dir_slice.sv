@@ -99,7 +99,10 @@ module ppf_dir_slice #(
   localparam logic [1:0] OP_LOOKUP = 2'd0;
   localparam logic [1:0] OP_DEMAND = 2'd1;
   localparam logic [1:0] OP_SCRUB  = 2'd2;
-  localparam int QUEUE_DEPTH = 8;
+  localparam int FETCH_DEPTH = 8;
+  localparam int FIRST_DEPTH = 8;
+  localparam int FIRST_URGENT = 3;
+  localparam int IN_USE_REACH = 64;
 
   // ==========================================================================
   // Directory initialization
@@ -164,15 +167,15 @@ module ppf_dir_slice #(
   // Queues
   // ==========================================================================
 
-  logic [QUEUE_DEPTH-1:0]       fetch_queue_valid;
-  logic [QUEUE_DEPTH-1:0][5:0]  fetch_queue_set;
-  logic [QUEUE_DEPTH-1:0][1:0]  fetch_queue_way;
-  logic [QUEUE_DEPTH-1:0][13:0] fetch_queue_tag;
+  logic [FETCH_DEPTH-1:0]       fetch_queue_valid;
+  logic [FETCH_DEPTH-1:0][5:0]  fetch_queue_set;
+  logic [FETCH_DEPTH-1:0][1:0]  fetch_queue_way;
+  logic [FETCH_DEPTH-1:0][13:0] fetch_queue_tag;
 
-  logic [QUEUE_DEPTH-1:0]       first_queue_valid;
-  logic [QUEUE_DEPTH-1:0][5:0]  first_queue_set;
-  logic [QUEUE_DEPTH-1:0][1:0]  first_queue_way;
-  logic [QUEUE_DEPTH-1:0][12:0] first_queue_pos;
+  logic [FIRST_DEPTH-1:0]       first_queue_valid;
+  logic [FIRST_DEPTH-1:0][5:0]  first_queue_set;
+  logic [FIRST_DEPTH-1:0][1:0]  first_queue_way;
+  logic [FIRST_DEPTH-1:0][12:0] first_queue_pos;
 
   logic        first_last_valid;
   logic [5:0]  first_last_set;
@@ -193,13 +196,15 @@ module ppf_dir_slice #(
   // L0: operation select
   // ==========================================================================
 
-  logic [5:0] scrub_set;
-  logic [5:0] scrub_age;
-  logic       scrub_force;
-  logic       space_ok;
-  logic       take_demand;
-  logic       take_lookup;
-  logic       take_scrub;
+  logic        scrub_wanted;
+  logic [5:0]  scrub_set;
+  logic        scrub_ready;
+  logic        scrub_force;
+  logic        sweep_closing;
+  logic        space_ok;
+  logic        take_demand;
+  logic        take_lookup;
+  logic        take_scrub;
 
   logic        l0_valid;
   logic [1:0]  l0_kind;
@@ -211,27 +216,19 @@ module ppf_dir_slice #(
 
   // A lookup accepted now can still push into a queue from L0, L1a, L1b, L2
   // and itself, so five entries must be free.
-  assign space_ok = (fetch_queue_valid[QUEUE_DEPTH-5] == 1'b0) & (first_queue_valid[QUEUE_DEPTH-5] == 1'b0);
-  assign scrub_force = (scrub_age == 6'd63);
+  assign space_ok = (fetch_queue_valid[FETCH_DEPTH-5] == 1'b0) & (first_queue_valid[FIRST_DEPTH-5] == 1'b0);
+
+  // scrub_set is registered from the covered flags of the previous cycle, so
+  // it cannot yet exclude a scrub taken then, and no scrub follows a scrub.
+  assign scrub_ready = scrub_wanted & ~(l0_valid & (l0_kind == OP_SCRUB));
+  assign scrub_force = sweep_closing & scrub_ready;
 
   assign demand_ready = ~init_active;
   assign lookup_ready = ~init_active & ~demand_valid & ~scrub_force & space_ok;
 
   assign take_demand = demand_valid & ~init_active;
   assign take_lookup = lookup_valid & lookup_ready;
-  assign take_scrub = ~init_active & ~take_demand & ~take_lookup & (scrub_force | scrub_age[5]);
-
-  always_ff @(posedge clk) begin
-    if (reset | init_active) begin
-      scrub_set <= 6'd0;
-      scrub_age <= 6'd0;
-    end else if (take_scrub) begin
-      scrub_set <= scrub_set + 6'd1;
-      scrub_age <= 6'd0;
-    end else if (!scrub_force) begin
-      scrub_age <= scrub_age + 6'd1;
-    end
-  end
+  assign take_scrub = ~init_active & ~take_demand & scrub_ready & (scrub_force | ~take_lookup);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -261,6 +258,63 @@ module ppf_dir_slice #(
   end
 
   // ==========================================================================
+  // Scrub sweep
+  // ==========================================================================
+
+  // Every set is covered once per sweep of at least 2048 cycles, either by a
+  // lookup, which reads RF 1 and clears its set's dead live bits in its own
+  // update, or by a scrub. Scrubs take free cycles, and are forced over
+  // lookups only in the last 256 cycles. A sweep with a set still uncovered
+  // at its end is held open until that set is scrubbed.
+  logic [10:0] sweep_count;
+  logic [63:0] covered;
+  logic [63:0] covered_view;
+  logic [63:0] covered_next;
+  logic        sweep_restart;
+  logic        lowest_found;
+  logic [5:0]  lowest_open;
+
+  always_comb begin
+    covered_view = covered;
+    if (l0_valid && (l0_kind != OP_DEMAND)) begin
+      covered_view[l0_set] = 1'b1;
+    end
+    sweep_restart = (sweep_count == 11'd2047) & (&covered_view);
+    covered_next = sweep_restart ? 64'd0 : covered_view;
+
+    lowest_found = 1'b0;
+    lowest_open = '0;
+    for (int s = 63; s >= 0; s--) begin
+      if (!covered_next[s]) begin
+        lowest_found = 1'b1;
+        lowest_open = 6'(s);
+      end
+    end
+  end
+
+  assign sweep_closing = sweep_count[10:8] == 3'b111;
+
+  always_ff @(posedge clk) begin
+    if (reset | init_active) begin
+      sweep_count <= '0;
+      covered <= '0;
+      scrub_wanted <= 1'b0;
+    end else begin
+      if (sweep_restart) begin
+        sweep_count <= '0;
+      end else if (sweep_count != 11'd2047) begin
+        sweep_count <= sweep_count + 11'd1;
+      end
+      covered <= covered_next;
+      scrub_wanted <= lowest_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scrub_set <= lowest_open;
+  end
+
+  // ==========================================================================
   // Directory RFs
   // ==========================================================================
 
@@ -285,6 +339,7 @@ module ppf_dir_slice #(
   logic [63:0] next_write_data;
 
   logic        head_next_valid;
+  logic        head_next_write;
   logic [5:0]  head_next_set;
   logic [1:0]  head_next_way;
   logic [15:0] head_next_field;
@@ -301,10 +356,10 @@ module ppf_dir_slice #(
     tag_write_data = {4{1'b1, 1'b0, update_1_tag}};
     seen_write = update_1_valid & (|(update_1_seen_write | update_1_live_clear));
     seen_write_addr = update_1_set;
-    seen_write_data = (|update_1_live_clear) ? 64'd0 : {4{1'b1, update_1_corner, update_1_seen}};
     for (int w = 0; w < 4; w++) begin
       tag_write_mask[16*w +: 16] = {16{update_1_tag_write[w]}};
       seen_write_mask[16*w +: 16] = {update_1_seen_write[w] | update_1_live_clear[w], {15{update_1_seen_write[w]}}};
+      seen_write_data[16*w +: 16] = {update_1_seen_write[w], update_1_corner, update_1_seen};
     end
 
     if (init_active) begin
@@ -319,7 +374,11 @@ module ppf_dir_slice #(
     end
   end
 
-  // Next-use writes: the head first, first uses in the other cycles
+  // Next-use writes: the head first, first uses in the other cycles. Once
+  // the first-use queue holds FIRST_URGENT entries, it has the port and the
+  // head's write is dropped. At one lookup per cycle RF 2 takes one write per
+  // reference, and the lookahead must not wait for it. A dropped next use
+  // only leaves its way ranked as used at the head.
   always_ff @(posedge clk) begin
     if (reset | init_active) begin
       head_next_valid <= 1'b0;
@@ -337,12 +396,13 @@ module ppf_dir_slice #(
   end
 
   always_comb begin
-    first_pop = ~head_next_valid & first_queue_valid[0];
-    next_write = head_next_valid | first_queue_valid[0];
-    next_write_addr = head_next_valid ? head_next_set : first_queue_set[0];
-    next_write_data = head_next_valid ? {4{head_next_field}} : {4{1'b1, 2'b00, first_queue_pos[0]}};
+    head_next_write = head_next_valid & ~first_queue_valid[FIRST_URGENT-1];
+    first_pop = ~head_next_write & first_queue_valid[0];
+    next_write = head_next_write | first_queue_valid[0];
+    next_write_addr = head_next_write ? head_next_set : first_queue_set[0];
+    next_write_data = head_next_write ? {4{head_next_field}} : {4{1'b1, 2'b00, first_queue_pos[0]}};
     for (int w = 0; w < 4; w++) begin
-      next_write_mask[16*w +: 16] = {16{head_next_valid ? (head_next_way == 2'(w)) : (first_queue_way[0] == 2'(w))}};
+      next_write_mask[16*w +: 16] = {16{head_next_write ? (head_next_way == 2'(w)) : (first_queue_way[0] == 2'(w))}};
     end
 
     if (init_active) begin
@@ -472,7 +532,7 @@ module ppf_dir_slice #(
         queue_hit[w] = 1'b1;
         queue_pos[w] = first_last_pos;
       end
-      for (int e = 0; e < QUEUE_DEPTH; e++) begin
+      for (int e = 0; e < FIRST_DEPTH; e++) begin
         if (first_queue_valid[e] & (first_queue_set[e] == a_set) & (first_queue_way[e] == 2'(w))) begin
           queue_hit[w] = 1'b1;
           queue_pos[w] = first_queue_pos[e];
@@ -561,6 +621,7 @@ module ppf_dir_slice #(
   logic [3:0][12:0] b_next_distance;
   logic [3:0]       b_way_newer;
   logic             b_match;
+  logic             b_near_head;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -588,6 +649,7 @@ module ppf_dir_slice #(
       b_next_distance <= view_next_distance;
       b_way_newer <= view_newer;
       b_match <= c_valid & (c_set == a_set);
+      b_near_head <= (a_pos - head_pos) < 13'(IN_USE_REACH);
     end
   end
 
@@ -705,6 +767,7 @@ module ppf_dir_slice #(
   // ==========================================================================
 
   logic [1:0]  c_kind;
+  logic        c_near_head;
   logic [13:0] c_tag;
   logic [12:0] c_pos;
   logic [1:0]  c_corner;
@@ -742,6 +805,7 @@ module ppf_dir_slice #(
       c_corner <= b_corner;
       c_entry <= b_entry;
       c_same_set <= c_valid & (c_set == b_set);
+      c_near_head <= b_near_head;
       c_same_tag <= c_tag == b_tag;
       c_fb_newer <= newer(b_pos, c_pos);
       c_hit <= hit_early;
@@ -791,8 +855,11 @@ module ppf_dir_slice #(
 
   // The previous update of this set is bypassed through update_1_touch.
   // The slice's own in-use eviction of the previous cycle has already used
-  // its table reservation, so a second one waits.
-  assign allow_in_use = evict_allow & ~(update_1_valid & update_1_evict);
+  // its table reservation, so a second one waits. A lookup farther than
+  // IN_USE_REACH from the head waits for a way rather than evict one in use,
+  // because each reference left to an evicted block costs an L2 round trip
+  // at the head, while a wait far ahead of the head costs nothing.
+  assign allow_in_use = evict_allow & ~(update_1_valid & update_1_evict) & c_near_head;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -841,7 +908,7 @@ module ppf_dir_slice #(
     next_touch = ((is_lookup & (any_hit | any_winner)) | (is_demand & any_hit)) ? chosen : 4'd0;
     next_tag_write = allocate ? winner : 4'd0;
     next_seen_write = (allocate ? winner : 4'd0) | ((is_lookup & any_hit & reference_newer) ? hit : 4'd0);
-    next_live_clear = is_scrub ? (c_dead & ~touched) : 4'd0;
+    next_live_clear = (is_scrub | is_lookup) ? (c_dead & ~touched & ~next_seen_write) : 4'd0;
     next_first_use = allocate | (is_lookup & any_hit & reference_newer & ~previous_in_use);
     next_link = is_lookup & any_hit & reference_newer & previous_in_use;
     next_evict = allocate & victim_in_use;
@@ -997,10 +1064,12 @@ module ppf_dir_slice #(
   always_comb begin
     fetch_slot = 0;
     first_slot = 0;
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
+    for (int e = 0; e < FETCH_DEPTH; e++) begin
       if (fetch_queue_valid[e]) begin
         fetch_slot = e + 1;
       end
+    end
+    for (int e = 0; e < FIRST_DEPTH; e++) begin
       if (first_queue_valid[e]) begin
         first_slot = e + 1;
       end
@@ -1018,7 +1087,7 @@ module ppf_dir_slice #(
       fetch_queue_valid <= '0;
     end else begin
       if (fetch_pop) begin
-        fetch_queue_valid <= {1'b0, fetch_queue_valid[QUEUE_DEPTH-1:1]};
+        fetch_queue_valid <= {1'b0, fetch_queue_valid[FETCH_DEPTH-1:1]};
       end
       if (fetch_push) begin
         fetch_queue_valid[fetch_slot] <= 1'b1;
@@ -1028,7 +1097,7 @@ module ppf_dir_slice #(
 
   always_ff @(posedge clk) begin
     if (fetch_pop) begin
-      for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
+      for (int e = 0; e < FETCH_DEPTH - 1; e++) begin
         fetch_queue_set[e] <= fetch_queue_set[e+1];
         fetch_queue_way[e] <= fetch_queue_way[e+1];
         fetch_queue_tag[e] <= fetch_queue_tag[e+1];
@@ -1047,7 +1116,7 @@ module ppf_dir_slice #(
       first_last_valid <= 1'b0;
     end else begin
       if (first_pop) begin
-        first_queue_valid <= {1'b0, first_queue_valid[QUEUE_DEPTH-1:1]};
+        first_queue_valid <= {1'b0, first_queue_valid[FIRST_DEPTH-1:1]};
       end
       if (first_push) begin
         first_queue_valid[first_slot] <= 1'b1;
@@ -1063,7 +1132,7 @@ module ppf_dir_slice #(
       first_last_set <= first_queue_set[0];
       first_last_way <= first_queue_way[0];
       first_last_pos <= first_queue_pos[0];
-      for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
+      for (int e = 0; e < FIRST_DEPTH - 1; e++) begin
         first_queue_set[e] <= first_queue_set[e+1];
         first_queue_way[e] <= first_queue_way[e+1];
         first_queue_pos[e] <= first_queue_pos[e+1];
@@ -1136,13 +1205,16 @@ module ppf_dir_slice #(
   // Assertions
   // ==========================================================================
 
+  // Checks wait until the core reset is known and low, because a four-state
+  // run starts with every register unknown until the synchronizer fills.
+
   // A block is held in at most one way of its set. A scrub reads no tags.
-  assert property (@(posedge clk) disable iff (reset) !(is_lookup | is_demand) || ((hit & (hit - 4'd1)) == 4'd0));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(is_lookup | is_demand) || ((hit & (hit - 4'd1)) == 4'd0));
 
   // A fill never meets a head read
-  assert property (@(posedge clk) disable iff (reset) !(fill_valid && read_request));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(fill_valid && read_request));
 
   // An allocation never takes a pending way
-  assert property (@(posedge clk) disable iff (reset) !allocate || !pending[c_set][chosen_way]);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !allocate || !pending[c_set][chosen_way]);
 
 endmodule

@@ -155,7 +155,10 @@ module ppf_evict_table #(
 
   assign busy = |entry_valid;
 
+  // Checks wait until the core reset is known and low, because a four-state
+  // run starts with every register unknown until the synchronizer fills.
+
   // A bank inserts only into the entry it holds in reserve
-  assert property (@(posedge clk) disable iff (reset) (insert_valid & ~reservation_valid) == '0);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) (insert_valid & ~reservation_valid) == '0);
 
 endmodule

@@ -705,6 +705,9 @@ module ppf_head #(
   // Assertions
   // ==========================================================================
 
+  // Checks wait until the core reset is known and low, because a four-state
+  // run starts with every register unknown until the synchronizer fills.
+
   // A head triangle with every block staged and a credit held issues its
   // last data read within 5 cycles, and the lanes add 3 more to tri_valid.
   // Once staged it stays staged, so the bound is checked as a run of waiting
@@ -713,10 +716,10 @@ module ppf_head #(
 
   assign head_wait = i_valid & (i_started | (all_ready & credit_held)) & ~i_leave;
 
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(head_wait && $past(head_wait, 1) && $past(head_wait, 2) && $past(head_wait, 3) && $past(head_wait, 4)));
 
   // A credit is never spent that is not held
-  assert property (@(posedge clk) disable iff (reset) !spend || credit_held);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !spend || credit_held);
 
 endmodule
