@@ -214,7 +214,9 @@ at the head is dropped when its ID is not outstanding (stale or never
 issued) or a core reset is active, and otherwise goes to the list reader
 (IDs 32 to 35) or to the fetch unit. ``axi_rresp[1]`` gives the error flag
 of both. The last beat of an ID, dropped or delivered, clears its outstanding
-and stale flags.
+and stale flags. The flags are padded with zeros up to ID 63, so a beat of
+an ID that is never issued (36 to 63) is dropped as well, in the netlist as
+in simulation.
 
 3.3 Outstanding and stale IDs across resets
 -------------------------------------------
@@ -433,10 +435,12 @@ wrappers (4 runs)   Each wrapper pair: read data, hold, masked write, old word o
                     fault runs flip one read bit and expect ``bist_fail``
 tile_queue          Ready rules, full queue, each flush rule, capture at acceptance,    pass
                     no tile in the first reset cycle
-front (10 runs)     Tile queue, list reader and read master against an L2 model with    pass
+front (11 runs)     Tile queue, list reader and read master against an L2 model with    pass
                     random latency, interleaved IDs in any order, list errors,
                     random fetches and core resets mid-traffic. Checks the entry
-                    stream, AR order and payload, IDs, 4 KB, held offers, stale beats
+                    stream, AR order and payload, IDs, 4 KB, held offers and stale
+                    beats. The stray run adds beats of IDs 36 to 63, which must be
+                    dropped with a known valid
 throughput (4 runs) Entry rate at 50, 100, 150 and 200 cycles of latency                1 pass, 3 miss
 csr                 Reset values, strobes, clamp, bad addresses, W1C, event and clear   pass
                     together, edges in both ``reg_clk`` phases, counters, each reset
@@ -444,6 +448,10 @@ csr                 Reset values, strobes, clamp, bad addresses, W1C, event and 
 mbist               All 28 wrappers on a root-gated clock: enables only in the group    pass
                     under test, results with four and with two faults, duration,
                     directory request, core reset during BIST
+link_queue (8 runs) The staging unit's link write queue with random requests near a     pass
+                    moving head, random payload on invalid inputs and rare clears.
+                    Every field written must match a pending request, lie ahead
+                    of the head and carry its distance
 =================== =================================================================== ==============
 
 Each bench was seen to fail on a bad design. Hand mutants of the RTL, one at
@@ -456,6 +464,12 @@ overcommitted, and in the slave a clear that wins over an event, no clamp,
 no SLVERR, strobes ignored, ``csr_arready`` high in reset, reset edges taken
 as errors, an unstretched event, unaligned reads taken and an early write.
 The mutant script is not kept.
+
+The stray run fails in the four-state simulator on the read master that
+indexed the 36 flags directly, where a beat of ID 36 to 63 gave an unknown
+valid, and passes in Verilator on both versions, because Verilator reads 0
+past the end of a vector. The link queue bench fails on every seed with the
+link queue that compared the key of an invalid input (section 7.3).
 
 The wrapper (both pairs and one fault run), tile queue, front (seeds 1 and
 5), register and BIST benches also passed in the four-state simulator. The
@@ -484,6 +498,90 @@ top-level synthesis must raise that limit to at least 8,192 bits. The list
 reader is about a third of the plan's standard-cell area, almost all of it
 the ring. Its worst path runs from the drain pointer to the output register.
 
+7.3 Four-state X check of the netlist
+-------------------------------------
+
+The X check of the synthesized netlist (``make xcheck-netlist``) failed while
+the same check on the RTL passed. ``axi_arvalid`` turned unknown about 100
+cycles after the last triangle of the first tile and stayed unknown, so the
+later tiles never completed. Traced back through the netlist, the offer
+register took an unknown ``fetch_ar_valid``, whose root-gated clock had an
+unknown enable. The enable is the idle term, which took the unknown from the
+head's next-use stage, the window's has-next flags and the link queue's
+entry valid bits and keys. Its source was the key compare of link input 2,
+which was not valid and whose position had never been written since reset.
+
+The link queue merged an input into an earlier input of the same RF word
+when the earlier input was live, without asking whether the input itself
+was. The lookahead holds the position of an invalid link input, and writes
+none before the first link of that corner, so the compare read a register
+that is stale or never written. On silicon a matching key sets a link field
+and its has-next flag at random. The RTL run hides this, because an ``if``
+on an unknown condition takes its else branch. The netlist carries the
+unknown into the idle term and the root clock gates, and from there into
+every gated register. Links steer only the victim choice, so on silicon the
+wrong fields cost replacement quality, and the idle term and the ports do not
+depend on them. The merge now requires both inputs to be live (recorded in
+the staging decisions). While tracing, synthesis also reported that the read
+of the outstanding flags by ``axi_rid`` could pass the end of the 36 flags,
+so the read master now pads them (section 3.2).
+
+The runs before and after the change, at three banks, are listed below.
+
+=========================================== ======================= =======================
+Run                                         Before                  After
+=========================================== ======================= =======================
+X check of the synthesized netlist          Fail, 24 triangles,     Pass, 80 triangles,
+                                            4,540 unknown cycles    no unknown cycle
+X check of the RTL                          Pass                    Pass
+Netlist from random starts 1 to 3, all      Same AR, R and triangle Same streams, also as
+ones and all zeros, in two states           streams from cycle 6    the four-state run
+Link queue bench, 8 seeds                   Fail on every seed      Pass
+Top-level bench, 12 runs in Verilator       Pass                    Pass
+Sustained, quarter-load and peak figures    327, 248, 1,000         327, 248, 1,000
+Demand reads in the evict run               1,548                   1,548
+=========================================== ======================= =======================
+
+The two-state runs show that the old netlist behaved the same at its ports
+from every start, so the unknown at ``axi_arvalid`` was pessimism of the
+four-state netlist run, although its source was a real read of unwritten
+state. The bench figures do not change, because a stale key rewrites a link
+with the value it already had, and the random start values rarely match.
+The scripts that traced the netlist and printed the streams are not kept.
+
+7.4 Port timing of the reset-gated outputs
+------------------------------------------
+
+``tile_ready``, ``axi_rready`` and the ``csr_`` handshakes pass one AND gate
+with the synchronized reset after their register. Their paths were timed on
+the current placed design, at the slow corner with ideal clocks and
+placement parasitics, in a timing session on the placed DEF with the
+functional constraints (the session script is not kept). Its netlist was
+synthesized before the changes of section 7.3, which leave the port logic as
+it was. The results are listed below, with two plain register outputs for
+comparison.
+
+==================== =========== ============= ============ ===========
+Port                 Budget (ps) Required (ps) Arrival (ps) Slack (ps)
+==================== =========== ============= ============ ===========
+``tile_ready``       430         492.0         250.1        241.9
+``axi_rready``       520         402.0         273.2        128.8
+``axi_arvalid``      520         402.0         203.6        198.4
+``csr_awready``      860         1,014.0       161.8        852.2
+``csr_wready``       860         1,014.0       186.4        827.6
+``csr_bvalid``       860         1,014.0       289.9        724.1
+``csr_arready``      860         1,014.0       174.1        839.9
+``csr_rvalid``       860         1,014.0       289.2        724.8
+``tri_valid``        340         582.0         160.3        421.7
+==================== =========== ============= ============ ===========
+
+The reset reaches the gates through two buffers that placement inserted, and
+the gate with its output buffer costs ``axi_rready`` about 70 ps against
+``axi_arvalid``. Every port still meets its budget. The layout estimate of
+synthesis still names the path from the core reset synchronizer to
+``axi_rready`` as the latest of the block, 23 ps short of the clock, so the
+path is to be watched after the clock tree is built.
+
 8. Open points
 ==============
 
@@ -492,10 +590,12 @@ The following points are open or untested.
 * The list rate misses one entry per cycle beyond about 90 cycles of L2
   latency (section 2.5). The three throughput runs above 90 cycles are listed
   misses.
-* ``tile_ready``, ``axi_rready`` and the ``csr_`` handshakes pass one gate
-  with the synchronized reset after their register. The reset net has a
-  large fan-out, so these port paths need a local copy of the reset driver
-  in layout.
+* The reset-gated port outputs meet their budgets on the placed design with
+  ideal clocks, ``axi_rready`` by 129 ps (section 7.4). They are not yet
+  timed with the clock tree and routed parasitics.
+* The top-level bench cannot see wrong link fields, because they change no
+  triangle and no figure. Only the link queue bench and the four-state X
+  check of the netlist found the merge of an invalid input.
 * The short March sequence finds stuck bits, flipped reads and most address
   faults, but not every coupling fault between words of the same parity.
 * ``list_r_last`` and ``axi_rresp[0]`` are unread, which Verilator's lint

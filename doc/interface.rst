@@ -121,7 +121,9 @@ entries of its tile. At most 32 fetches and 4 list bursts are outstanding. An
 ID is never issued again while an earlier read with that ID is outstanding.
 The L2 may return beats of different IDs in any order and interleaved. The
 order in which list bursts and fetches are issued relative to each other is
-free. ``axi_rready`` may be held low.
+free. ``axi_rready`` may be held low. A beat whose ID is not outstanding
+(an ID from 36 to 63, or one forgotten by a block reset) is accepted and
+dropped.
 
 A fetch that returns an error response still delivers its data. Every
 triangle whose corner reads that block carries the error flags of section

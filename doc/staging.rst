@@ -488,6 +488,9 @@ the head                                 an L2 round trip at the head per refere
 RF 2 corner bits zero                    The head knows the corner of each consumed reference
 Assertions disabled while the core       Registers are unknown until the synchronized reset has acted,
 reset is 1 or unknown                    and the four-state simulator evaluates them from the first edge
+Link queue merges an input into an       An invalid input keeps a position that is never written after
+earlier one only when both are live      reset, and its key compare set link fields and has-next flags
+                                         at random. Found by the four-state X check of the netlist
 ======================================== ==============================================================
 
 10. Status

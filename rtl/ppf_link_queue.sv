@@ -131,7 +131,9 @@ module ppf_link_queue (
     end
 
     // Merge into a queued word that stays this cycle, else into an earlier
-    // input of the same word, else take a free entry
+    // input of the same word, else take a free entry. A merge needs both
+    // inputs live, because an invalid input holds a stale or never written
+    // key.
     for (int i = 0; i < 3; i++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         merge_entry[i][e] = in_live[i] & entry_valid[e] & ~issued[e] & (entry_key[e] == in_key[i]);
@@ -139,7 +141,7 @@ module ppf_link_queue (
       merge_earlier[i] = 1'b0;
       merge_target[i] = '0;
       for (int j = i - 1; j >= 0; j--) begin
-        if (in_live[j] & (in_key[j] == in_key[i])) begin
+        if (in_live[i] & in_live[j] & (in_key[j] == in_key[i])) begin
           merge_earlier[i] = 1'b1;
           merge_target[i] = 2'(j);
         end

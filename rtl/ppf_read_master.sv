@@ -211,14 +211,18 @@ module ppf_read_master (
 
   logic [IDS-1:0] outstanding;
   logic [IDS-1:0] stale;
+  logic [63:0]    outstanding_by_id;
 
   assign beat_valid = beat_count != 2'd0;
   assign beat_id = slot_id[read_slot];
   assign beat_is_list = beat_id[5];
 
   // Beats of stale or unknown IDs, and every beat during a core reset, are
-  // accepted and dropped. Their last beat still frees the ID.
-  assign beat_drop = core_reset | ~outstanding[beat_id];
+  // accepted and dropped. Their last beat still frees the ID. The flags are
+  // padded with zeros up to ID 63, so that a beat of an ID that is never
+  // issued reads a known 0.
+  assign outstanding_by_id = {{(64 - IDS){1'b0}}, outstanding};
+  assign beat_drop = core_reset | ~outstanding_by_id[beat_id];
 
   assign list_r_valid = beat_valid & ~beat_drop & beat_is_list;
   assign fetch_r_valid = beat_valid & ~beat_drop & ~beat_is_list;

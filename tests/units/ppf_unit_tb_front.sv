@@ -16,6 +16,8 @@ module ppf_unit_tb_front;
   int le_ready_pct = 100, fetch_pct = 20, error_on = 1, resets = 4, tiles_total = 300;
   int rvalid_pct = 90, arready_pct = 80, max_count = 200, fetch_ready_pct = 90;
   int throughput_mode = 0;
+  int stray_pct = 0;
+  int strays = 0;
   int min_rate = 990;
   int errors = 0;
   int skid_resets = 0;
@@ -214,8 +216,10 @@ module ppf_unit_tb_front;
     else begin
       if (axi_rvalid && axi_rready) begin
         automatic int id = axi_rid;
-        l2_sent[id]++;
-        if (l2_sent[id] == l2_len[id]) l2_busy[id] = 0;
+        if (id < 36) begin
+          l2_sent[id]++;
+          if (l2_sent[id] == l2_len[id]) l2_busy[id] = 0;
+        end
         axi_rvalid <= 0;
       end
       if ((!axi_rvalid || axi_rready) && ($urandom_range(0, 99) < rvalid_pct)) begin
@@ -229,8 +233,20 @@ module ppf_unit_tb_front;
           axi_rvalid <= 1; axi_rid <= 6'(id); axi_rdata <= beat_at(a);
           axi_rresp <= (id >= 32 && beat_error(a)) ? 2'b10 : 2'b00;
           axi_rlast <= (beat == l2_len[id] - 1);
+        end else if (stray_pct > 0 && $urandom_range(0, 99) < stray_pct) begin
+          // A beat of an ID that is never issued, which must be dropped
+          axi_rvalid <= 1; axi_rid <= 6'($urandom_range(36, 63)); axi_rdata <= '1;
+          axi_rresp <= 2'b00; axi_rlast <= 1'b1;
+          strays++;
         end
       end
+    end
+  end
+
+  // Routed beats are known in four-state runs, stray beats included
+  always @(posedge clk) begin
+    if (!block_reset && $isunknown({list_r_valid, fetch_r_valid})) begin
+      errors++; $display("%t ERROR unknown beat valid, rid %0d", $time, u_read_master.beat_id);
     end
   end
 
@@ -323,6 +339,7 @@ module ppf_unit_tb_front;
     void'($value$plusargs("max_count=%d", max_count));
     void'($value$plusargs("throughput=%d", throughput_mode));
     void'($value$plusargs("min_rate=%d", min_rate));
+    void'($value$plusargs("stray_pct=%d", stray_pct));
     void'($urandom(seed));
     wait_cycles(6);
     block_reset = 0; core_reset = 0;
@@ -362,6 +379,7 @@ module ppf_unit_tb_front;
       if (guard >= 200000) begin errors++; $display("ERROR did not drain: expected=%0d lr=%b tq=%b rm=%b flush_count=%0d count=%0d init_left=%0d dib=%b", expected.size(), list_reader_busy, tile_queue_busy, read_master_busy, u_tile_queue.flush_count, u_tile_queue.count, init_left, dir_init_busy); end
     end
     $display("resets with a skid request: %0d", skid_resets);
+    if (stray_pct > 0) $display("stray beats: %0d", strays);
     $display("tiles %0d accepted, entries %0d, flushes %0d, list errors %0d, fetches %0d", tiles_accepted, entries_out, flushes_out, list_errors_expected, fetches_done);
     if (throughput_mode) begin
       $display("FIGURE list_entries_per_kcycle %0d at latency %0d to %0d", (window_entries * 1000) / window_cycles, lat_min, lat_max);

@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# run.sh  Unit benches of the front units in Verilator
+# run.sh  Unit benches in Verilator
 # ============================================================================
 
 set -u
@@ -9,7 +9,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/units}
 THREADS=${THREADS:-2}
 SEEDS=${SEEDS:-8}
-ONLY=${*:-wrappers tile_queue front throughput csr mbist}
+ONLY=${*:-wrappers tile_queue front throughput csr mbist link_queue}
 
 mkdir -p "$BUILD"
 passed=0
@@ -122,6 +122,7 @@ for bench in $ONLY; do
         done
         run front front_slow_l2 +seed=11 +lat_min=50 +lat_max=200 +le_ready_pct=70 +tiles=150
         run front front_no_errors +seed=12 +error_on=0 +fetch_pct=60 +resets=8
+        run front front_stray +seed=13 +stray_pct=20 +tiles=100
       else
         for latency in 50 100 150 200; do
           run front "throughput_$latency" +seed=3 +throughput=1 +lat_min=$latency +lat_max=$latency \
@@ -140,6 +141,14 @@ for bench in $ONLY; do
         "$RTL/ppf_sram_256x256.sv" "$RTL/ppf_sram_256x128.sv" "$RTL/ppf_rf_64x64.sv" \
         "$RTL/ppf_rf_128x64.sv" "$RTL/ppf_mbist.sv" "$UNITS/ppf_unit_tb_mbist.sv" \
         && run mbist mbist
+      ;;
+
+    link_queue)
+      compile link_queue ppf_unit_tb_link_queue "$RTL/ppf_link_queue.sv" "$UNITS/ppf_unit_tb_link_queue.sv" \
+        || continue
+      for seed in $(seq 1 "$SEEDS"); do
+        run link_queue "link_queue_seed$seed" +seed=$seed
+      done
       ;;
 
     *)
