@@ -59,11 +59,11 @@ module ppf_fetch #(
   // ID table
   // ==========================================================================
 
-  logic [31:0]      id_used;
-  logic [31:0][2:0] id_bank;
-  logic [31:0][5:0] id_set;
-  logic [31:0][1:0] id_way;
-  logic [31:0]      id_old;
+  logic [31:0]              id_used;
+  logic [BANK_IDS-1:0][2:0] id_bank;
+  logic [BANK_IDS-1:0][5:0] id_set;
+  logic [BANK_IDS-1:0][1:0] id_way;
+  logic [31:0]              id_old;
   logic [2:0]               through_used;
 
   // ==========================================================================
