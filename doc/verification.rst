@@ -145,11 +145,13 @@ Run            Stimulus                                              Run-specifi
                tiles; tile streams with gaps                         triangles wait. ``idle_start_ns``,
                                                                      ``idle_end_ns``
 ``evict``      Bank conflicts and repeated corners; hot sets of 12   ``DEMAND_COUNT`` above 0, else the
-               blocks in three banks at once with credits withheld;  case was not reached.
-               A, B, A in one bank beside live ways; re-references   ``evict_demand_reads``,
-               soon after eviction; three hot blocks beside new      ``evict_fetches``,
-               blocks of the same set; a random mix over two sets    ``evict_first_use_fetches``
-               per bank with AR back-pressure
+               blocks in three banks at once, corners in random      case was not reached.
+               order, credits in bursts; A, B, A in one bank beside  ``evict_demand_reads``,
+               live ways; 8 or 10 blocks per set re-referenced soon  ``evict_fetches``,
+               after eviction with fills of up to 150 cycles; three  ``evict_first_use_fetches``
+               hot blocks beside new blocks of the same set; a
+               random mix over two sets per bank with AR
+               back-pressure
 ``axi``        AR ready 50%, R gaps 30%, interleaved bursts, tile    Cut of the tile at the failing
                gaps; one-triangle and empty tiles; lists across      beat, flags of every corner with
                4 KB; fetch errors; list errors on beats 0, 3 and 9;  an error, ``ERROR`` both bits.
@@ -190,9 +192,10 @@ answers list reads within 40 cycles, because four list bursts of 32 entries
 cover a round trip of at most 128 cycles at one triangle per cycle, and a
 slower L2 would measure the list reader instead of the head. For the long
 tile of the ``frames`` run the L2 answers within 20 to 60 cycles, so a gap
-above 300 cycles can only be a stall inside the block. The ``axi`` bound of 8 accepted tiles with AR held
-assumes that the list reader holds at most a few tiles beside the tile queue
-of 4, which the specification does not state.
+above 300 cycles can only be a stall inside the block. The ``axi`` bound of
+8 accepted tiles with AR held assumes that the list reader holds at most a
+few tiles beside the tile queue of 4, which the specification does not
+state.
 
 The ``evict`` and ``frames`` cases place blocks by the bank hash of the
 specification at 6 banks. At another bank count the cases still run and are
@@ -221,7 +224,8 @@ R9    ``core_reset``: credits pulsed every cycle from the pin's rise, counted on
       ``tri_credit_ready`` is high, with slow returns so that one extra credit shows
 R10   Not a bench item (floorplan check)
 R11   Not a bench item (hash check of the reference model); the bench runs at 6 banks
-S1    ``evict``: re-references soon after eviction, so demand lookups hit re-staged ways
+S1    ``evict``: 8 or 10 blocks per set re-referenced soon after eviction, so demand lookups
+      hit re-staged ways while the other ways of the set wait for slow fills
 S2    Not a bench item (timing constraints)
 S3    ``core_reset``: AR held by the L2 through the reset, payload checked until accepted
 S4    ``frames``: ``STATUS.IDLE``, ``DIR_INIT`` and ``tile_ready`` after the last tile of a
@@ -244,7 +248,7 @@ models renamed for each threshold in the build folder.
 
 It was seen to fail on a bad input: with the reset of the tile queue's flush
 count removed from a copy of ``ppf_tile_queue.sv`` in the build folder, it
-reported ``tile_ready`` unknown from cycle 130 and ended with ``XCHECK
+reported ``tile_ready`` unknown from cycle 128 and ended with ``XCHECK
 FAIL``.
 
 5. Checks seen to fail
@@ -279,31 +283,38 @@ the bench against the RTL.
 ==========
 
 The figures below come from the sign-off bench check (``--only
-lock,design,bench``) on the RTL of this revision, which built the bench with
-Verilator 5.046 and ran all twelve runs in 32 s, build included.
+lock,design,bench``) on the RTL of this revision. It built the bench with
+Verilator 5.046 and ran all twelve runs in 36 s, build included, and every
+run passed. The runs alone take about 6 s.
 
 ============================================ =========== ==============================
 Figure                                       Value       Run
 ============================================ =========== ==============================
-``sustained_triangles_per_kcycle``           363         ``workload``
-``warm_end_ns``                              6,081       ``workload``
-``cycles``                                   33,253      ``workload``
-``quarter_triangles_per_kcycle``             204         ``quarter``
-``peak_triangles_per_kcycle``                795         ``peak`` (fails, goal 1,000)
+``sustained_triangles_per_kcycle``           327         ``workload``
+``warm_end_ns``                              6,161       ``workload``
+``steady_end_ns``                            34,897      ``workload``
+``cycles``                                   36,695      ``workload``
+``quarter_triangles_per_kcycle``             248         ``quarter``
+``quarter_warm_end_ns``                      6,384       ``quarter``
+``peak_triangles_per_kcycle``                1,000       ``peak``
 ``head_to_valid_cycles``                     5           ``peak``
-``evict_demand_reads``                       720         ``evict``
+``idle_start_ns``, ``idle_end_ns``           334, 2,243  ``idle``
+``evict_demand_reads``                       2,034       ``evict``
+``evict_first_use_fetches``                  11          ``evict``
 ``lookahead_16_fetches_ahead``               18          ``lookahead``
 ``lookahead_512_fetches_ahead``              514         ``lookahead``
-``frames_longest_gap_cycles``                92          ``frames``
+``frames_longest_gap_cycles``                129         ``frames``
 ``core_reset_ignored_credits``               3           ``core_reset``
 ============================================ =========== ==============================
 
-Eleven runs pass and ``peak`` fails, which ``tb/pending`` lists. In the
-four-state simulator the same eleven runs end with ``BENCH PASS``, but every
-run exits with status 1 because assertions inside the RTL fire at the first
-clock edge, before reset has acted. The X check passes on the RTL with the
-same exit status. Both are listed in ``tb/pending``. No netlist has been
-simulated yet.
+The same twelve runs pass in the four-state simulator, with figures within
+1% of these because the two simulators order the bench's random draws
+differently. The X check passes on the RTL and on the synthesized netlist
+of this revision (80 triangles, no unknown control output). On a netlist
+synthesized from an earlier RTL it had failed, with ``axi_arvalid`` unknown
+from cycle 1,025. Earlier RTL also failed the ``peak``, ``quarter`` and
+``evict`` runs and the four-state runs, and those failures led to the RTL
+fixes of this revision. The final netlist has not been simulated yet.
 
 7. Not checked
 ==============

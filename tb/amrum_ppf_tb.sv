@@ -240,6 +240,11 @@ module amrum_ppf_tb;
       if (cycle > watchdog_cycles) begin
         fail($sformatf("watchdog after %0d cycles: %0d tiles offered, %0d tiles with triangles expected, %0d reads outstanding",
                        cycle, offer_queue.size(), expect_queue.size(), u_l2.outstanding()));
+        if (expect_queue.size() != 0) begin
+          $display("       waiting for triangle %0d of tile %0d (list %h), last triangle at cycle %0d, %0d credits held",
+                   expect_number, expect_queue[0].serial, {desc_list(expect_queue[0].desc), 5'b0},
+                   last_triangle_cycle, u_raster.held);
+        end
         $display("FIGURE cycles %0d", cycle);
         $display("BENCH FAIL %s: %0d errors", test_name, error_count);
         $finish;
@@ -684,6 +689,21 @@ module amrum_ppf_tb;
   // Bank conflicts, eviction in use and replacement
   // ==========================================================================
 
+  // Credits withheld for 40 to 120 cycles at a time, longer than an L2
+  // round trip, until the stream drains
+  task automatic credit_bursts(input int unsigned limit, input string what);
+    longint unsigned start;
+    start = cycle;
+    while (!drained() && cycle - start < limit) begin
+      raster_hold = 1'b1;
+      cycles(random_range(40, 120));
+      raster_hold = 1'b0;
+      cycles(random_range(5, 40));
+    end
+    raster_hold = 1'b0;
+    wait_drained(1000, what);
+  endtask
+
   task automatic run_evict();
     logic [31:0] demand;
     logic [31:0] fetched;
@@ -701,11 +721,12 @@ module amrum_ppf_tb;
     for (int number = 0; number < 300; number++) begin
       int unsigned bank;
       bank = random_below(CASE_BANKS);
-      case (number % 5)
+      case (number % 6)
         0: push_triangle(index_in(bank, 5, 0), index_in(bank, 6, 0), index_in((bank + 1) % 6, 7, 0));
         1: push_triangle(index_in(bank, 5, 1), index_in((bank + 2) % 6, 9, 0), index_in(bank, 5, 2));
         2: push_triangle(index_in(bank, 8, 0), index_in(bank, 8, 0), index_in((bank + 3) % 6, 9, 1));
         3: push_triangle(index_in(bank, 10, 0), index_in(bank, 10, 0), index_in(bank, 10, 0));
+        4: push_triangle(index_in((bank + 4) % 6, 14, 0), index_in(bank, 15, 0), index_in(bank, 15, 0));
         default: push_triangle(index_in(bank, 11, 0), index_in(bank, 12, 1), index_in(bank, 13, 2));
       endcase
     end
@@ -713,24 +734,29 @@ module amrum_ppf_tb;
     wait_drained(20000, "bank conflicts");
 
     // Hot sets in three banks at once: in-use evictions in several banks per
-    // cycle, a full evicted-in-use table and demand reads.
-    for (int bank = 0; bank < 3; bank++) begin
-      for (int which = 0; which < 12; which++) hot[bank][which] = index_in(bank * 2, 20 + bank, which);
-    end
+    // cycle, a full evicted-in-use table and demand reads. The hot sets take
+    // the corners in a random order, so every corner reads through from every
+    // bank, and credits come in bursts, so the head waits on found ways while
+    // fills land.
     // Nearly every corner here is read through, one L2 round trip per
     // triangle, so the tiles stay short and the L2 fast.
     l2_latency_min = 20;
     l2_latency_max = 40;
     raster_hold    = 1'b1;
-    for (int tile = 0; tile < 2; tile++) begin
-      for (int number = 0; number < 120; number++) begin
-        push_triangle(hot[0][random_below(12)], hot[1][random_below(12)], hot[2][random_below(12)]);
+    for (int tile = 0; tile < 4; tile++) begin
+      for (int bank = 0; bank < 3; bank++) begin
+        for (int which = 0; which < 12; which++) hot[bank][which] = index_in(tile % 2 + bank * 2, 20 + bank, which);
+      end
+      for (int number = 0; number < 100; number++) begin
+        int unsigned order;
+        order = random_below(6);
+        push_triangle(hot[order % 3][random_below(12)], hot[(order + 1 + order / 3) % 3][random_below(12)],
+                      hot[(order + 2 - order / 3) % 3][random_below(12)]);
       end
       add_tile(tile, 1);
     end
     cycles(600);
-    raster_hold = 1'b0;
-    wait_drained(30000, "hot sets");
+    credit_bursts(40000, "hot sets");
     l2_latency_max = 200;
 
     // A, B, A in one bank with live ways in the set of A
@@ -757,18 +783,30 @@ module amrum_ppf_tb;
     add_tile(0, 2);
     wait_drained(30000, "A B A");
 
-    // Few blocks of one set, re-referenced soon after eviction, so that
-    // demand lookups hit re-staged ways
-    for (int number = 0; number < 300; number++) begin
-      push_triangle(index_in(4, 40, random_below(7)), index_in(5, 41, random_below(3)),
-                    index_in(0, 42, random_below(6)));
+    // Eight or ten blocks of one set per bank, re-referenced soon after
+    // eviction, so that demand lookups hit re-staged ways while the tail
+    // allocates in their sets and the other ways wait for slow fills. Two
+    // tiles cover every bank in every corner, and the two variants move the
+    // timing of fills against demand hits.
+    for (int variant = 0; variant < 2; variant++) begin
+      int unsigned blocks;
+      blocks         = variant ? 10 : 8;
+      l2_latency_max = variant ? 150 : 100;
+      for (int tile = 0; tile < 2; tile++) begin
+        for (int number = 0; number < 200; number++) begin
+          int unsigned order;
+          logic [19:0] corner [3];
+          order     = random_below(6);
+          corner[0] = index_in(tile, 40 + 3 * variant, random_below(blocks));
+          corner[1] = index_in(tile + 2, 41 + 3 * variant, random_below(blocks));
+          corner[2] = index_in(tile + 4, 42 + 3 * variant, random_below(blocks));
+          push_triangle(corner[order % 3], corner[(order + 1 + order / 3) % 3], corner[(order + 2 - order / 3) % 3]);
+        end
+        add_tile(tile, 3 + variant);
+      end
+      credit_bursts(40000, "demand hits");
     end
-    add_tile(0, 3);
-    raster_interval = 3;
-    raster_jitter   = 4;
-    wait_drained(30000, "demand hits");
-    raster_interval = 1;
-    raster_jitter   = 0;
+    l2_latency_max = 200;
 
     // First-use replacement: three hot blocks stay in use while new blocks
     // of the same set are prefetched for uses far ahead
@@ -1299,6 +1337,12 @@ module amrum_ppf_tb;
     write_register(REG_LOOKAHEAD, 100);
     u_csr.write(REG_LOOKAHEAD, 32'h0000_0100, 4'b0010, write_response);
     expect_register(REG_LOOKAHEAD, 32'h164);
+    u_csr.write(REG_CTRL, 32'hFFFF_FFFF, 4'b1110, write_response);
+    expect_register(REG_CTRL, 32'h0);
+    u_csr.write(REG_PB_BASE_HI, 32'h0000_0012, 4'b1110, write_response);
+    expect_register(REG_PB_BASE_HI, 32'h0000_00FF);
+    u_csr.write(REG_BIST_CTRL, 32'hFFFF_FFFF, 4'b1110, write_response);
+    expect_register(REG_BIST_CTRL, 32'h0);
 
     // Unmapped and unaligned addresses
     expect_response(12'h030, 1'b0, RESP_SLVERR);

@@ -10,20 +10,28 @@ module xcheck_tb;
   // Clocks
   // ==========================================================================
 
+  // Handshakes are judged at strobe, 1 ps ahead of the rising edge of
+  // core_clk, and inputs change at its falling edge.
   real  period_ns = 0.952;
   logic core_clk  = 1'b0;
   logic reg_clk   = 1'b0;
+  logic strobe    = 1'b0;
+  logic reg_edge  = 1'b0;
   int   cycle     = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.952;
     forever begin
-      #(period_ns / 2.0);
+      #(period_ns / 2.0 - 0.001);
       cycle++;
+      reg_edge = !reg_clk;
+      strobe   = 1'b1;
+      #(0.001);
       core_clk = 1'b1;
       reg_clk  = !reg_clk;
       #(period_ns / 2.0);
       core_clk = 1'b0;
+      strobe   = 1'b0;
     end
   end
 
@@ -153,11 +161,12 @@ module xcheck_tb;
   localparam int          TRIANGLES    = 24;
 
   logic [63:0] list_words [TRIANGLES];
-  bit          busy   = 1'b0;
-  logic [39:0] address;
-  logic [5:0]  id;
-  int          beats_left;
-  int          wait_cycles;
+  bit          busy        = 1'b0;
+  bit          presenting  = 1'b0;
+  logic [39:0] address     = '0;
+  logic [5:0]  id          = '0;
+  int          beats_left  = 0;
+  int          wait_cycles = 0;
 
   initial begin
     for (int number = 0; number < TRIANGLES; number++) begin
@@ -178,47 +187,54 @@ module xcheck_tb;
     return data;
   endfunction
 
-  always @(negedge core_clk) begin
-    if (core_rst_n && reg_rst_n) begin
-      if (axi_rvalid && axi_rready === 1'b1) begin
-        axi_rvalid = 1'b0;
-        if (beats_left == 0) busy = 1'b0;
-      end
-      if (busy && !axi_rvalid) begin
-        if (wait_cycles > 0) begin
-          wait_cycles--;
-        end else begin
-          axi_rvalid = 1'b1;
-          axi_rid    = id;
-          axi_rdata  = beat(address);
-          axi_rresp  = 2'b00;
-          axi_rlast  = (beats_left == 0);
-          address    = address + 40'd32;
-          if (beats_left > 0) beats_left--;
-        end
-      end
-      if (!busy && axi_arvalid === 1'b1 && axi_arready) begin
-        busy        = 1'b1;
-        address     = axi_araddr;
-        id          = axi_arid;
-        beats_left  = int'(axi_arlen);
-        wait_cycles = 30;
-      end
-      axi_arready = !busy;
+  always @(posedge strobe) begin
+    if (presenting && axi_rready === 1'b1) begin
+      presenting = 1'b0;
+      if (beats_left == 0) busy = 1'b0;
+      else beats_left--;
+      address = address + 40'd32;
     end
+    if (!busy && axi_arvalid === 1'b1 && axi_arready) begin
+      busy        = 1'b1;
+      address     = axi_araddr;
+      id          = axi_arid;
+      beats_left  = int'(axi_arlen);
+      wait_cycles = 30;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (busy && !presenting) begin
+      if (wait_cycles > 0) begin
+        wait_cycles--;
+      end else begin
+        presenting = 1'b1;
+      end
+    end
+    axi_rvalid  = presenting;
+    axi_rid     = id;
+    axi_rdata   = beat(address);
+    axi_rresp   = 2'b00;
+    axi_rlast   = presenting && beats_left == 0;
+    axi_arready = !busy && core_rst_n && reg_rst_n;
   end
 
   // ==========================================================================
   // Raster: credits while tri_credit_ready is high
   // ==========================================================================
 
-  int credits_out = 0;
+  int  credits_held = 0;
+  bit  credit_ready = 1'b0;
+
+  always @(posedge strobe) begin
+    if (!core_rst_n) credits_held = 0;
+    if (tri_credit && tri_credit_ready === 1'b1) credits_held++;
+    if (tri_valid === 1'b1 && credits_held > 0) credits_held--;
+    credit_ready = tri_credit_ready === 1'b1;
+  end
 
   always @(negedge core_clk) begin
-    tri_credit = (tri_credit_ready === 1'b1) && credits_out < 8;
-    if (tri_credit) credits_out++;
-    if (!core_rst_n) credits_out = 0;
-    if (tri_valid === 1'b1 && credits_out > 0) credits_out--;
+    tri_credit = credit_ready && core_rst_n && credits_held < 8;
   end
 
   // ==========================================================================
@@ -231,11 +247,15 @@ module xcheck_tb;
     csr_wdata   = data;
     csr_awvalid = 1'b1;
     csr_wvalid  = 1'b1;
-    for (int waited = 0; waited < 100 && (csr_awvalid || csr_wvalid); waited++) begin
-      @(posedge reg_clk);
-      #(period_ns / 4.0);
-      if (csr_awready === 1'b1) csr_awvalid = 1'b0;
-      if (csr_wready === 1'b1) csr_wvalid = 1'b0;
+    for (int waited = 0; waited < 200 && (csr_awvalid || csr_wvalid); waited++) begin
+      bit address_taken;
+      bit data_taken;
+      do @(posedge strobe); while (!reg_edge);
+      address_taken = csr_awready === 1'b1;
+      data_taken    = csr_wready === 1'b1;
+      @(negedge core_clk);
+      if (address_taken) csr_awvalid = 1'b0;
+      if (data_taken) csr_wvalid = 1'b0;
     end
     csr_awvalid = 1'b0;
     csr_wvalid  = 1'b0;
@@ -243,13 +263,14 @@ module xcheck_tb;
   endtask
 
   task automatic offer_tile();
+    bit taken;
     @(negedge core_clk);
     tile_desc  = {1'b0, 6'd1, 6'd2, 16'(TRIANGLES), LIST_ADDRESS[39:5]};
     tile_valid = 1'b1;
-    for (int waited = 0; waited < 2000 && tile_valid; waited++) begin
-      @(posedge core_clk);
-      #(period_ns / 4.0);
-      if (tile_ready === 1'b1) tile_valid = 1'b0;
+    taken      = 1'b0;
+    for (int waited = 0; waited < 2000 && !taken; waited++) begin
+      @(posedge strobe);
+      taken = tile_ready === 1'b1;
       @(negedge core_clk);
     end
     tile_valid = 1'b0;
