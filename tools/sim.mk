@@ -77,24 +77,31 @@ xcheck: $(TB_MODELS) $(XCHECK_RTL) tb/xcheck_tb.sv
 	    status=$$?; tail -3 $(TB_DIR)/xcheck.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(TB_DIR)/xcheck.log)" = "XCHECK PASS" ]
 
-# The kit ships cell models for one threshold only; the others differ in the
-# name suffix alone, so copies are renamed into the build folder.
+# The kit ships cell models for one threshold only. The others differ in the
+# name suffix alone, so renamed copies go into the build folder. The
+# primitives that several model files repeat are kept once, in a file that
+# is read first.
 XCHECK_NETLIST ?= $(FINAL_NETLIST)
 KIT_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 
 $(TB_DIR)/cells/stamp: $(KIT_CELL_MODELS)
-	@mkdir -p $(TB_DIR)/cells
+	@rm -rf $(TB_DIR)/cells && mkdir -p $(TB_DIR)/cells
+	awk '/^primitive/ { keep = !seen[$$2]++ } /^primitive/, /^endprimitive/ { if (keep) print }' \
+	    $(KIT_CELL_MODELS) > $(TB_DIR)/cells/primitives.v
 	for model in $(KIT_CELL_MODELS); do \
 	    name=$$(basename $$model); \
-	    cp $$model $(TB_DIR)/cells/$$name; \
-	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$model > $(TB_DIR)/cells/$${name/RVT/LVT}; \
-	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$model > $(TB_DIR)/cells/$${name/RVT/SLVT}; \
+	    for suffix in R L SL; do \
+	        sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$suffix/g" $$model \
+	            > $(TB_DIR)/cells/$$suffix.$$name; \
+	    done; \
 	done
 	touch $@
 
+# The project's clock-gate model comes after the kit's copies, so it stands.
 xcheck-netlist: $(TB_DIR)/cells/stamp $(TB_MODELS) tb/xcheck_tb.sv
 	@test -n "$(XCHECK_NETLIST)" || { echo "xcheck-netlist: no netlist given (XCHECK_NETLIST)"; exit 1; }
-	$(POPPY) sim -nospecify $(TB_MODELS) $(wildcard $(TB_DIR)/cells/*.v) $(XCHECK_NETLIST) tb/xcheck_tb.sv \
+	$(POPPY) sim -nospecify $(TB_DIR)/cells/primitives.v $(TB_DIR)/cells/*.asap7sc7p5t_*.v $(TB_MODELS) \
+	    $(XCHECK_NETLIST) tb/xcheck_tb.sv \
 	    --top xcheck_tb --seed 1 +period_ns=$(TB_PERIOD) > $(TB_DIR)/xcheck_netlist.log 2>&1; \
 	    status=$$?; tail -3 $(TB_DIR)/xcheck_netlist.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(TB_DIR)/xcheck_netlist.log)" = "XCHECK PASS" ]
