@@ -78,3 +78,13 @@ $(BUILD)/equiv/%/pass: $(BUILD)/equiv/%/inputs.sha256 $(SYN_NETLIST)
 	cd $(work) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	@grep 'Verdict' $(work)/run.log
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Installed commands
+# ----------------------------------------------------------------------------
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYN) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
