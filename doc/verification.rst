@@ -316,6 +316,31 @@ from cycle 1,025. Earlier RTL also failed the ``peak``, ``quarter`` and
 ``evict`` runs and the four-state runs, and those failures led to the RTL
 fixes of this revision. The final netlist has not been simulated yet.
 
+6.1 Mutants
+-----------
+
+The mutant check of sign-off, run on the same revision with all twelve
+runs, caught 25 of 30 mutants drawn over all modules (26 are required) and
+16 of 20 in control logic (14 are required). The survivors are listed below.
+
+================================================ ================================================
+Survivor                                         Why no run catches it
+================================================ ================================================
+``ppf_mbist``: core reset inverted in the        BIST then never drives the macros. With fault-free
+wrapper controls                                 macro models it still ends with every result bit 0
+``ppf_rf_128x64``: BIST write stuck at 1 in the  The extra writes store the value the next read
+even link file                                   expects
+``ppf_sram_256x128``: one comparator bit stuck   A mismatch in that bit alone needs a faulty macro
+at 0 in the even window SRAM
+``ppf_link_queue``: one write-mask bit stuck     A wrong or missing link changes only the victim
+at 1; ``ppf_window``: one has-next flag stuck    choice, which the pins show only as fetch counts
+at 0                                             and rates
+================================================ ================================================
+
+The ``evict`` run caught the lock of a demand hit (second-review case S1)
+and the protection of the ways that the next triangle references only after
+its demand-hit phase was given slower fills and every bank in every corner.
+
 7. Not checked
 ==============
 
@@ -334,9 +359,10 @@ The following is not checked, for the reasons given.
 - The exact cycle in which ``tile_ready`` rises after a flush, a reset or
   BIST is not checked, only that it stays low for the bounds of section 1.4
   and that it rises again.
-- ``BIST_RESULT`` bits are checked at 0 only. No run makes a macro fail, so
-  the per-macro bits and ``BIST_PASS`` at 0 are unchecked. BIST aborted by a
-  core reset is not run.
+- ``BIST_RESULT`` bits are checked at 0 only. No run makes a macro fail,
+  because the macro models have no fault to inject, so the per-macro bits,
+  ``BIST_PASS`` at 0 and the BIST comparators are unchecked. BIST aborted by
+  a core reset is not run.
 - ``LOOKAHEAD`` writes with bits above bit 9 set are not run, because the
   specification does not say whether the clamp applies to the whole word.
 - Scan ports are held at 0. Scan shift is checked by the scan simulation,

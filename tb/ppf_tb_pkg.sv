@@ -1,5 +1,5 @@
 // ============================================================================
-// ppf_tb_pkg.sv  Shared state and helpers of the testbench
+// ppf_tb_pkg.sv  Shared state and functions of the testbench
 // ============================================================================
 
 `timescale 1ns/1ps
