@@ -16,8 +16,8 @@ SYN_DIR       := $(BUILD)/syn
 SYN_NETLIST   := $(SYN_DIR)/$(DESIGN).v
 SYN_UNITS_DIR := $(SYN_DIR)/units
 
-# Checks that CI runs on the sources; mutants join once the bench passes
-BENCH_CHECKS ?= lock,design,bench
+# Checks that CI runs on the sources
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-units floorplan place route early bench check-floorplan \
