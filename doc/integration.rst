@@ -14,6 +14,20 @@ the design in the specification.
 1. Placement and ports
 ======================
 
+The block is built with ``NUM_BANKS`` set to 3. Its size in run
+``place_r3`` is listed below. The outline is not yet fixed, and joins the
+sign-off limits at RTL freeze.
+
+================================ ======================================
+Item                             Run ``place_r3``
+================================ ======================================
+Bounding box                     191.538 x 249.210 um
+Notch (north-east corner)        67.014 x 112.050 um
+L area                           40,224.3 um²
+SRAM macros                      16
+Placed instances                 93,409
+================================ ======================================
+
 The pin edges and the delay that the top may spend outside each port group
 are given in the specification, section 8.3. The triangle port has the
 tightest budget (340 ps both ways), because raster setup sits in the notch
@@ -98,7 +112,9 @@ each was accepted. Software must write the registers again before it enables
 the block.
 
 A block reset does both and also clears the read master's record of
-outstanding reads, which is why the L2 rule above applies. The state of each
+outstanding reads, which is why the L2 rule above applies. A beat whose ID
+is not outstanding, because a block reset forgot it or because the block
+never issues it (IDs 36 to 63), is accepted and dropped. The state of each
 port and register after each kind of reset is listed in the interface
 specification, section 3.2.
 
@@ -116,11 +132,16 @@ After a core reset the block holds no credit. Once ``tri_credit_ready``
 rises (interface specification, section 1.5), raster setup grants its whole
 buffer depth. The block can hold up to 255 credits.
 
-Raster setup's buffer depth sets the sustained rate. For one triangle per
-cycle its credits must cover the whole loop: the cycles from the head's use
-of a credit to ``tri_valid`` (at most 8, specification section 2.5), raster
+Raster setup's buffer depth bounds the rate. For one triangle per cycle
+its credits must cover the whole loop: the cycles from the head's use of a
+credit to ``tri_valid`` (at most 8, specification section 2.5), raster
 setup's cycles to free the entry, and the block's ``tri_credit`` input
 register.
+
+The sustained rate also depends on the L2 latency, because 29 fetch IDs
+serve the banks. With latencies of 20 to 200 cycles the bench measures 327
+triangles per 1,000 cycles on the sustained workload (specification,
+section 2.8). Rates at other latencies have not been measured on the RTL.
 
 5. Tile descriptors and parameter buffers
 =========================================
@@ -141,6 +162,8 @@ be fetched at any time up to then.
 
 Each change of parameter buffer stalls the pipe for the drain and the 64
 cycles of directory writes, because the next tile is taken only after both.
+A base change in the first tile after a last-tile flag costs no second
+initialization.
 
 6. Power
 ========

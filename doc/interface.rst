@@ -4,7 +4,7 @@ Amrum-PPF interface specification
 
 Amrum-PPF takes tile descriptors from the tile scheduler, reads each tile's
 primitive list and the vertex blocks it references from the GPU L2, and
-delivers one triangle per cycle to raster setup. This document states what is
+delivers up to one triangle per cycle to raster setup. This document states what is
 seen at the ports and registers, fully enough to verify the block from its
 pins. The inside of the block is described in the specification.
 
@@ -289,14 +289,30 @@ Bit Name             Meaning
 
 BIST starts when ``BIST_CTRL.START`` changes from 0 to 1. The request waits
 until the block is idle, and ``tile_ready`` is low from the request until the
-directory has been initialized after BIST. BIST tests one group at a time:
-each bank's four macros, then the two window SRAMs and the two link register
-files. ``BIST_RESULT`` bit ``4b`` is bank b's data SRAM, ``4b+1`` its tag
-file, ``4b+2`` its last-seen file and ``4b+3`` its next-use file, for b = 0
-to 5. Bits 24 and 25 are the even and odd window SRAMs, bits 26 and 27 the
-even and odd link files. When BIST ends, ``BIST_DONE`` is set,
-``BIST_PASS`` shows whether every result bit is 0, and the directory is
-initialized again. Software writes ``START`` back to 0 before the next run.
+directory has been initialized after BIST. BIST covers every macro of the
+build and tests one group at a time: each bank's four macros, then the two
+window SRAMs and the two link register files. Each group takes 1,024
+``core_clk`` cycles, so BIST takes 2 + 1,024 × (``NUM_BANKS`` + 1) + 4
+cycles from the idle block to ``BIST_DONE``, 4,102 at three banks, and the
+directory initialization then takes 64 cycles.
+
+The bits of ``BIST_RESULT`` are listed below. The block is built with three
+banks, so bits 12 to 23, which belong to banks 3 to 5, always read 0.
+
+========= ======================================================
+Bits      Macro
+========= ======================================================
+4b        Data SRAM of bank b, for b = 0 to ``NUM_BANKS`` - 1
+4b+1      Tag file of bank b
+4b+2      Last-seen file of bank b
+4b+3      Next-use file of bank b
+24, 25    Even and odd window SRAMs
+26, 27    Even and odd link files
+========= ======================================================
+
+When BIST ends, ``BIST_DONE`` is set, ``BIST_PASS`` shows whether every
+result bit is 0, and the directory is initialized again. Software writes
+``START`` back to 0 before the next run.
 
 3. Resets
 =========
@@ -334,7 +350,7 @@ tri_valid          Low                                 Unchanged                
 tri_credit_ready   Low during reset, then high         Unchanged                           As core reset
 Held credits       Cleared                             Unchanged                           Cleared
 Directory          Initialized after reset             Unchanged                           As core reset
-csr_ handshakes    Unchanged                           Low during reset                    Low during reset
+csr\_ handshakes   Unchanged                           Low during reset                    Low during reset
 Registers 0x00     Unchanged                           Reset values                        Reset values
 to 0x18
 STATUS             Shows the core state                Shows the core state                Core state
@@ -360,8 +376,8 @@ tiles already accepted.
 The block is idle when the tile queue is empty, no list entry, triangle or
 fetch is anywhere inside it, no AXI read is outstanding or stale, and no
 directory initialization, BIST or core reset is pending or running. While
-idle, the clock of the lookahead, staging, head and lanes is stopped and no
-SRAM is enabled. Credits returned while idle are counted.
+idle, the clock of the list reader, lookahead, staging, window, head and lanes
+is stopped and no SRAM is enabled. Credits returned while idle are counted.
 
 4.2 Parameter buffer changes
 ----------------------------
@@ -372,8 +388,10 @@ parameter buffer is taken as changed after every tile that carries the
 last-tile flag, and before a tile whose captured base differs from the
 previous tile's. In both cases the triangles already accepted are sent first,
 the outstanding fetches complete, and the directory is then initialized in
-64 cycles. No block staged for one parameter buffer is ever delivered for a
-tile of another.
+64 cycles. A tile that follows a last-tile flag, a core reset or BIST finds
+the directory initialized already, so a base change there adds no second
+initialization. No block staged for one parameter buffer is ever delivered
+for a tile of another.
 
 4.3 Lookahead pacing
 --------------------

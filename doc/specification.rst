@@ -5,11 +5,16 @@ Amrum-PPF specification
 Amrum-PPF is the primitive-list parameter prefetcher of one raster pipe in a
 tile-based deferred GPU. It reads each tile's primitive list from the GPU L2,
 stages the vertex blocks that the triangles of the list reference, and hands
-raster setup one triangle per cycle, made of a 64-bit header and three
+raster setup up to one triangle per cycle, made of a 64-bit header and three
 32-byte vertex blocks (832 bits). The GPU carries four copies, one per raster
-pipe. The block is built flat in ASAP7 at 1.05 GHz (0.952 ns), with 28 SRAM
-macros and about 88,000 placed instances. The top module is ``amrum_ppf``,
-and the names of all other modules begin with ``ppf_``.
+pipe. The block is built flat in ASAP7 at 1.05 GHz (0.952 ns). The top
+module is ``amrum_ppf``, and the names of all other modules begin with
+``ppf_``.
+
+The size is set by ``NUM_BANKS``, which may lie between 3 and 6. The block
+is built with 3 banks, which gives 16 SRAM macros and 768 staged blocks
+(section 2.1). The plan's 6 banks, 28 macros and 1,536 blocks are the upper
+end of the parameter, and figures for 6 banks are labelled as such below.
 
 1. Design
 =========
@@ -30,10 +35,11 @@ The lookahead takes one entry per cycle. It computes the bank, set and tag of
 each corner and looks the block up in that bank's directory slice. A hit
 records the reference in the way. A miss allocates a way, marks it pending
 and passes the block address to the fetch unit, which reads the block from
-the L2 as one 32-byte beat and writes it into the bank's data SRAM. The
-lookahead then writes the triangle, with the way of each corner, into the
-window at the tail, and links each corner to the previous reference of the
-same block in the window.
+the L2 as one 32-byte beat and writes it into the bank's data SRAM. A corner
+that finds no eligible way is looked up again while younger entries go on,
+and the lookahead writes each triangle, with the way of each corner, into
+the window in list order. Each corner is linked to the previous reference of
+the same block in the window.
 
 The head reads the window in order. When all three blocks of the head
 triangle are staged and a credit from raster setup is held, it reads the
@@ -51,63 +57,88 @@ corners of each triangle lie in three different banks, their blocks are
 staged and a credit is returned every cycle. Two corners in one bank take two
 cycles, and three take three. The testbench's peak run measures the rate and
 prints it as ``FIGURE peak_triangles_per_kcycle``, which must reach 1,000.
+The sustained rate is set by the L2 latency (section 2.8).
 
 1.2 Memories
 ------------
 
-The 28 macros are listed below. Each sits behind a wrapper that holds its
+The macros are listed below. Each sits behind a wrapper that holds its
 clock gates, BIST multiplexer and BIST comparator.
 
-==================== ================== ===== ============ ===========================================
-Macro                Wrapper            Count Words x bits Use
-==================== ================== ===== ============ ===========================================
-fakeram7_256x256     ppf_sram_256x256   6     256 x 256    Staging data of one bank, 64 sets of 4 blocks
-fakeregfile_64x64    ppf_rf_64x64       18    64 x 64      Directory RF 0, 1 and 2 of each bank
-fakeram_256x128      ppf_sram_256x128   2     256 x 128    Window, even and odd slots
-fakeregfile_128x64   ppf_rf_128x64      2     128 x 64     Links, even and odd slots, two slots a word
-==================== ================== ===== ============ ===========================================
+==================== ================== ======== ======== ============ ===========================================
+Macro                Wrapper            Built,   6 banks  Words x bits Use
+                                        3 banks
+==================== ================== ======== ======== ============ ===========================================
+fakeram7_256x256     ppf_sram_256x256   3        6        256 x 256    Staging data of one bank, 64 sets of 4 blocks
+fakeregfile_64x64    ppf_rf_64x64       9        18       64 x 64      Directory RF 0, 1 and 2 of each bank
+fakeram_256x128      ppf_sram_256x128   2        2        256 x 128    Window, even and odd slots
+fakeregfile_128x64   ppf_rf_128x64      2        2        128 x 64     Links, even and odd slots, two slots a word
+Total                                   16       28
+==================== ================== ======== ======== ============ ===========================================
 
 1.3 Staging directory
 ---------------------
 
-Each way of a set has the fields below. Each field but the next use has
-exactly one writer. RF 2's write port serves the head first and writes the
-lookahead's queued first uses in the cycles that the head leaves free. Each
-RF word holds one field for all four ways of a set (16 bits a way), so one
-lookup reads the three RFs of its bank in one cycle.
+Each way of a set has the fields below. Each RF word holds one field for all
+four ways of a set (16 bits a way), so one lookup reads the three RFs of its
+bank in one cycle.
 
 ======================================= ========================= ==============================================
 Field                                   Held in                   Written by
 ======================================= ========================= ==============================================
-Tag (14 bits), valid bit                RF 0                      Lookahead, at allocation
-Last-seen position, corner, live bit    RF 1                      Lookahead, at every reference and by the scrub
-Next-use position, corner, valid bit    RF 2                      Head, when it consumes a reference, and
-                                                                  lookahead, for a block's first use
+Tag (14 bits), valid bit                RF 0                      Lookup loop, at allocation
+Last-seen position, corner, live bit    RF 1                      Lookup loop, at every reference, and the
+                                                                  lookup or scrub that finds the way dead
+Next-use position, valid bit            RF 2                      Head, when it consumes a linked reference,
+                                                                  and the first-use queue
 Pending (fetch outstanding)             Flip-flops in the slice   Set at allocation, cleared by the fill
 Fetch error                             Flip-flops in the slice   Set by a fill with an error response,
                                                                   cleared at allocation
+Demand lock                             Flip-flops in the slice   Set by a demand hit, cleared when the head
+                                                                  issues its read
 ======================================= ========================= ==============================================
 
-A way is in use while its live bit is set and its last-seen position lies
-between the head and the tail. The next-use field is trusted only while it
-lies between the head and the last-seen position.
+A way is in use while it is valid and live and its last-seen position lies
+less than 1,024 slots ahead of the head. The next-use field is trusted only
+while it lies between the head and the last-seen position.
 
-Replacement takes an invalid way if there is one, and otherwise the way
-whose next use is farthest from the head. A way not in use counts as
-farthest, and an in-use way whose next use is not trusted counts as used at
-the head. A pending way is never taken, nor a way that the head triangle
-references, nor a way locked by a demand hit (section 1.4). If no way
-qualifies, the lookahead waits. When a block is allocated, or referenced
-again after its last use, the lookahead queues its first-use position for RF
-2, so that a newly prefetched block is not taken as used at the head. The
-queue is short and bypassed, it writes in cycles without a head write, and
-the lookahead waits while it is full.
+Replacement takes an invalid way if there is one, then a way not in use, and
+otherwise the in-use way whose trusted next use is farthest from the head.
+An in-use way without a trusted next use counts as used at the head. A
+pending way is never taken, nor a way locked by a demand hit (section 1.4),
+nor a way that the head's two triangles reference. An in-use way is taken
+only while the slice holds its table reservation (section 2.6) and the
+lookup lies less than 64 slots ahead of the head. Farther ahead the lookup
+waits instead, because each reference that an evicted block leaves in the
+window costs the head an L2 round trip, while a wait far ahead of the head
+costs nothing.
 
-The lookup of a set and its update form a one-cycle loop in each slice. An
-update computed in cycle n is registered at edge n+1 and written into the RFs
-at edge n+2, with the write mask limited to the changed way. A lookup in
-cycle n+1 or n+2 can therefore read a word that lacks it, so the loop
-bypasses the two newest updates of the same set, newest first.
+A lookup that finds no eligible way fails, and its corner is issued again.
+The lookahead holds up to 8 triangles in a reorder buffer, so younger
+triangles are placed meanwhile and the window is still written in order. A
+repeated lookup of a reference already recorded hits without changing the
+way. When the oldest triangle fails while the head has sent every triangle
+before it, the corner is committed as a read-through, which the head reads
+from the L2 into a head buffer (section 1.4). Younger triangles could
+otherwise hold every way and table entry that the oldest needs.
+
+When a block is allocated, or referenced again after its last use, its
+first-use position is queued for RF 2, so that a newly prefetched block does
+not rank as used at the head. The queue writes RF 2 in cycles without a head
+write. Once it holds 3 entries it takes the write port, and the head's
+next-use write of that cycle is dropped. At three banks RF 2 takes about one
+write per reference, and the lookahead must not wait for it. A dropped next
+use leaves its way ranked as used at the head, which costs replacement
+quality only.
+
+A lookup passes five stages. L0 registers the operation and reads the RFs,
+L1a and L1b form the distances, ranking keys and tag compare, L2 closes the
+one-cycle loop of hit, victim and update, and the result stage registers the
+outcome. The RFs are written at the edge after the result, masked to the
+changed way. Four updates of the same bank are therefore not yet readable
+when a lookup reads its RF word. They are merged way by way, the two oldest
+in L1a, the next in L1b and the newest as the loop's own feedback in L2. The
+staging units chapter, section 2, gives the pipeline cycle by cycle.
 
 1.4 Eviction in use
 -------------------
@@ -122,13 +153,16 @@ the tail.
 A demand hit uses the way found. That way is locked from the next cycle until
 the head issues its data read, because a tail lookup in between could
 otherwise take it for another block. A demand miss never allocates. It reads
-the block from the L2 into one of three head buffers beside the lanes, so the
-head does not wait for a victim.
+the block from the L2 into one of three head buffers beside the lanes, using
+fetch IDs 29 to 31, so the head never waits for a victim or a bank fetch ID.
 
-The head checks the table and the pending flag in the cycle in which it
-issues the data read, and a fill is written no earlier than two cycles
-after its way was allocated. The data that the head reads therefore belongs
-to the block it checked.
+The head checks the table and the pending flags in the cycle in which it
+issues a triangle, and its data reads follow the check by up to two cycles.
+A fill is written no earlier than five cycles after its way was allocated,
+and the last data read samples its SRAM four cycles after the check. The
+data that the head reads therefore belongs to the block it checked. The plan
+allowed a fill two cycles after allocation, which is enough only for reads
+in the cycle of the check.
 
 1.5 Parameter buffer changes
 ----------------------------
@@ -138,7 +172,9 @@ RFs (64 cycles) after a core reset, after BIST and at each change of
 parameter buffer. The parameter buffer counts as changed after a tile that
 carries the last-tile flag, and before a tile whose captured base differs
 from the previous tile's. The window and the fetches drain first, and
-``tile_ready`` stays low until the directory is written.
+``tile_ready`` stays low until the directory is written. A tile that follows
+a last-tile flag, a core reset or BIST finds the directory written already,
+so a base change there costs no second initialization.
 
 1.6 Errors
 ----------
@@ -152,16 +188,33 @@ ports is given in the interface specification, section 1.4.
 2. Sizes and margins
 ====================
 
-2.1 Staging capacity
---------------------
+2.1 Bank count and staging capacity
+-----------------------------------
 
 Each bank's data SRAM holds 256 blocks of 32 bytes, which are 64 sets of 4
-ways. With the planned ``NUM_BANKS`` of 6, staging holds
-6 × 64 × 4 = 1,536 blocks (48 KiB). A full window references at most
-3 × 512 = 1,536 blocks, so at six banks all blocks of a full window fit
-even without reuse, set conflicts aside. ``NUM_BANKS`` may be set from 3 to 6
-after trial synthesis. At 3, staging falls to 768 blocks, bank conflicts
-become more frequent and the sustained rate falls.
+ways. ``NUM_BANKS`` is taken as the count from 3 to 6 whose layout comes
+nearest to 88,000 placed instances. Run ``syn_trial`` projected the placed
+standard cells below from the synthesized cells of each count.
+
+========= ================= ================ ====== ===============
+Banks     Synthesized cells Placed standard  Macros Staged blocks
+                            cells, projected
+========= ================= ================ ====== ===============
+3         78,754            about 89,200     16     768
+4         89,810            about 101,700    20     1,024
+5         102,822           about 116,400    24     1,280
+6         113,935           about 129,000    28     1,536
+========= ================= ================ ====== ===============
+
+Three banks were chosen. Run ``place_r3`` placed the 3-bank netlist with
+93,409 instances, of which 86,592 are standard cells, 6,801 taps and 16
+macros. Staging then holds 3 × 64 × 4 = 768 blocks (24 KiB). A full window
+references at most 3 × 512 = 1,536 blocks, so only 6 banks hold a full
+window without reuse, set conflicts aside. The sustained workload case has 0.587 distinct blocks
+per triangle, about 300 per full window, and has seen 768 distinct blocks by
+its triangle 775 (its summary in ``tests/cases/sustained.txt``). Blocks
+evicted between two uses are fetched again, which lowers the sustained rate
+(section 2.8).
 
 2.2 Window and positions
 ------------------------
@@ -171,13 +224,23 @@ triangle per cycle, a block fetched when its first reference enters the tail
 of a full window has 512 cycles (487 ns) to arrive before the head needs it.
 
 Positions are 13-bit sequence numbers of window slots, and their low 9 bits
-address the slot. A dead way keeps its last-seen position until the scrub
-clears its live bit, and its position would alias into the window once the
-head has moved 2^13 − 512 = 7,680 slots past it. Each slice spends at least
-one lookup cycle in 64 on the scrub, so each set is scrubbed at least once
-in 64 × 64 = 4,096 cycles. The head moves at most one slot a cycle, so a dead
-way's live bit is cleared with at least 3,584 slots to spare. Twelve bits
-would alias after 4,096 − 512 = 3,584 slots, less than one scrub pass.
+address the slot. A way is dead when its live bit is set and its last-seen
+position lies 1,024 or more slots from the head. Its position would alias
+into the window once the head has moved 2^13 − 1,024 = 7,168 slots past it,
+so its live bit must be cleared before then.
+
+Every lookup clears the live bits of the dead ways of its set in the same
+masked RF 1 write. Each slice also scrubs its sets in sweeps of at least
+2,048 cycles, and a covered flag per set lets a scrub skip every set that a
+lookup has visited in the sweep. Scrubs take free lookup cycles, and in the
+last 256 cycles of a sweep a scrub is forced. A way that dies during one
+sweep is cleared by the end of the next, within 2 × 2,048 = 4,096 cycles and
+the rare cycles by which demand lookups hold a sweep open. The head moves at
+most one slot a cycle, so at least 3,000 slots remain to spare. Twelve bits
+would alias after 4,096 − 1,024 = 3,072 slots, less than two sweeps. At one
+triangle per cycle with every set visited by lookups, no lookup cycle is
+spent on scrubs. The plan's forced scrub of one cycle in 64 took lookup
+cycles from the tail at peak rate (staging units, section 10).
 
 2.3 Links
 ---------
@@ -186,9 +249,13 @@ A link joins a reference to the next reference of the same block. Both lie in
 the window, so a link spans 1 to 511 slots. It is stored as a distance from
 its slot in a 10-bit field, and a link RF word holds the three links of
 two slots (60 of 64 bits). Link writes pass through a queue of 8 entries,
-which merges writes to one word and issues one write per link RF per cycle. A
-write that finds the queue full is dropped, and the has-next flag of its slot
-stays clear. That costs replacement quality and not correctness, because
+which merges writes to one word and issues one write per link RF per cycle.
+A link is written only while its slot lies ahead of the head, and a write
+that finds the queue full is dropped. A has-next flag per corner (512 × 3)
+is set by the link write and cleared when the head reads the slot's links.
+The head writes a next use only for a corner whose flag is set, and an
+unlinked corner writes nothing, since its old next use is no longer trusted.
+Lost links cost replacement quality and not correctness, because
 correctness rests only on tag, valid, last-seen, live, pending, the
 evicted-in-use table and the demand path.
 
@@ -208,56 +275,65 @@ Block fetches, the most the port leaves         0.75       0.75         25.2
 =============================================== ========== ============ ========
 
 The list takes a quarter of the R channel, so at most 0.75 blocks can be
-fetched per triangle. With three references per triangle, each fetched block
-must serve at least 4 references, so at least 75% of references must hit
-staging. A regular mesh uses each vertex about six times, which leaves a
-quarter of the channel spare when staging keeps the reuse. The sustained
-workload case needs 0.587 distinct blocks per triangle (its summary in
-``tests/cases/sustained.txt``), so it loads the R channel to at least 83% at
-one triangle per cycle. The AR channel carries one request per list burst
-(one per 32 triangles) and one per fetch, under 0.8 requests per cycle.
+fetched per triangle at peak rate. With three references per triangle, each
+fetched block must then serve at least 4 references, so at least 75% of
+references must hit staging. The sustained workload case has 0.587 distinct
+blocks per triangle. At three banks the rate model fetches 0.78 blocks per
+triangle for it, because blocks are evicted between uses (an estimate,
+section 2.8). The AR channel carries one request per list burst (one per 32
+triangles) and one per fetch.
 
-Outstanding reads bound the rate too. With 32 fetch IDs, f fetches per cycle
-can be sustained up to a round-trip latency of 32/f cycles, which is 64
-cycles (61 ns) at 0.5 and 42 cycles at 0.75. The four list IDs hold up to 128
-entries in flight, which covers a list latency of 128 cycles at one triangle
-per cycle.
+Outstanding reads bound the rate too. IDs 0 to 28 fetch blocks into the
+banks, and IDs 29 to 31 are kept for read-throughs. With 29 bank fetch IDs,
+f fetches per cycle can be sustained up to a round trip of 29/f cycles,
+which is 58 cycles (55 ns) at 0.5 and 39 cycles at 0.75. The four list IDs
+carry 128 entries per round trip. The list reader adds about 40 cycles to
+the L2 latency, so it delivers one entry per cycle up to about 90 cycles of
+latency (front units, section 2.5).
 
 2.5 Head latency
 ----------------
 
 From the first cycle in which a triangle is at the window head with its three
 blocks staged and a credit held, ``tri_valid`` rises within 8 cycles. The
-budget below is the worst case, with a demand lookup and all three corners in
-one bank. In steady state only the first, third, fifth and last steps apply,
-so a triangle takes 4 cycles and one leaves every cycle. The staging chapter
-gives the pipeline cycle by cycle, and an assertion in the RTL checks the
-bound.
+budget below is the worst staged case, with all three corners in one bank
+and the next-use pipeline still busy with the previous triangle. With
+corners in three banks the triangle takes 3 cycles from issue, and one
+leaves every cycle. The staging units chapter, section 7, gives the cycles,
+and an assertion in ``ppf_head`` checks the bound.
 
 ======================================================================= ======
 Step                                                                    Cycles
 ======================================================================= ======
-Window read of the head slot, with the write buffer bypassed            1
-Demand lookup for a corner found in the evicted-in-use table            2
+Next-use pipeline busy with the previous triangle                       2
 Check of pending flags and table, use of a credit, first data read      1
+Read registered in the slice and sent to the SRAM                       1
+SRAM output through the crossbar into the port register                 1
 Second and third data reads, for corners in one bank                    2
-Data SRAM output through the crossbar into the port register            1
-``tri_valid`` high at the port                                          1
-Total                                                                   8
+Total                                                                   7
 ======================================================================= ======
 
-A demand miss falls outside the bound, because its block is not staged.
+The bench's ``peak`` run measures 5 cycles (``head_to_valid_cycles``,
+verification, section 6). A corner found in the evicted-in-use table is not
+staged until its demand lookup returns, and a demand miss until its head
+buffer is written, so neither counts against the bound.
 
 2.6 Evicted-in-use table
 ------------------------
 
 The table has 16 entries. Each bank can evict at most one in-use way per
-cycle, so up to ``NUM_BANKS`` entries can be written in one cycle. An in-use
-way is eligible as a victim only while the free count, registered at the
-start of the cycle, is at least ``NUM_BANKS``. All victims of the cycle then
-find an entry. At six banks, eviction in use is allowed while 10 or fewer
-entries are held. An entry retires when the head passes its last-seen
-position, at most 512 triangles after it was written.
+cycle, so up to ``NUM_BANKS`` entries can be written in one cycle. Each bank
+holds one free entry in reserve, and an in-use way is eligible only while
+its bank holds one. An eviction writes the reserved entry two edges after
+its loop cycle, and that eviction bars a second one in the bank in the next
+cycle. One bank without a reserve is given the lowest free entry per cycle.
+Every victim
+therefore finds an entry, no search across banks sits behind the lookup
+loop, and the table can still fill completely. The plan's rule, a free count
+of at least ``NUM_BANKS`` registered at the start of the cycle, could not
+see the evictions of the two cycles in flight to the table. An entry retires
+when the head passes its last-seen position, at most 512 triangles after it
+was written.
 
 2.7 Bank hash
 -------------
@@ -274,11 +350,61 @@ properties for each bank count from 3 to 6.
 * All sets of all banks are reachable, because for a fixed set the tag takes
   all values and the sum all residues.
 
-The earlier hash (index + (index >> 6)) mod ``NUM_BANKS`` fails at 5 banks.
-Since 65 is divisible by 5, it equals the set mod 5 there, and each bank
-reaches only 12 or 13 of 64 sets. The reference model checks the hash over
-all 2^20 indices (``ppf_model.py hash``), and shows the earlier one failing
+The earlier hash (index + (index >> 6)) mod ``NUM_BANKS`` fails at 3 and 5
+banks. At 3 banks indices 62 to 64 meet in one bank. Since 65 is divisible
+by 5, it equals the set mod 5 at 5 banks, and each bank reaches only 12 or
+13 of 64 sets. The reference model checks the hash over all 2^20 indices
+(``ppf_model.py hash``), and shows the earlier one failing
 (``ppf_model.py hash --rejected``).
+
+The hash spreads consecutive indices but not the rows of every grid. At 3
+banks a grid whose vertex rows are 16, 33, 58 or 64 blocks wide has no
+triangle with corners in three banks, while rows of 17 or 62 blocks have
+all of them there (protocol and reference models, section 7.2).
+
+2.8 Sustained rate
+------------------
+
+The workloads assume an L2 that answers each read after 20 to 200 cycles,
+drawn evenly, which is the latency of the bench's L2 model in the
+``workload`` and ``quarter`` runs (verification, section 2). The mean round
+trip is therefore about 110 cycles. The peak run's L2 answers within 20 to
+40 cycles. The bench's figures at three banks are listed below, from the
+sign-off bench check of verification, section 6.
+
+=================================== ================= =========== =========
+Figure                              Run               L2 latency  Value
+=================================== ================= =========== =========
+Sustained, per 1,000 cycles         ``workload``      20 to 200   327
+Quarter load, per 1,000 cycles      ``quarter``       20 to 200   248
+Peak, slowest 1,000 cycles          ``peak``          20 to 40    1,000
+Window head to ``tri_valid``        ``peak``          20 to 40    5 cycles
+=================================== ================= =========== =========
+
+The fetch IDs set the sustained rate. With 29 bank fetch IDs and a mean
+round trip of about 110 cycles, at most 29 / 110 = 0.26 fetches complete
+per cycle. The rate model fetches 0.78 blocks per triangle at three banks
+(``ppf_model.py rate`` on the sustained case, fixed latency of 110 cycles,
+9,147 fetches for 11,744 triangles), so the rate is bounded near
+0.26 / 0.78 = 0.34 triangles per cycle, or 338 per 1,000 cycles, against the
+327 measured. The fetch count rests on the rate model, not on the RTL, and
+is an estimate.
+
+The bank count acts through staging capacity more than through bank
+conflicts here. At 6 banks the rate model fetches 0.71 blocks per triangle
+and the bench measures 363 (staging units, section 10), so three banks cost
+about 10% of the sustained rate. Bank conflicts cost under 1%, because
+99.1% of the case's triangles have their corners in three banks at three
+banks (``tests/cases/sustained.txt``). A mesh whose row width puts two corners of each triangle in one bank
+(section 2.7) runs at no more than 500 triangles per 1,000 cycles, even with
+every block staged.
+
+The list reader does not limit the sustained rate. Its four bursts carry
+128 entries per round trip of about 150 cycles, about 850 entries per 1,000
+cycles at the mean latency. It limits the peak rate above about 90 cycles of
+latency, which is why the peak run's L2 answers within 40 cycles. The R
+channel carries about 0.34 beats per cycle at the sustained rate, a third
+of its capacity.
 
 3. Clocks and modes
 ===================
@@ -378,7 +504,9 @@ core reset alone turns all outstanding IDs stale instead. The beats of a
 stale ID are accepted and discarded up to the last beat, and the ID is not
 issued again until then. The AR register keeps a read that it has offered
 until the L2 accepts it, also across a core reset alone, because AXI4
-forbids withdrawing it. Its ID is then stale as well.
+forbids withdrawing it. Its ID is then stale as well. A beat whose ID is not
+outstanding (IDs 36 to 63, or an ID forgotten at a block reset) is accepted
+and dropped.
 
 What each reset does at the ports is given in the interface specification,
 section 3, and the rules for the GPU top in the integration notes, section 3.
@@ -471,23 +599,26 @@ Each macro's power for the IR analysis is its figure at one access per
 cycle, scaled by its access rate. A read and a write each count as one
 access, so a register file can make two in one cycle. The rates of the
 analysis are counted per macro type from the workload's activity. The table
-below gives an estimate at one triangle per cycle with 0.59 fetched blocks
-per triangle, which is the sustained case's count of distinct blocks per
-triangle. Its last two columns are estimates, not measurements.
+below gives an estimate at the bench's sustained rate of 0.327 triangles per
+cycle (section 2.8), with 0.78 fetched blocks per triangle from the rate
+model and the corners spread evenly over the three banks. Its last three
+columns are estimates, not measurements. Failed lookups, which read the RFs
+again, and scrubs are left out.
 
 ===================== ======== ===== ============================================= ======= ========
-Macro                 mW at    Count Accesses per cycle at one triangle per cycle  mW each mW total
+Macro                 mW at    Count Accesses per cycle at the sustained rate      mW each mW total
                       one
                       access
 ===================== ======== ===== ============================================= ======= ========
-Data SRAM, 256x256    5.0      6     0.5 head reads, 0.1 fills (0.6)               3.0     17.9
-RF 0, tag             2.0      6     0.5 lookups, 0.1 allocations (0.6)            1.2     7.2
-RF 1, last seen       2.0      6     0.5 lookups, 0.5 updates (1.0)                2.0     12.0
-RF 2, next use        2.0      6     0.5 lookups, 0.5 head writes, 0.1 first uses  2.2     13.2
-                                     (1.1)
-Window SRAM, 256x128  2.5      2     0.5 tail writes, 0.5 head reads (1.0)         2.5     5.0
-Link RF, 128x64       2.0      2     0.5 head reads, up to 1.0 link writes (1.5)   3.0     6.0
-Total                                                                                      61.3
+Data SRAM, 256x256    5.0      3     0.33 head reads, 0.09 fills (0.41)            2.1     6.2
+RF 0, tag             2.0      3     0.33 lookups, 0.09 allocations (0.41)         0.8     2.5
+RF 1, last seen       2.0      3     0.33 lookups, 0.33 updates (0.65)             1.3     3.9
+RF 2, next use        2.0      3     0.33 lookups, 0.33 next-use and first-use     1.3     3.9
+                                     writes (0.65)
+Window SRAM, 256x128  2.5      2     0.16 tail writes, 0.16 head reads (0.33)      0.8     1.6
+Link RF, 128x64       2.0      2     0.16 head reads, up to 0.33 link writes       1.0     2.0
+                                     (0.49)
+Total                                                                                      20.1
 ===================== ======== ===== ============================================= ======= ========
 
 6.4 Power grid
@@ -517,14 +648,17 @@ netlist shifts a pattern through each chain.
 7.2 Memory BIST
 ---------------
 
-Memory BIST covers all 28 macros and runs at ``core_clk``. It is started
-from ``BIST_CTRL``, waits until the block is idle, and tests one group at a
-time: each bank's four macros, then the two window SRAMs with the two link
-RFs. At one access per cycle a bank group draws 5 + 3 × 2 = 11 mW and the
-window group 2 × 2.5 + 2 × 2 = 9 mW, well below the full-load macro power of
-section 6.3. BIST leaves the directory to be initialized again, which the
-slices do before ``tile_ready`` rises. Results are reported per macro in
-``BIST_RESULT``.
+Memory BIST covers every macro of the build, 16 at three banks, and runs at
+``core_clk``. It is started from ``BIST_CTRL``, waits until the block is
+idle, and tests one group at a time: each bank's four macros, then the two
+window SRAMs with the two link RFs. Each group takes 1,024 cycles, so BIST
+takes 2 + 1,024 × (``NUM_BANKS`` + 1) + 4 = 4,102 cycles at three banks
+(front units, section 5.3). At one access per cycle a bank group draws
+5 + 3 × 2 = 11 mW and the window group 2 × 2.5 + 2 × 2 = 9 mW. Both lie
+below the full-load macro power of section 6.3, which is an estimate. BIST
+leaves the directory to be initialized again, which the slices do before
+``tile_ready`` rises. Results are reported per macro in ``BIST_RESULT``,
+whose bits for banks that are not built read 0.
 
 8. Floorplan
 ============
@@ -534,55 +668,73 @@ slices do before ``tile_ready`` rises. Results are reported per macro in
 
 The outline is an L, a bounding box with the north-east corner removed,
 where raster setup sits. The notch is 35% of the width and 45% of the
-height. Standard cells take 62% of the area left free by macros and halos.
-The macros, with their sizes from the kit's LEF views, are listed below.
+height. Standard cells take 62% of the area left free by macros and halos,
+so the L area is the cell area divided by 0.62, plus the macro and halo
+areas. The cell area counts every flip-flop at the area of its scan twin,
+because scan is inserted after the outline is fixed. The macros at three
+banks, with their sizes from the kit's LEF views, are listed below.
 
 ==================== ================ ===== ==========
 Macro                Size (um)        Count Area (um²)
 ==================== ================ ===== ==========
-fakeram7_256x256     33.25 x 84.0     6     16,758
-fakeram_256x128      16.72 x 84.0     2     2,809
-fakeregfile_64x64    8.36 x 28.0      18    4,213
-fakeregfile_128x64   8.36 x 33.6      2     562
-Total                                 28    24,342
+fakeram7_256x256     33.25 x 84.0     3     8,379.0
+fakeram_256x128      16.72 x 84.0     2     2,809.0
+fakeregfile_64x64    8.36 x 28.0      9     2,106.7
+fakeregfile_128x64   8.36 x 33.6      2     561.8
+Total                                 16    13,856.5
 ==================== ================ ===== ==========
 
-The outline's area is the macro area, plus the halos, plus the cell area
-divided by 0.62. The 28 macros have a total perimeter of 3,287 um, so a halo
-of h um around each takes about 3,287 h um². With the planned 10,500 um² of
-standard cells, the free area must be 10,500 / 0.62 = 16,935 um². A bounding
-box of 240 um by 224 um less a notch of 84 um by 101 um gives
-53,760 − 8,484 = 45,276 um², which leaves 3,999 um² for halos, enough for a
-halo of about 1.2 um. A 2 um halo takes about 7,000 um² and needs about
-48,300 um² at the same cell area. The outline is fixed at RTL freeze from the
-cell area of the trial synthesis, and the floorplan chapter gives the halo
-and the final figures.
+The outline of run ``place_r3`` follows from the terms below. At six banks
+the macros alone would take 24,342 um².
+
+================================ ===================================
+Term                             Run ``place_r3``
+================================ ===================================
+Cell area with scan twins        14,627.7 um²
+Macro area                       13,856.5 um²
+Halo area, 2 um                  2,726.0 um²
+Area left free                   23,641.8 um² (61.87% utilization)
+L area                           40,224.3 um²
+Bounding box                     191.538 x 249.210 um
+Notch                            67.014 x 112.050 um
+================================ ===================================
+
+The aspect ratio of 1.3 comes from the south side of the L. Below the notch
+it must hold the south band (35 um), a bank tile (84 um) and a corridor of
+about 18 um for the crossbar under the notch. The outline joins the sign-off
+limits at RTL freeze, and the floorplan chapter gives the current figures.
+The die is the six-vertex polygon of the L. Sign-off reports the die area
+of the bounding box, about 47,700 um² for this outline.
 
 8.2 Macro placement
 -------------------
 
 A bank tile is one data SRAM and its three directory RFs stacked to the same
 height (3 × 28 = 84 um). The pins of both macros are on their left edges
-(M4) and face a channel of about 10 um, which holds the slice logic, the read
-and fill registers and the hold buffers on the macro inputs. A tile is
-therefore about 33.25 + 10 + 8.36 ≈ 52 um wide. The rows below are given for
-the 240 by 224 um example.
+(M4), so the SRAM is mirrored and both face a slice channel between them,
+which holds the slice logic, the read and fill registers and the hold
+buffers on the macro inputs. The channel was 10 um in run ``place_r3``, a
+tile of 51.6 um, and run ``place_r5`` widened it to 20 um to relieve
+routing over the data SRAMs. One bank in three goes to the west arm and the
+others to the south strip. The rows of run ``place_r3`` are listed below.
 
-============ ============================================ ============ ==========
-Row          Contents, from the notch outwards            Length       Room
-============ ============================================ ============ ==========
-South strip  Four bank tiles, then the two link RFs       about 225 um 240 um
-West arm     Two bank tiles, then the two window SRAMs    about 137 um 156 um
-============ ============================================ ============ ==========
+============ ============================================ ============ ========== =====
+Row          Contents, from the notch outwards            Length       Room       Ratio
+============ ============================================ ============ ========== =====
+South strip  Banks 0 and 1 from the east edge, then the   181.5 um     191.5 um   0.948
+             two link RFs
+West arm     Bank 2 from the notch column, then the two   95.1 um      124.5 um   0.764
+             window SRAMs
+============ ============================================ ============ ========== =====
 
-The south strip lies above a band of about 35 um along the south edge, and
-the west arm beside the notch. The band and the strip take 35 + 84 = 119 um
-of the 123 um below the notch. The lanes and the crossbar sit at the inner
-corner of the notch, where the read data of all six tiles converge. The head
-control sits between the window SRAMs and the link RFs. The list reader,
-fetch unit and read master lie in the south band by the AXI pins. The tile
-queue, registers, BIST control and test ports lie along the west edge. The
-directory loop of each bank stays inside its tile.
+At six banks the strip holds four tiles and the arm two. The south strip
+lies above a band of 35 um along the south edge, and the west arm beside
+the notch. The lanes and the crossbar sit at the inner corner of the notch,
+where the read data of all tiles converge. The list reader, fetch unit and
+read master lie in the south band by the AXI pins. The tile queue,
+registers, BIST control and test ports lie along the west edge. The
+floorplan check holds each row between 0.65 and 1.0 times the width at its
+height.
 
 8.3 Pins
 --------
@@ -611,20 +763,24 @@ chapter that describes them, either the front units or the staging units.
 ======================= =================================================================== ==========================
 Unit                    Function                                                            Chapter
 ======================= =================================================================== ==========================
-``ppf_tile_queue``      Holds accepted tile descriptors (4 entries) and requests flushes    `Front <front_end.rst>`__
-``ppf_list_reader``     Issues list bursts and splits beats into entries                    `Front <front_end.rst>`__
+``ppf_tile_queue``      Holds accepted tile descriptors (4 entries) and counts flushes      `Front <front_end.rst>`__
+``ppf_list_reader``     Issues list bursts, reorders beats and splits them into entries     `Front <front_end.rst>`__
 ``ppf_read_master``     Arbitrates the AR channel, keeps ID flags, routes R beats by ID     `Front <front_end.rst>`__
-``ppf_lookahead``       Computes bank, set and tag, splits bank conflicts, drives the       `Staging <staging.rst>`__
-                        slices, writes the window and links
-``ppf_dir_slice``       One bank's directory RFs, pending flags, data SRAM and lookup       `Staging <staging.rst>`__
-                        loop (one per bank)
-``ppf_fetch``           32 miss entries, fill buffers and fill writes                       `Staging <staging.rst>`__
-``ppf_window``          Window SRAMs, link RFs and window pointers                          `Staging <staging.rst>`__
-``ppf_head``            Checks staging at the head, issues data reads, updates next use,    `Staging <staging.rst>`__
-                        counts credits
-``ppf_lanes``           Crosses the banks into three vertex lanes, registers the port       `Staging <staging.rst>`__
+``ppf_lookahead``       Computes bank, set and tag, orders corners through a reorder        `Staging <staging.rst>`__
+                        buffer, drives the slices, writes the window and links
+``ppf_dir_slice``       One bank's directory RFs, pending, error and lock flags, data       `Staging <staging.rst>`__
+                        SRAM and lookup pipeline (one per bank)
+``ppf_evict_table``     Evicted-in-use table with one reserved entry per bank               `Staging <staging.rst>`__
+``ppf_fetch``           Fetch IDs 0 to 28 for the banks and 29 to 31 for read-throughs,     `Staging <staging.rst>`__
+                        fill buffers and fill writes
+``ppf_window``          Window SRAMs, write buffer, link RFs and has-next flags             `Staging <staging.rst>`__
+``ppf_link_queue``      Merging write queue of the link RFs, inside the window              `Staging <staging.rst>`__
+``ppf_head``            Checks staging at the head, issues data reads, demand lookups,      `Staging <staging.rst>`__
+                        next-use writes, counts credits
+``ppf_lanes``           Crosses the banks and head buffers into three vertex lanes,         `Staging <staging.rst>`__
+                        registers the port
 ``ppf_csr``             AXI4-Lite slave and registers, on ``reg_clk``                       `Front <front_end.rst>`__
-``ppf_mbist``           Memory BIST over all 28 macros                                      `Front <front_end.rst>`__
+``ppf_mbist``           Memory BIST over every macro                                        `Front <front_end.rst>`__
 Wrappers                ``ppf_sram_256x256``, ``ppf_sram_256x128``, ``ppf_rf_64x64``,       `Front <front_end.rst>`__
                         ``ppf_rf_128x64``, ``ppf_clock_gate``, ``ppf_sync``
 ======================= =================================================================== ==========================
@@ -649,3 +805,7 @@ The block's documents are listed below.
 * `Integration notes <integration.rst>`_: rules for the GPU top.
 * `Design review <design_review.rst>`_: the findings of the plan's reviews
   and the tests that cover them.
+
+The runs that decided the size and the layout are recorded in ``runs/``,
+among them ``syn_trial`` for the bank count and ``place_r3`` to
+``place_r5`` for the outline and rows.
