@@ -1,0 +1,118 @@
+============================================
+Amrum-PPF review of the architecture changes
+============================================
+
+The design as built departs from the plan in nine places, which the
+specification, the staging units chapter (section 9), the front units
+chapter and the interface specification describe. These changes were
+reviewed in the same way as the plan, from the requirements, the plan, those
+documents and the RTL. Concrete cases were worked through them cycle by
+cycle, their figures were recomputed, and only faults shown by a failing case
+are reported.
+
+1. Findings
+===========
+
+The finding is listed below with its failing case, severity, suggested fix
+and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 27 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Suggested fix
+     - Shown by
+   * - C1
+     - A hit compares its position with the way's last-seen position by the
+       sign of their 13-bit difference, so a live way that is 4,096 or more
+       slots older counts as "not newer". Block X is last referenced at 97
+       and dies. Before its set is scrubbed, X is referenced again at 4,194.
+       The lookup hits way 0, writes no last-seen position and clears the
+       live bit, because the way is dead. Way 0 is then not in use, and the
+       next miss in the set (Y at 4,195) takes it with no table entry. The
+       head later reads Y for X's reference at 4,194.
+     - high
+     - Count a way that is dead or not live as older than every reference
+       (``view_newer`` true when the seen distance from the head is 1,024 or
+       more), or compare distances from the head instead of raw positions.
+       Correct the margin in the specification, section 2.2. As built, the
+       limit is 4,096 slots between a reference and the last-seen position,
+       about 3,584 head moves, not 7,168, and two sweeps of 2,048 cycles do
+       not fit inside it.
+     - Directed simulation of ``ppf_dir_slice`` alone (below). No bench run
+       reaches the case. A peak-rate bench run that re-references a block
+       4,097 slots later with its set unvisited would show it at the pins.
+
+The directed simulation drove one slice (Verilator, two states, scratch bench
+in the review build folder, not kept in the project). It allocated X, A, B
+and C in ways 0 to 3 of set 63 at positions 97 to 100, filled them, moved the
+head past all four, and then looked up X and a new block Y at adjacent
+positions. Its output for both gaps is listed below.
+
+========================= ======================== ==========================
+Gap after last-seen       X lookup                 Y lookup
+========================= ======================== ==========================
+4,095 slots (X at 4,192)  Hit, way 0               Allocates way 1
+4,097 slots (X at 4,194)  Hit, way 0               Allocates way 0, no table
+                                                   entry
+========================= ======================== ==========================
+
+The case is reached at the pins as follows. At one triangle per cycle with a
+full window, the tail is 512 slots ahead when the head passes X's last
+reference, so the tail reaches 4,096 slots past it 3,584 cycles later. The
+set's first scrub in the next sweep comes no earlier than cycle 1,792 of that
+sweep when the slice has a lookup in every cycle, later still when lower
+sets are also uncovered. The set must have been visited last in the first
+256 cycles of its sweep, before X died. X's set must see no lookup until X
+returns, and Y must follow before X's triangle reaches the head. The bank's
+slice then clears nothing for X in time. At the sustained rate, free lookup
+cycles scrub the set long before and the case does not arise.
+
+2. Changes without a fault
+==========================
+
+The following cases were worked through each change and showed no fault.
+
+1. Three banks. The figures were recomputed: 3 × 64 × 4 = 768 blocks,
+   3 + 9 + 2 + 2 = 16 macros, 29 bank fetch IDs over a round trip of 110
+   cycles bound the rate near 0.26 / 0.78 = 0.34 triangles per cycle, and the
+   data SRAM draws 5.0 × 0.41 = 2.1 mW each in the IR estimate.
+2. Table reservations. An in-use eviction in loop cycle t writes its entry at
+   edge t+2. The eviction register bars a second one in cycle t+1, the
+   reservation is gone in cycle t+2, and a refill restores it at edge t+3.
+   Three banks that evict in one cycle each write their own entry, and an
+   entry inserted behind the head retires without harm.
+3. The 64-slot rule. An oldest corner farther ahead waits while the head
+   drains the window, comes within 64 slots, and reaches the read-through
+   when the head has sent every earlier triangle, so no deadlock arises.
+4. Lookups that clear dead ways and the covered flags. A failed lookup also
+   clears its set's dead ways. Forced scrubs every other cycle cover 64 sets
+   in 128 of the last 256 cycles. Apart from C1, the clearing bound holds.
+5. The first-use queue. With 3 entries it pops every cycle and takes at most
+   one push, so it never holds 4 and never stops the lookahead. A dropped
+   head write changes only the ranking.
+6. The five-cycle fill. An allocation in loop cycle t is queued at t+1, takes
+   an ID at t+2, its ID ages at t+3, the beat is buffered at t+4 and written
+   at edge t+5. The last group read of a triangle that goes in cycle S
+   samples its SRAM at edge S+4. Head protection also covers every
+   allocation from loop cycle S on.
+7. The read-through of the oldest triangle. A corner committed as a
+   read-through is neither protected nor checked, and a corner that repeats
+   it takes the same head buffer.
+8. Demand lock, AR register, idle and clock skew. A demand hit in loop cycle
+   t locks the way from edge t+1, and the touch feedback covers cycle t+1.
+   The lock ends at the edge after the read issues, and the read samples its
+   SRAM at least five edges before a fill of a new allocation. An AR offer
+   held across a core reset alone turns stale, a read in the skid register
+   is cancelled, and a beat accepted during the reset is discarded. Idle
+   waits for every slice stage, including scrubs in flight. The clock
+   uncertainties between the two clocks are 30 + 20 = 50 ps for setup and
+   8 + 20 = 28 ps for hold.
+9. The five-stage lookup. For a lookup whose loop cycle is n+4, the RF read at
+   edge n+2 holds the updates of loop cycles up to n-1, and the updates of
+   cycles n to n+3 are merged in L1a, L1b and the loop. The cases A, B, A in
+   one set and an allocation followed one cycle later by a lookup of the
+   evicted block both give one way per block.
