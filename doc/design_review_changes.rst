@@ -13,8 +13,8 @@ are reported.
 1. Findings
 ===========
 
-The finding is listed below with its failing case, severity, suggested fix
-and the run that shows it.
+The finding is listed below with its failing case, severity, fix and the
+runs that show it and cover the fix.
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,8 @@ and the run that shows it.
    * - ID
      - Failing case
      - Severity
-     - Suggested fix
-     - Shown by
+     - Fix
+     - Shown and covered by
    * - C1
      - A hit compares its position with the way's last-seen position by the
        sign of their 13-bit difference, so a live way that is 4,096 or more
@@ -35,22 +35,26 @@ and the run that shows it.
        next miss in the set (Y at 4,195) takes it with no table entry. The
        head later reads Y for X's reference at 4,194.
      - high
-     - Count a way that is dead or not live as older than every reference
-       (``view_newer`` true when the seen distance from the head is 1,024 or
-       more), or compare distances from the head instead of raw positions.
-       Correct the margin in the specification, section 2.2. As built, the
-       limit is 4,096 slots between a reference and the last-seen position,
-       about 3,584 head moves, not 7,168, and two sweeps of 2,048 cycles do
-       not fit inside it.
+     - Suggested: count a way that is dead or not live as older than every
+       reference, or compare distances from the head. Before the fix the
+       limit was 4,096 slots between a reference and the last-seen position,
+       about 3,584 head moves, and two sweeps of 2,048 cycles did not fit
+       inside it. Fixed: a hit on a way not in use is always newer
+       (``c_newer`` in L1b), so the margin is 7,168 head moves past the
+       last-seen position, as the specification, section 2.2, states.
      - Directed simulation of ``ppf_dir_slice`` alone (below). No bench run
-       reaches the case. A peak-rate bench run that re-references a block
-       4,097 slots later with its set unvisited would show it at the pins.
+       reaches the case. Covered by the unit bench
+       ``ppf_unit_tb_slice_alias`` (``tests/units/run.sh slice_alias``),
+       which passes on the fixed RTL and fails from 4,096 slots on with the
+       RTL before the fix.
 
-The directed simulation drove one slice (Verilator, two states, scratch bench
-in the review build folder, not kept in the project). It allocated X, A, B
-and C in ways 0 to 3 of set 63 at positions 97 to 100, filled them, moved the
-head past all four, and then looked up X and a new block Y at adjacent
-positions. Its output for both gaps is listed below.
+The directed simulation drove one slice (Verilator, two states). It
+allocated X, A, B and C in ways 0 to 3 of set 63 at positions 97 to 100,
+filled them, moved the head past all four, and then looked up X and a new
+block Y at adjacent positions. Its output for both gaps, before the fix, is
+listed below. The unit bench repeats these steps for eight gaps up to the
+margin and checks the result, allocation, link and first use of each
+lookup.
 
 ========================= ======================== ==========================
 Gap after last-seen       X lookup                 Y lookup

@@ -224,10 +224,16 @@ triangle per cycle, a block fetched when its first reference enters the tail
 of a full window has 512 cycles (487 ns) to arrive before the head needs it.
 
 Positions are 13-bit sequence numbers of window slots, and their low 9 bits
-address the slot. A way is dead when its live bit is set and its last-seen
-position lies 1,024 or more slots from the head. Its position would alias
-into the window once the head has moved 2^13 − 1,024 = 7,168 slots past it,
-so its live bit must be cleared before then.
+address the slot. A way is in use while its live bit is set and its
+last-seen position lies less than 1,024 slots ahead of the head, and dead
+when its live bit is set and the position lies farther. A reference that hits
+a way not in use is always taken as newer than the way's last-seen position,
+because that position lies behind the head. The sign of a 13-bit
+difference orders a reference only against a way in use or a reference in
+flight, which lie less than 1,024 slots from it.
+A dead way's position aliases into the window once the head has moved
+2^13 − 1,024 = 7,168 slots past it. The way then counts as in use, and a
+reference to it as older, so its live bit must be cleared before then.
 
 Every lookup clears the live bits of the dead ways of its set in the same
 masked RF 1 write. Each slice also scrubs its sets in sweeps of at least
@@ -236,10 +242,10 @@ lookup has visited in the sweep. Scrubs take free lookup cycles, and in the
 last 256 cycles of a sweep a scrub is forced. A way that dies during one
 sweep is cleared by the end of the next, within 2 × 2,048 = 4,096 cycles and
 the rare cycles by which demand lookups hold a sweep open. The head moves at
-most one slot a cycle, so at least 3,000 slots remain to spare. Twelve bits
-would alias after 4,096 − 1,024 = 3,072 slots, less than two sweeps. At one
-triangle per cycle with every set visited by lookups, no lookup cycle is
-spent on scrubs. The plan's forced scrub of one cycle in 64 took lookup
+most one slot a cycle, so 7,168 − 4,096 = 3,072 slots remain to spare, less
+the cycles by which demands hold a sweep open. Twelve bits would alias after
+4,096 − 1,024 = 3,072 slots, less than two sweeps. At one triangle per cycle
+with every set visited by lookups, no lookup cycle is spent on scrubs. The plan's forced scrub of one cycle in 64 took lookup
 cycles from the tail at peak rate (staging units, section 10).
 
 2.3 Links

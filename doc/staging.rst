@@ -245,6 +245,13 @@ Demand miss         Reported, nothing allocated
 Scrub               Live bit cleared in every way last seen behind the head
 =================== =================================================================
 
+A hit on a way that is not in use is always newer, because the way's
+last-seen position lies behind the head. The sign of the 13-bit difference
+decides only for a way in use, whose last-seen position lies less than 1,024
+slots from the reference. Compared raw, a reference 4,096 or more slots
+after a dead way's last-seen position would look older, and the hit would
+leave the block in a way that the next miss may take.
+
 Every lookup also clears the live bit of each other way of its set whose
 last-seen position lies behind the head, in the same RF 1 write. The write
 data carries a live bit per way, so a single masked write sets the
@@ -254,9 +261,10 @@ referenced way and clears the dead ones.
 ---------
 
 A dead way is one whose live bit is set while its last-seen position lies
-1,024 or more slots from the head. Its position would alias into the window
-once the head has moved 8,192 − 1,024 = 7,168 slots past it, so its live bit
-must be cleared before then.
+1,024 or more slots from the head. Its position aliases into the window once
+the head has moved 8,192 − 1,024 = 7,168 slots past it. The way then counts
+as in use and a late reference to it as older, so its live bit must be
+cleared before then.
 
 The slice clears dead ways in sweeps of at least 2,048 cycles. A covered flag
 per set is set when a lookup or a scrub of that set reaches L0, and all 64
@@ -272,9 +280,10 @@ every set is covered.
 
 A way that dies during one sweep is cleared by the end of the next, within
 2 × 2,048 cycles and the rare cycles by which demands hold a sweep open. The
-head moves at most one slot a cycle, so at least 3,000 slots are left to
-spare. At one triangle per cycle with every set visited by lookups, no
-lookup cycle is spent on scrubs.
+head moves at most one slot a cycle, so 7,168 − 4,096 = 3,072 slots are left
+to spare, less the cycles by which demands hold a sweep open. At one
+triangle per cycle with every set visited by lookups, no lookup cycle is
+spent on scrubs.
 
 2.7 Queues
 ----------
@@ -485,6 +494,9 @@ Scrub sweeps of 2,048 cycles that skip   No lookup cycle is lost to scrubs at pe
 sets visited by lookups                  bound becomes two sweeps (4,096 cycles), as before
 In-use victims only within 64 slots of   A wait far ahead of the head is free, an in-use eviction costs
 the head                                 an L2 round trip at the head per reference left in the window
+A hit on a way not in use is newer,      A raw compare wraps at 4,096 slots and left a late hit on a
+whatever the positions                   dead way unrecorded (review of the architecture changes, C1).
+                                         The aliasing margin is 7,168 head moves, as specified
 RF 2 corner bits zero                    The head knows the corner of each consumed reference
 Assertions disabled while the core       Registers are unknown until the synchronized reset has acted,
 reset is 1 or unknown                    and the four-state simulator evaluates them from the first edge
@@ -531,16 +543,44 @@ the RTL broken for it, in a two-state bench run, and the head's bound
 assertion also in the four-state X check.
 
 A trial synthesis of ``ppf_dir_slice`` alone at the SS corner, with 300 ps
-port budgets, meets 0.952 ns by the synthesis layout estimate with 8 ps to
-spare (9,828 cells, 1,792 of them registers, against 9,100 and 4 ps before).
-Before layout, the register path of the L2 loop has 465 ps of slack, the L1b
-key compare 13 ps, and the new covered flags and scrub set 78 ps and 17 ps.
+port budgets, meets 0.952 ns by the synthesis layout estimate. The run after
+the C1 fix, with the RTL before it synthesized beside it by the same script,
+gave the figures below (slacks in ps).
+
+============================================ ============ ============
+Figure                                       Before fix   After fix
+============================================ ============ ============
+Cells, of which registers                    9,828, 1,792 9,834, 1,792
+Layout estimate, worst path                  8            3
+Layout estimate, worst register path         25           8
+L2 loop (update_1 to update_1_touch)         465          442
+L1b key compare (to c_beats)                 13           26
+Hit order (to c_newer)                       218          199
+Scrub set                                    17           8
+============================================ ============ ============
+
+The worst path of both estimates runs from ``check_set`` to
+``check_pending``, port to port under the two 300 ps budgets, and the worst
+register path is the L1a distance subtraction. Neither passes through the
+change, which adds one OR gate per way ahead of ``c_newer``, outside the
+loop. The rows other than the estimates are taken before layout.
+
+The unit bench ``ppf_unit_tb_slice_alias`` drives one slice through a late
+hit on a dead way, 4,095 to 7,668 slots after its last-seen position and
+with the head up to 7,168 slots past it, followed by a miss in the same set
+and three more references to the block, one of them a replay. A last case
+lets the sweep scrub the set first and then returns 7,400 slots after the
+last-seen position, past the margin. The bench passes on the RTL as built.
+It failed from 4,096 slots on with the RTL before the C1 fix, and in the
+last case with a copy of the RTL that never clears a live bit. The twelve bench runs give the same figures before and after the fix. A probe with the
+head 7,169 slots past the last-seen position saw the way counted in use and
+the late reference left unrecorded, as the margin says.
 
 The following remain open. No bench run reaches a forced scrub or a sweep
 held open, so those paths are covered only by reasoning. A copy of the RTL
-that never clears a live bit passes all twelve runs, so the bench cannot see
-a dead way whose position aliases. Outside BIST and directory
-initialization, no live way in any of the twelve runs lay more than 672
+that never clears a live bit passes all twelve runs, and only the unit
+bench sees a dead way whose position aliases past the margin. Outside
+BIST and directory initialization, no live way in any of the twelve runs lay more than 672
 slots behind the head, against the 7,168 at which aliasing begins. At three
 banks no bench run commits a read-through of the oldest triangle, and at six
 banks one does. A corner that waits under the 64-slot rule is looked up

@@ -713,8 +713,9 @@ module ppf_dir_slice #(
   end
 
   // A way is in use while its last-seen position lies less than 1024 slots
-  // ahead of the head. Positions run at most 512 ahead, and the scrub clears
-  // the live bit of a dead way long before its position can alias.
+  // ahead of the head. Positions run at most 512 ahead, so a dead way looks
+  // in use again only once the head is 7168 slots past its last-seen
+  // position, and the scrub clears its live bit long before that.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       way_in_use[w] = final_valid[w] & final_live[w] & (seen_distance[w][12:10] == 3'd0);
@@ -796,6 +797,9 @@ module ppf_dir_slice #(
 
   // The same-set and same-tag flags compare this operation with the one in
   // L2 now, whose update is the loop feedback of the next cycle.
+  // A reference to a way not in use is newer than its last-seen position,
+  // which lies behind the head. The raw compare would call it older once the
+  // two are 4096 slots apart, and the hit would then record nothing.
   always_ff @(posedge clk) begin
     if (b_valid) begin
       c_kind <= b_kind;
@@ -812,7 +816,7 @@ module ppf_dir_slice #(
       c_eligible <= eligible_early;
       c_in_use <= way_in_use;
       c_dead <= way_dead;
-      c_newer <= way_newer;
+      c_newer <= way_newer | ~way_in_use;
       c_beats <= beats;
       c_way_tag <= final_tag;
       c_way_seen <= final_seen;

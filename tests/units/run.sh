@@ -9,9 +9,10 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/units}
 THREADS=${THREADS:-2}
 SEEDS=${SEEDS:-8}
-ONLY=${*:-wrappers tile_queue front throughput csr mbist link_queue}
+ONLY=${*:-wrappers tile_queue front throughput csr mbist link_queue slice_alias}
 
 mkdir -p "$BUILD"
+BUILD=$(cd "$BUILD" && pwd)
 passed=0
 failed=0
 missed=""
@@ -52,25 +53,24 @@ run() {
   fi
 }
 
-# Macro models that can flip one read bit, for the fault runs
+# Macro models that can flip one read bit, for the fault runs. This runs in
+# a command substitution, so its caller counts a failure.
 fault_models() {
   local dir="$BUILD/fault_models"
   mkdir -p "$dir"
   for model in fakeram7_256x256:256 fakeram_256x128:128; do
     local name=${model%%:*} width=${model##*:}
     sed -e "s/^  logic \[$((width - 1)):0\] mem \[256\];/&\n  int stuck_bit = -1;/" \
-        -e "s/      rd_out <= mem\[addr_in\];/      rd_out <= mem[addr_in] ^ ((stuck_bit >= 0) ? (${width}'d1 << stuck_bit) : ${width}'d0);/" \
+        -e "s/^\( *\)rd_out <= mem\[addr_in\]\(.*\);$/\1rd_out <= (mem[addr_in]\2) ^ ((stuck_bit >= 0) ? (${width}'d1 << stuck_bit) : ${width}'d0);/" \
         "$ROOT/tb/macros/$name.sv" > "$dir/$name.sv"
   done
   for name in fakeregfile_64x64 fakeregfile_128x64; do
     sed -e "s/^  logic \[63:0\] mem \[\(.*\)\];/&\n  int stuck_bit = -1;/" \
-        -e "s/      rdata_out <= mem\[raddr_in\];/      rdata_out <= mem[raddr_in] ^ ((stuck_bit >= 0) ? (64'd1 << stuck_bit) : 64'd0);/" \
+        -e "s/^\( *\)rdata_out <= mem\[raddr_in\]\(.*\);$/\1rdata_out <= (mem[raddr_in]\2) ^ ((stuck_bit >= 0) ? (64'd1 << stuck_bit) : 64'd0);/" \
         "$ROOT/tb/macros/$name.sv" > "$dir/$name.sv"
   done
   if [ "$(grep -l stuck_bit "$dir"/*.sv | wc -l)" != 4 ] || [ "$(grep -c "stuck_bit)" "$dir"/*.sv | grep -c ':1$')" != 4 ]; then
-    echo "FAIL fault models: a model no longer matches the edit"
-    failed=$((failed + 1))
-    missed="$missed fault_models"
+    echo "FAIL fault models: a model no longer matches the edit" >&2
     return 1
   fi
   echo "$dir"
@@ -89,7 +89,11 @@ for bench in $ONLY; do
   case $bench in
 
     wrappers)
-      FAULTS=$(fault_models) || continue
+      if ! FAULTS=$(fault_models); then
+        failed=$((failed + 1))
+        missed="$missed $bench"
+        continue
+      fi
       for pair in "ppf_sram_256x256 256 fakeram7_256x256 ppf_rf_64x64 64 fakeregfile_64x64" \
                   "ppf_sram_256x128 128 fakeram_256x128 ppf_rf_128x64 128 fakeregfile_128x64"; do
         set -- $pair
@@ -136,7 +140,11 @@ for bench in $ONLY; do
       ;;
 
     mbist)
-      FAULTS=$(fault_models) || continue
+      if ! FAULTS=$(fault_models); then
+        failed=$((failed + 1))
+        missed="$missed $bench"
+        continue
+      fi
       compile mbist ppf_unit_tb_mbist $CELL "$FAULTS"/*.sv "$RTL/ppf_clock_gate.sv" \
         "$RTL/ppf_sram_256x256.sv" "$RTL/ppf_sram_256x128.sv" "$RTL/ppf_rf_64x64.sv" \
         "$RTL/ppf_rf_128x64.sv" "$RTL/ppf_mbist.sv" "$UNITS/ppf_unit_tb_mbist.sv" \
@@ -149,6 +157,12 @@ for bench in $ONLY; do
       for seed in $(seq 1 "$SEEDS"); do
         run link_queue "link_queue_seed$seed" +seed=$seed
       done
+      ;;
+
+    slice_alias)
+      compile slice_alias ppf_unit_tb_slice_alias $CELL "$MACROS/fakeregfile_64x64.sv" "$MACROS/fakeram7_256x256.sv" \
+        "$RTL/ppf_clock_gate.sv" "$RTL/ppf_rf_64x64.sv" "$RTL/ppf_sram_256x256.sv" "$RTL/ppf_dir_slice.sv" \
+        "$UNITS/ppf_unit_tb_slice_alias.sv" && run slice_alias slice_alias
       ;;
 
     *)
