@@ -73,7 +73,7 @@
       "+test=axi",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=bist",
+      "+test=bist +macro_fault_ns=20000 +macro_fault_bit=93",
       "+test=lookahead",
       "+test=frames",
       "+test=csr"

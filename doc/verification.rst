@@ -166,10 +166,17 @@ Run            Stimulus                                              Run-specifi
                write held from the pin's rise; accepted tiles        register at its reset value,
                complete; a new base and enable after                 ``ERROR`` cleared, counters kept
 ``bist``       BIST when idle; the same blocks again after it; BIST  ``BIST_DONE``, ``BIST_PASS``,
-               requested with tiles in flight                        ``BIST_RESULT`` 0, ``DIR_INIT``
-                                                                     falls, ``BIST_DONE`` falls in the
-                                                                     second run. ``bist_idle_cycles``,
-                                                                     ``bist_busy_cycles``
+               requested with tiles in flight; then BIST on faulty   ``BIST_RESULT`` 0, ``DIR_INIT``
+               macro models (section 2.1)                            falls, ``BIST_DONE`` falls in the
+                                                                     second run. On faulty macros
+                                                                     ``BIST_PASS`` 0 and ``BIST_RESULT``
+                                                                     exactly ``0x0F00_0FFF``.
+                                                                     ``tile_ready`` low 4,166 to 4,174
+                                                                     cycles for a request from an idle
+                                                                     block. ``bist_idle_cycles``,
+                                                                     ``bist_busy_cycles``,
+                                                                     ``bist_fault_cycles``,
+                                                                     ``bist_*_ready_low_cycles``
 ``lookahead``  Credits withheld, ``LOOKAHEAD`` 16, then 512 with a   Blocks fetched ahead of the raster
                write of 16 after acceptance; one new block per       exactly ``LOOKAHEAD`` + 2.
                triangle                                              ``lookahead_16_fetches_ahead``,
@@ -196,6 +203,42 @@ above 300 cycles can only be a stall inside the block. The ``axi`` bound of
 8 accepted tiles with AR held assumes that the list reader holds at most a
 few tiles beside the tile queue of 4, which the specification does not
 state.
+
+2.1 Macro faults
+----------------
+
+The behavioural macro models in ``tb/macros`` can hold one bit of one word
+stuck at 1. The fault is off unless ``+macro_fault_ns`` is given, so every
+other run sees fault-free macros. The plusargs are listed below.
+
+======================== ========= ==========================================================
+Plusarg                  Default   Effect
+======================== ========= ==========================================================
+``+macro_fault_ns=T``    absent    Arms the fault in every instance of every model from T ns
+``+macro_fault_word=W``  37        Word whose reads return the stuck bit
+``+macro_fault_bit=K``   93        Stuck bit, taken modulo the macro's width
+======================== ========= ==========================================================
+
+While the fault is armed, a register-file model also returns the word being
+written to a read of the same word on the same edge, as a write-through macro
+does. BIST never reads and writes one word at once, so it must still see the
+stuck bit. A BIST that writes while it reads hides the fault and leaves its
+result bit at 0.
+
+The sign-off entry of the ``bist`` run is ``+test=bist +macro_fault_ns=20000
++macro_fault_bit=93``. The fault-free part of the run ends near 15,600 ns,
+and the run fails if the fault is armed less than 100 ns after it. The bench
+then waits for the fault and runs BIST once more from an idle block. All 16
+macros of the three-bank build fail, so ``BIST_RESULT`` must read bits 0 to
+11 and 24 to 27 set and bits 12 to 23 clear (interface specification,
+section 2.3).
+
+The ``tile_ready`` bound follows from the interface specification, section
+2.3: 4,102 cycles from the idle block to ``BIST_DONE`` and 64 cycles of
+directory initialization give at least 4,166 cycles. The request's crossing
+from the register domain and the hand-off to the initialization are not
+specified, so up to 8 cycles more are allowed. The RTL of this revision
+holds ``tile_ready`` low for 4,169 cycles.
 
 The ``evict`` and ``frames`` cases place blocks by the bank hash of the
 specification at 6 banks. At another bank count the cases still run and are
@@ -275,6 +318,24 @@ Window 4 too deep        ``lookahead``  ``lookahead 16: 22 blocks fetched with 0
                                         expected 18``
 ======================== ============== =============================================================
 
+The BIST checks were seen to fail on copies of the RTL in the build folder,
+each with one change, run with the sign-off plusargs of the ``bist`` run.
+The fault run itself was seen to fail with the fault moved to a word that
+no macro has (``+macro_fault_word=300``).
+
+=================================================== ==============================================================
+Change                                              First message
+=================================================== ==============================================================
+No fault in any macro (``+macro_fault_word=300``)   ``bist fault: BIST_PASS is 1, expected 0``
+``ppf_mbist``: core reset inverted for the reads    ``bist fault: BIST_PASS is 1, expected 0``
+``ppf_rf_128x64``: BIST write access stuck at 1     ``register 01c reads 03000fff, expected 0f000fff``
+``ppf_sram_256x128``: comparator bit 93 stuck at 0  ``register 01c reads 0c000fff, expected 0f000fff``
+``ppf_mbist``: one group too few                    ``bist idle: tile_ready low for 3145 cycles, expected 4166 to 4174``
+=================================================== ==============================================================
+
+The copies changed both instances of a shared wrapper, so the link and
+window changes clear two result bits where the drawn mutants clear one.
+
 The same stand-in also failed the ``evict`` run's reach check (it has no
 demand path) and the ``peak`` rate check. The mutant check of sign-off tests
 the bench against the RTL.
@@ -284,8 +345,8 @@ the bench against the RTL.
 
 The figures below come from the sign-off bench check (``--only
 lock,design,bench``) on the RTL of this revision. It built the bench with
-Verilator 5.046 and ran all twelve runs in 36 s, build included, and every
-run passed. The runs alone take about 6 s.
+Verilator 5.046 and ran all twelve runs in 43 s, build included, and every
+run passed. The runs alone take about 7 s.
 
 ============================================ =========== ==============================
 Figure                                       Value       Run
@@ -305,11 +366,15 @@ Figure                                       Value       Run
 ``lookahead_512_fetches_ahead``              514         ``lookahead``
 ``frames_longest_gap_cycles``                129         ``frames``
 ``core_reset_ignored_credits``               3           ``core_reset``
+``bist_idle_ready_low_cycles``               4,169       ``bist``
+``bist_fault_ready_low_cycles``              4,169       ``bist``
 ============================================ =========== ==============================
 
 The same twelve runs pass in the four-state simulator, with figures within
 1% of these because the two simulators order the bench's random draws
-differently. The X check passes on the RTL and on the synthesized netlist
+differently. After the faulty BIST pass was added, only the ``bist`` run was
+repeated in the four-state simulator. It passed with ``tile_ready`` low for
+4,169 cycles in both idle-block passes. The X check passes on the RTL and on the synthesized netlist
 of this revision (80 triangles, no unknown control output). On a netlist
 synthesized from an earlier RTL it had failed, with ``axi_arvalid`` unknown
 from cycle 1,025. Earlier RTL also failed the ``peak``, ``quarter`` and
@@ -319,23 +384,36 @@ fixes of this revision. The final netlist has not been simulated yet.
 6.1 Mutants
 -----------
 
-The mutant check of sign-off, run on the same revision with all twelve
-runs, caught 25 of 30 mutants drawn over all modules (26 are required) and
-16 of 20 in control logic (14 are required). The survivors are listed below.
+The mutant check of sign-off (``--only mutants``, default draw), run on the
+same revision with all twelve runs, caught 28 of 30 mutants drawn over all
+modules (26 are required, one was proved equivalent) and 16 of 20 in
+control logic (14 are required, three were proved equivalent). It took
+592 s at 4 threads. The three BIST survivors of the previous revision are
+now caught by the faulty pass of the ``bist`` run. The survivors are listed
+below.
 
 ================================================ ================================================
 Survivor                                         Why no run catches it
 ================================================ ================================================
-``ppf_mbist``: core reset inverted in the        BIST then never drives the macros. With fault-free
-wrapper controls                                 macro models it still ends with every result bit 0
-``ppf_rf_128x64``: BIST write stuck at 1 in the  The extra writes store the value the next read
-even link file                                   expects
-``ppf_sram_256x128``: one comparator bit stuck   A mismatch in that bit alone needs a faulty macro
-at 0 in the even window SRAM
 ``ppf_link_queue``: one write-mask bit stuck     A wrong or missing link changes only the victim
 at 1; ``ppf_window``: one has-next flag stuck    choice, which the pins show only as fetch counts
 at 0                                             and rates
+``ppf_rf_128x64``: BIST read access stuck at 1   Extra BIST reads of the odd link file, whose
+in the odd link file (control)                   data no output uses
+``ppf_dir_slice``: a first-queue space check     Not analysed in this revision
+stuck at 1; a hit condition of
+``previous_in_use`` inverted (control)
+``ppf_head``: a next-use valid stuck at 0        Not analysed. A lost next-use update is expected
+(control)                                        to change replacement quality only
 ================================================ ================================================
+
+A second draw (``--seed 2``) did not hold the catch. It caught 23 of 30
+over all modules, below the 26 required, and 18 of 20 in control logic. Of
+its seven survivors, five change only the replacement choice (a link-queue
+slot, an allocated way, a next-use way, a distance bit and a protection
+term), one holds a read clock gate of a next-use file open, which only adds
+unused reads, and one changes the refill bank of the evicted-in-use table.
+Directed replacement cases are the open item for both draws.
 
 The ``evict`` run caught the lock of a demand hit (second-review case S1)
 and the protection of the ways that the next triangle references only after
@@ -350,7 +428,9 @@ The following is not checked, for the reasons given.
   show when the list reader takes a tile. The ``axi`` run checks a range.
 - Replacement quality (links, next-use and the victim order) is not visible
   at the pins beyond fetch counts and rates, which the bench prints without a
-  limit.
+  limit. No directed case yet makes one victim choice between a block needed
+  soon and one needed late cost a countable fetch, so the link-write
+  survivors of section 6.1 stay uncaught.
 - ``DEMAND_COUNT`` is only checked to be 0 after a reset and above 0 in
   ``evict``, because the number of read-throughs depends on the design's
   choices.
@@ -359,10 +439,15 @@ The following is not checked, for the reasons given.
 - The exact cycle in which ``tile_ready`` rises after a flush, a reset or
   BIST is not checked, only that it stays low for the bounds of section 1.4
   and that it rises again.
-- ``BIST_RESULT`` bits are checked at 0 only. No run makes a macro fail,
-  because the macro models have no fault to inject, so the per-macro bits,
-  ``BIST_PASS`` at 0 and the BIST comparators are unchecked. BIST aborted by
-  a core reset is not run.
+- The faulty BIST pass checks one stuck bit (bit 93 modulo the width, word
+  37) in all macros at once. A comparator bit stuck at 0 is caught only at
+  that bit, and a wrong bit order of ``BIST_RESULT`` between two macros that
+  both fail is not seen. Faults other than a stuck bit (coupling, address
+  decoder, retention) are not modelled. BIST aborted by a core reset is not
+  run.
+- The exact BIST duration is not visible at the pins, because the request
+  crosses from the register domain. ``tile_ready`` is checked within 4,166
+  to 4,174 cycles instead.
 - ``LOOKAHEAD`` writes with bits above bit 9 set are not run, because the
   specification does not say whether the clamp applies to the whole word.
 - Scan ports are held at 0. Scan shift is checked by the scan simulation,
@@ -373,7 +458,8 @@ The following is not checked, for the reasons given.
 ==========
 
 ``make sim`` builds the bench with Verilator as sign-off does and runs every
-test, or those in ``TEST`` (``make sim TEST="peak csr"``). ``make
+test, or those in ``TEST`` (``make sim TEST="peak csr"``), and gives the
+``bist`` run the fault plusargs of its sign-off entry. ``make
 sim-4state`` runs the same tests in the four-state simulator. Logs go to
 ``build/tb``. A run passes only when its last line is ``BENCH PASS`` (and, in
 the four-state simulator, when it exits with status 0).

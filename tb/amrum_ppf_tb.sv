@@ -1084,10 +1084,30 @@ module amrum_ppf_tb;
   // Memory BIST
   // ==========================================================================
 
-  task automatic run_bist_once(input string what, input bit check_done_falls);
+  // Every macro of the three banks and of the window fails with a fault
+  localparam logic [31:0] BIST_RESULT_ALL = 32'h0F00_0FFF;
+
+  // 4,102 cycles of BIST and 64 of directory initialization, plus the
+  // request's crossing and the hand-offs that the specification leaves open
+  localparam longint unsigned BIST_READY_LOW_MIN = 4166;
+  localparam longint unsigned BIST_READY_LOW_MAX = 4174;
+
+  longint unsigned ready_low_from = 0;
+  longint unsigned ready_low_last = 0;
+  logic            ready_seen     = 1'b0;
+
+  always @(posedge strobe) begin
+    if (ready_seen === 1'b1 && tile_ready === 1'b0) ready_low_from = cycle;
+    if (ready_seen === 1'b0 && tile_ready === 1'b1) ready_low_last = cycle - ready_low_from;
+    ready_seen = tile_ready;
+  end
+
+  task automatic run_bist_once(input string what, input bit check_done_falls, input logic [31:0] result_expected,
+                               input bit check_length);
     logic [31:0]     status;
     bit              done_fell;
     longint unsigned start;
+    longint unsigned low_cycles;
     write_register(REG_BIST_CTRL, 32'h1);
     cycles(4);
     bist_hold = 1'b1;
@@ -1104,13 +1124,26 @@ module amrum_ppf_tb;
     $display("FIGURE bist_%s_cycles %0d", what, cycle - start);
     if (status[STATUS_BIST_DONE] !== 1'b1) fail($sformatf("bist %s: not done, STATUS %h", what, status));
     if (check_done_falls && !done_fell) fail($sformatf("bist %s: BIST_DONE never fell during the run", what));
-    if (status[STATUS_BIST_PASS] !== 1'b1) fail($sformatf("bist %s: BIST_PASS is 0, STATUS %h", what, status));
-    expect_register(REG_BIST_RESULT, 32'h0);
+    if (status[STATUS_BIST_PASS] !== (result_expected == 32'h0)) begin
+      fail($sformatf("bist %s: BIST_PASS is %b, expected %b, STATUS %h", what, status[STATUS_BIST_PASS],
+                     result_expected == 32'h0, status));
+    end
+    expect_register(REG_BIST_RESULT, result_expected);
     wait_status(STATUS_DIR_INIT, 1'b0, 2000, "directory initialized after BIST");
+    while (tile_ready !== 1'b1 && cycle - start < 150000) @(negedge core_clk);
     write_register(REG_BIST_CTRL, 32'h0);
+
+    // Length of the tile_ready low span, for a request from an idle block
+    low_cycles = ready_low_last;
+    $display("FIGURE bist_%s_ready_low_cycles %0d", what, low_cycles);
+    if (check_length && (low_cycles < BIST_READY_LOW_MIN || low_cycles > BIST_READY_LOW_MAX)) begin
+      fail($sformatf("bist %s: tile_ready low for %0d cycles, expected %0d to %0d", what, low_cycles,
+                     BIST_READY_LOW_MIN, BIST_READY_LOW_MAX));
+    end
   endtask
 
   task automatic run_bist();
+    int fault_ns;
     start_run(40'h00_8800_0000);
     watchdog_cycles = 400000;
     raster_depth    = 16;
@@ -1119,7 +1152,7 @@ module amrum_ppf_tb;
     add_tile(0, 0);
     wait_drained(20000, "before BIST");
     wait_reads_done(2000);
-    run_bist_once("idle", 1'b0);
+    run_bist_once("idle", 1'b0, 32'h0, 1'b1);
 
     // The same blocks again: staging must have been invalidated
     push_strip(20'h22000, 300);
@@ -1133,11 +1166,19 @@ module amrum_ppf_tb;
       add_tile(tile, 1);
     end
     while (tiles_since < 3 || expect_queue.size() == 0) @(negedge core_clk);
-    run_bist_once("busy", 1'b1);
+    run_bist_once("busy", 1'b1, 32'h0, 1'b0);
     raster_interval = 1;
     push_strip(20'h22000, 200);
     add_tile(2, 0);
     wait_drained(40000, "after the second BIST");
+
+    // Faulty macros: every macro fails, and the bits of absent banks stay 0
+    if ($value$plusargs("macro_fault_ns=%d", fault_ns)) begin
+      note($sformatf("bist: fault-free part ended at %0d ns, macro fault from %0d ns", now_ns(), fault_ns));
+      if (now_ns() + 100 > fault_ns) fail($sformatf("bist: macro fault armed at %0d ns, before the fault-free part ended", fault_ns));
+      while (now_ns() < fault_ns + 10) @(negedge core_clk);
+      run_bist_once("fault", 1'b1, BIST_RESULT_ALL, 1'b1);
+    end
   endtask
 
   // ==========================================================================
