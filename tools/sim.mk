@@ -17,6 +17,9 @@ TB_TESTS    := workload quarter peak idle evict axi core_reset reg_reset bist lo
 TB_PERIOD   := 0.952
 TB_THREADS  ?= 2
 
+# The bist run ends with a pass on faulty macro models
+TB_BIST_ARGS := +macro_fault_ns=20000 +macro_fault_bit=93
+
 # One or more runs: make sim TEST="peak csr"
 TEST ?= $(TB_TESTS)
 
@@ -39,7 +42,8 @@ sim: $(TB_DIR)/verilator/sim $(TB_DATA)
 	@failed=0; \
 	for test in $(TEST); do \
 	    start=$$(date +%s.%N); \
-	    $(TB_DIR)/verilator/sim +test=$$test +period_ns=$(TB_PERIOD) > $(TB_DIR)/$$test.log 2>&1; \
+	    extra=""; [ $$test = bist ] && extra="$(TB_BIST_ARGS)"; \
+	    $(TB_DIR)/verilator/sim +test=$$test $$extra +period_ns=$(TB_PERIOD) > $(TB_DIR)/$$test.log 2>&1; \
 	    last=$$(grep -v '^- ' $(TB_DIR)/$$test.log | tail -1); \
 	    printf '%-11s %6.1f s  %s\n' $$test $$(echo "$$(date +%s.%N) - $$start" | bc) "$$last"; \
 	    [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
@@ -55,8 +59,9 @@ sim-4state: $(TB_MODELS) $(RTL_FILES) $(TB_FILES) $(TB_DATA)
 	@failed=0; \
 	for test in $(TEST); do \
 	    start=$$(date +%s.%N); \
+	    extra=""; [ $$test = bist ] && extra="$(TB_BIST_ARGS)"; \
 	    $(POPPY) sim $(TB_MODELS) $(RTL_FILES) $(TB_FILES) --top $(TB_TOP) --seed 1 \
-	        +test=$$test +period_ns=$(TB_PERIOD) > $(TB_DIR)/poppy/$$test.log 2>&1; \
+	        +test=$$test $$extra +period_ns=$(TB_PERIOD) > $(TB_DIR)/poppy/$$test.log 2>&1; \
 	    status=$$?; \
 	    last=$$(tail -1 $(TB_DIR)/poppy/$$test.log); \
 	    printf '%-11s %6.1f s  %s\n' $$test $$(echo "$$(date +%s.%N) - $$start" | bc) "$$last"; \
