@@ -22,9 +22,17 @@ export MAX_ROUTING_LAYER          = M7
 
 MACROS = fakeram7_256x256 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
 
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
 export ADDITIONAL_LEFS            = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-export ADDITIONAL_LIBS            = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
-                                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export ADDITIONAL_LIBS            = $(MACRO_LIBS) $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# Setup at SS and hold at FF in every stage. The macros have a typical view
+# only, which both corners read.
+export CORNERS                    = slow fast
+export SLOW_LIB_FILES             = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES             = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) \
+                                     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -36,12 +44,19 @@ export NOTCH_WIDTH                = 0.35
 export NOTCH_HEIGHT               = 0.45
 
 export MACRO_HALO                 = 2.0
-export TILE_CHANNEL               = 10.0
+export TILE_CHANNEL               = 20.0
+export WINDOW_CHANNEL             = 10.0
 export SOUTH_BAND                 = 35.0
 export NOTCH_COLUMN               = 16.0
+export NOTCH_PIN_OFFSET           = 3.0
+export NOTCH_ROW_GAP              = 0.5
 export MACRO_ROWS_HALO_X          = $(MACRO_HALO)
 export MACRO_ROWS_HALO_Y          = $(MACRO_HALO)
 export MACRO_PLACE_HALO           = $(MACRO_HALO) $(MACRO_HALO)
+
+# Routing layers and their capacity margins are set with the tracks, so
+# that placement already sees them.
+export FASTROUTE_TCL              = $(FLOW_DIR)/fastroute.tcl
 
 export PRE_FLOORPLAN_TCL          = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL              = $(FLOW_DIR)/pins.tcl
@@ -49,6 +64,7 @@ export POST_FLOORPLAN_TCL         = $(FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL        = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL       = $(FLOW_DIR)/post_macro_place.tcl
 export PDN_TCL                    = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL               = $(FLOW_DIR)/post_pdn.tcl
 
 export SCAN_CHAINS                = 16
 export SCAN_SYNC_FIRST_STAGE      = *first_stage*
@@ -59,7 +75,7 @@ export SCAN_ENABLE_BRANCH_FANOUT  = 8
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY_LB_ADDON     = 0.20
+export PLACE_DENSITY_LB_ADDON     = 0.10
 export GPL_TIMING_DRIVEN          = 1
 export GPL_ROUTABILITY_DRIVEN     = 1
 export NOTCH_CORNER_DENSITY       = 40
@@ -68,3 +84,35 @@ export NOTCH_CORNER_REACH         = 40.0
 export PRE_GLOBAL_PLACE_TCL       = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL      = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL            = $(FLOW_DIR)/post_resize.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Times in ps, as the libraries give them
+export CTS_ARGS                   = -sink_clustering_enable -repair_clock_nets -no_gate_clones \
+                                     -max_skew 25 -max_sink_slew 60 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING     = 1
+
+# Hold is repaired after the tree and again on global routes, with 10 ps in
+# hand at both corners.
+export HOLD_SLACK_MARGIN          = 10
+
+export PRE_CTS_TCL                = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL               = $(FLOW_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export GLOBAL_ROUTE_ARGS          = -congestion_iterations 50 -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# The SRAM and RF views have no layout, so the merge leaves them empty.
+export GDS_ALLOW_EMPTY            = fake.*
+export PRE_FINAL_REPORT_TCL       = $(FLOW_DIR)/pre_final_report.tcl

@@ -178,6 +178,11 @@ puts [format "outline  south strip %.3f, west arm %.3f of the width" $strip_rati
 # placement repairs with estimated wires instead.
 set ::env(SETUP_SLACK_MARGIN) -100000
 
-set polygon [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
-set ::env(DIE_AREA) $polygon
-set ::env(CORE_AREA) $polygon
+# The rows stop short of the notch by NOTCH_ROW_GAP, snapped to sites and
+# rows. The router takes the notch for a wide obstruction, and a cell
+# beside it left wires within its spacing that routing did not mend.
+set gap $::env(NOTCH_ROW_GAP)
+set core_x [expr {$notch_x - ceil($gap / $site_w) * $site_w}]
+set core_y [expr {$notch_y - ceil($gap / $row_h) * $row_h}]
+set ::env(DIE_AREA) [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
+set ::env(CORE_AREA) [list 0 0 $width 0 $width $core_y $core_x $core_y $core_x $height 0 $height]

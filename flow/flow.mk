@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Floorplan and placement rules
+# flow.mk  Layout stages from the netlist to GDS
 # ============================================================================
 
 # PNR names the place-and-route binary in tools/tools.mk. It takes
@@ -15,14 +15,28 @@ PNR_RESULTS  = $(PNR_DIR)/results/asap7/amrum_ppf/base
 PNR_REPORTS  = $(PNR_DIR)/reports/asap7/amrum_ppf/base
 PNR_EXE      = $(or $(PNR),$(error tools/tools.mk sets no PNR))
 
+# GDS pins are edited with KLayout's Python module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 FLOORPLAN_DEF   = $(PNR_RESULTS)/2_floorplan.def
 PLACED_DEF      = $(PNR_RESULTS)/3_place.def
+CTS_DEF         = $(PNR_RESULTS)/4_cts.def
+GRT_DEF         = $(PNR_RESULTS)/5_1_grt.def
+ROUTED_DEF      = $(PNR_RESULTS)/5_route.def
+FINAL_NETLIST   = $(PNR_RESULTS)/5_route.v
+FINAL_DEF       = $(PNR_RESULTS)/6_final.def
+FINAL_GDS       = $(PNR_RESULTS)/amrum_ppf.gds
 CHECK_FLOORPLAN = CHECK_DEF=$(PLACED_DEF) CHECK_FLOORPLAN_DEF=$(FLOORPLAN_DEF) \
                   CHECK_LEFS='$(PNR_LEFS)' CHECK_CONFIG=$(PNR_CONFIG) \
                   $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The platform file sets its own list, so this one goes on the command line.
-PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
+# The platform bars every weak cell (*xp*). The hold buffers HB1xp67 to
+# HB4xp67 are let through, because one of them stands in for several BUFx2
+# on the hold paths into the macros.
+PNR_WEAK_CELLS = A2O1A1*xp* AOI*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1*xp* OAI*xp* \
+                 XNOR*xp* XOR*xp*
+PNR_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(PNR_WEAK_CELLS)) SDF* ICG* DFFHQx4* DFFLQx4* \
                DFFASRHQN* DHL* DLL* *_ASAP7_75t_R
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -30,7 +44,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(abspath $(PNR_DIR)) \
        OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
        NUM_CORES=$(PNR_THREADS) \
-       DONT_USE_CELLS="$(PNR_DONT_USE)"
+       DONT_USE_CELLS="$(PNR_DONT_USE)" \
+       CLOCK_TREE_SDC=$(abspath $(PNR_SDC))
 
 PNR_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PNR_MACROS   = fakeram7_256x256 fakeram_256x128 fakeregfile_64x64 fakeregfile_128x64
@@ -42,6 +57,9 @@ PNR_LIBS     = $(foreach group,AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_22012
                  $(foreach vt,LVT SLVT,$(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group)))) \
                $(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
                $(foreach macro,$(PNR_MACROS),$(PNR_PLATFORM)/lib/NLDM/$(macro).lib)
+PNR_FAST_LIBS = $(subst _SS_,_FF_,$(filter-out %fakeram7_256x256.lib %fakeram_256x128.lib \
+                  %fakeregfile_64x64.lib %fakeregfile_128x64.lib,$(PNR_LIBS))) \
+                $(foreach macro,$(PNR_MACROS),$(PNR_PLATFORM)/lib/NLDM/$(macro).lib)
 
 # ----------------------------------------------------------------------------
 # Stage inputs by content
@@ -54,11 +72,17 @@ config_section = $(shell awk '/^# -----/ { getline title; if (title ~ /^# [A-Z]/
 
 IMPORT_INPUTS    = $(PNR_NETLIST) $(PNR_SDC) flow/write_def.tcl
 FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
-                   flow/scan.tcl flow/post_floorplan.tcl flow/post_macro_place.tcl
+                   flow/scan.tcl flow/post_floorplan.tcl flow/post_macro_place.tcl flow/fastroute.tcl \
+                   flow/post_pdn.tcl
 PLACE_INPUTS     = flow/scan.tcl flow/outline.tcl flow/pre_global_place.tcl flow/post_global_place.tcl \
                    flow/post_resize.tcl
+CTS_INPUTS       = flow/outline.tcl flow/pre_cts.tcl flow/post_cts.tcl
+ROUTE_INPUTS     = flow/fastroute.tcl
+FINISH_INPUTS    = flow/pre_final_report.tcl scripts/gds_pins.py
 
-$(PNR_DIR)/import.sha256: FORCE
+# The netlist is a prerequisite too, so that a fresh build folder runs
+# synthesis before the stamp hashes its output.
+$(PNR_DIR)/import.sha256: $(PNR_NETLIST) FORCE
 	$(call content_stamp,$(IMPORT_INPUTS),$(call config_section,Design and platform) $(PNR_DONT_USE))
 
 $(PNR_DIR)/floorplan.sha256: FORCE
@@ -66,6 +90,15 @@ $(PNR_DIR)/floorplan.sha256: FORCE
 
 $(PNR_DIR)/place.sha256: FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(call config_section,Placement))
+
+$(PNR_DIR)/cts.sha256: FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(call config_section,Clock tree))
+
+$(PNR_DIR)/route.sha256: FORCE
+	$(call content_stamp,$(ROUTE_INPUTS),$(call config_section,Routing))
+
+$(PNR_DIR)/finish.sha256: FORCE
+	$(call content_stamp,$(FINISH_INPUTS),$(call config_section,Finishing))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -85,6 +118,58 @@ $(PLACED_DEF): $(PNR_DIR)/place.sha256 $(FLOORPLAN_DEF)
 	$(ORFS) do-place
 	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ $(PNR_EXE) -no_init -exit flow/write_def.tcl
 
+$(CTS_DEF): $(PNR_DIR)/cts.sha256 $(PLACED_DEF)
+	$(ORFS) do-cts
+	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ $(PNR_EXE) -no_init -exit flow/write_def.tcl
+
+$(GRT_DEF): $(PNR_DIR)/route.sha256 $(CTS_DEF)
+	$(ORFS) do-5_1_grt
+	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ $(PNR_EXE) -no_init -exit flow/write_def.tcl
+
+# Detailed routing, then filler cells
+$(ROUTED_DEF): $(GRT_DEF)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ STAGE_NETLIST=$(FINAL_NETLIST) \
+	    $(PNR_EXE) -no_init -exit flow/write_def.tcl
+
+$(FINAL_NETLIST): $(ROUTED_DEF)
+
+# The final report extracts the wires and writes 6_final.def and its netlist
+$(FINAL_DEF): $(PNR_DIR)/finish.sha256 $(ROUTED_DEF)
+	$(ORFS) do-finish
+
+# The merged GDS carries pin shapes on datatype 16 only, and the DRC deck
+# looks for them on 20.
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) do-gds
+	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(PNR_RESULTS)/6_final.gds $@
+
+# Stage targets beside the Makefile's floorplan, place and route
+.PHONY: cts grt finish gds
+cts: $(CTS_DEF)
+grt: $(GRT_DEF)
+finish: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# Flow check
+# ----------------------------------------------------------------------------
+
+# The routed design's figures, with timing on extracted wires at both
+# corners, judged against the targets and signoff/pending. The supply feed
+# points of the sign-off configuration must match the bumps of the grid.
+ROUTE_CHECKS = $(PNR_REPORTS)/route_checks.rpt
+CHECK_FLOW   = $(MAKE) --no-print-directory $(ROUTE_CHECKS) && \
+               tclsh scripts/power_sources.tcl $(PNR_RESULTS)/bumps.tsv signoff/amrum_ppf.sources.toml --check && \
+               tclsh scripts/check_flow.tcl $(ROUTE_CHECKS) $(ROUTE_CHECKS:.rpt=.log) \
+               $(PNR_REPORTS)/5_route_drc.rpt signoff/pending
+
+$(ROUTE_CHECKS): $(ROUTED_DEF) scripts/route_checks.tcl $(PNR_SDC)
+	CHECK_SLOW_LIBS="$(PNR_LIBS)" CHECK_FAST_LIBS="$(PNR_FAST_LIBS)" CHECK_DB=$(ROUTED_DEF:.def=.odb) \
+	    CHECK_SDC=$(PNR_SDC) CHECK_REPORT=$@ CHECK_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules \
+	    $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit scripts/route_checks.tcl > $(@:.rpt=.log) 2>&1 \
+	    || { rm -f $@; tail -20 $(@:.rpt=.log); exit 1; }
+
 # ----------------------------------------------------------------------------
 # Reports and pictures
 # ----------------------------------------------------------------------------
@@ -99,3 +184,19 @@ runs/amrum_ppf_place.png: $(PLACED_DEF) scripts/layout_image.tcl
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_LEFS="$(PNR_LEFS)" IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=400 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_image.tcl
 	convert $@ -colors 24 -strip $@
+
+runs/amrum_ppf_route.png: $(ROUTED_DEF) scripts/layout_image.tcl
+	IMAGE_DEF=$(ROUTED_DEF) IMAGE_LEFS="$(PNR_LEFS)" IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=400 IMAGE_WIRES=1 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_image.tcl
+	convert $@ -colors 32 -strip $@
+
+# Insertion delay and skew of the built tree, and again on the routed wires
+.PHONY: clock-report
+clock-report: $(ROUTED_DEF)
+	REPORT_DB=$(CTS_DEF:.def=.odb) REPORT_SDC=$(PNR_RESULTS)/4_cts.sdc REPORT_LIBS="$(PNR_LIBS)" \
+	    REPORT_FILE=$(PNR_REPORTS)/clock_cts.rpt \
+	    $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit scripts/clock_report.tcl > $(PNR_REPORTS)/clock_cts.log
+	REPORT_DB=$(ROUTED_DEF:.def=.odb) REPORT_SDC=$(PNR_RESULTS)/5_route.sdc REPORT_LIBS="$(PNR_LIBS)" \
+	    REPORT_FILE=$(PNR_REPORTS)/clock_route.rpt REPORT_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules \
+	    $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit scripts/clock_report.tcl > $(PNR_REPORTS)/clock_route.log
+	cat $(PNR_REPORTS)/clock_cts.rpt $(PNR_REPORTS)/clock_route.rpt

@@ -16,6 +16,7 @@ proc macro_rows {width height notch_x notch_y} {
     set db [ord::get_db]
     set halo    $::env(MACRO_HALO)
     set channel $::env(TILE_CHANNEL)
+    set window_channel $::env(WINDOW_CHANNEL)
     set band    $::env(SOUTH_BAND)
     set column  $::env(NOTCH_COLUMN)
 
@@ -29,14 +30,17 @@ proc macro_rows {width height notch_x notch_y} {
     }
 
     # Macro origins sit on the M4 track pitch, so that the left-edge pins of
-    # R0 and MY copies land on tracks. Stacked RFs therefore keep a gap of
-    # under one pitch instead of abutting.
+    # R0 and MY copies land on tracks. Neighbouring macros keep the
+    # wide-metal spacing of M1 to M4 (0.072 um) between their blockages,
+    # which the router checks like wires. Stacked RFs therefore stand one
+    # step of the pitch beyond that gap.
     set pitch 0.048
     set site  0.054
-    set rf_step [expr {ceil($h(rf) / $pitch) * $pitch}]
-    set link_step [expr {ceil($h(link) / $pitch) * $pitch}]
+    set gap   0.072
+    set rf_step [expr {ceil(($h(rf) + $gap) / $pitch) * $pitch}]
+    set link_step [expr {ceil(($h(link) + $gap) / $pitch) * $pitch}]
     set rf_offset [expr {ceil(($w(data) + $channel) / $site) * $site}]
-    set tile [expr {$rf_offset + ceil($w(rf) / $site) * $site}]
+    set tile [expr {$rf_offset + ceil(($w(rf) + $gap) / $site) * $site}]
     set tile_h [expr {max($h(data), 2 * $rf_step + $h(rf))}]
 
     set plan {}
@@ -62,7 +66,7 @@ proc macro_rows {width height notch_x notch_y} {
             lappend plan [list bank$k.$field $rf_x [expr {$strip_y + $index * $rf_step}] R0]
         }
     }
-    set link_x [expr {ceil($channel / $site) * $site}]
+    set link_x [expr {ceil($window_channel / $site) * $site}]
     set link_top [expr {$strip_y + $h(data)}]
     set link_y [expr {floor(($link_top - $link_step - $h(link)) / $pitch) * $pitch}]
     lappend plan [list window.link_even $link_x $link_y R0]
@@ -80,15 +84,15 @@ proc macro_rows {width height notch_x notch_y} {
             lappend plan [list bank$k.$field $rf_x [expr {$arm_y + $index * $rf_step}] R0]
         }
     }
-    set odd_x [expr {floor(($x - $w(slot)) / $site) * $site}]
-    set even_x [expr {floor(($odd_x - $channel - $w(slot)) / $site) * $site}]
+    set odd_x [expr {floor(($x - $gap - $w(slot)) / $site) * $site}]
+    set even_x [expr {floor(($odd_x - $window_channel - $w(slot)) / $site) * $site}]
 
     # A margin too narrow for rows beyond the halo goes to the gap between
     # the window and the arm's last bank instead, so that no sliver of rows
     # is left along the west edge.
     if {$even_x < 3 * $halo} {
         set even_x 0.0
-        set odd_x [expr {ceil(($w(slot) + $channel) / $site) * $site}]
+        set odd_x [expr {ceil(($w(slot) + $window_channel) / $site) * $site}]
     }
     lappend plan [list window.slot_odd $odd_x $arm_y R0]
     lappend plan [list window.slot_even $even_x $arm_y MY]

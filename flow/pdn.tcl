@@ -45,10 +45,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The SRAM and RF supply pins run on M4 across each macro, and the core M5
-# straps cross them.
+# straps cross them. The macro grid's own M6 straps keep those of the core
+# off the macros, and post_pdn.tcl then takes them out as well.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 20.0 -offset 10.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
 # Bump feed points

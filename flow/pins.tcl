@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] outline.tcl]
 
 # The flow sources this file inside a procedure
-global die_w die_h notch_x notch_y track_offset track_pitch placed taken
+global die_w die_h notch_x notch_y track_offset track_pitch placed taken pin_length notch_setback
 
 set block [ord::get_db_block]
 lassign [outline_corners] die_w die_h notch_x notch_y
@@ -44,15 +44,24 @@ proc port_group {patterns} {
 set track_offset 0.012
 set track_pitch 0.048
 
+# Pins are 0.084 um long. On the outer edges they straddle the die edge, as
+# the router expects there. The router takes the notch for a wide
+# obstruction, so a pin there lies wholly inside the die and stands back
+# from the notch by the wide-metal spacing of M4 and M5 (0.072 um). A pin
+# across the notch edge was a short, and one touching it a spacing fault.
+set pin_length 0.084
+set notch_setback 0.072
+
 # Spreads the ports evenly from one point of an edge to another, each on the
 # nearest free track
 proc spread_pins {names edge from to} {
-    global die_w die_h notch_x notch_y track_offset track_pitch taken
+    global die_w die_h notch_x notch_y track_offset track_pitch taken pin_length notch_setback
+    set inset [expr {$notch_setback + $pin_length / 2}]
     switch $edge {
         west    { set layer M4; set fixed 0.0 }
-        notch_v { set layer M4; set fixed $notch_x }
+        notch_v { set layer M4; set fixed [expr {$notch_x - $inset}] }
         south   { set layer M5; set fixed 0.0 }
-        notch_h { set layer M5; set fixed $notch_y }
+        notch_h { set layer M5; set fixed [expr {$notch_y - $inset}] }
     }
     set count [llength $names]
     set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
@@ -69,9 +78,11 @@ proc spread_pins {names edge from to} {
         set taken($edge,$track) 1
         set along [expr {$track_offset + $track * $track_pitch}]
         if {$layer eq "M4"} {
-            place_pin -pin_name $name -layer $layer -location [list $fixed $along]
+            place_pin -pin_name $name -layer $layer -location [list $fixed $along] \
+                -pin_size [list $pin_length 0.024]
         } else {
-            place_pin -pin_name $name -layer $layer -location [list $along $fixed]
+            place_pin -pin_name $name -layer $layer -location [list $along $fixed] \
+                -pin_size [list 0.024 $pin_length]
         }
     }
 }
@@ -95,18 +106,29 @@ spread_pins [port_group core_rst_n] west [expr {$middle - 1.0}] [expr {$middle -
 spread_pins [port_group reg_rst_n] west [expr {$middle + 1.2}] [expr {$middle + 1.2}]
 
 # ----------------------------------------------------------------------------
-# Tile descriptors, west edge below the clocks
+# Tile descriptors and test, west edge below the clocks
 # ----------------------------------------------------------------------------
 
 spread_pins [port_group {tile_valid tile_ready tile_desc*}] west [expr {$middle - 4.0}] [expr {$middle - 40.0}]
+spread_pins [port_group {scan_mode scan_en scan_in* scan_out*}] west [expr {$middle - 44.0}] [expr {$middle - 64.0}]
 
 # ----------------------------------------------------------------------------
-# Registers and test, west edge above the clocks
+# Registers, west edge above the clocks
 # ----------------------------------------------------------------------------
 
+# A window SRAM can stand flush with the west edge, where its M4 blockage
+# covers the pin tracks, so the register pins end a halo below the lowest
+# such macro of the row plan.
 set corner 5.0
-spread_pins [port_group csr_*] west [expr {$middle + 4.0}] [expr {$middle + 50.0}]
-spread_pins [port_group {scan_mode scan_en scan_in* scan_out*}] west [expr {$middle + 54.0}] [expr {$die_h - $corner}]
+set halo $::env(MACRO_HALO)
+set west_top [expr {$die_h - $corner}]
+foreach entry [macro_rows $die_w $die_h $notch_x $notch_y] {
+    lassign $entry role x y
+    if {$x < 3 * $halo} {
+        set west_top [expr {min($west_top, $y - $halo - 1.0)}]
+    }
+}
+spread_pins [port_group csr_*] west [expr {$middle + 4.0}] [expr {min($middle + 50.0, $west_top)}]
 
 # ----------------------------------------------------------------------------
 # AXI4 read master, south edge
@@ -120,15 +142,66 @@ spread_pins $axi south [expr {0.1 * $die_w}] [expr {0.9 * $die_w}]
 # Triangle port, inner edges of the notch
 # ----------------------------------------------------------------------------
 
-# Header, corner 0 and corner 1 leave on the vertical edge and corner 2 on
-# the horizontal one, each from the inner corner outwards.
-set tri_names [port_group {tri_valid tri_credit tri_credit_ready tri_data*}]
-set split [lsearch -exact $tri_names {tri_data[576]}]
-if {$split < 0} {
-    utl::error FLW 943 "No port tri_data\[576\] to begin corner 2."
+# Bit i of the three corners is one slice of the crossbar, which reads bit
+# i of every bank. The three pins of a slice sit side by side, so that a
+# slice never straddles the inner corner, whose tracks every net between
+# the two edges would have to share. The slices fill both edges from the
+# inner corner outwards in the ratio of their lengths, and the header and
+# the handshake take the far end of the vertical edge.
+set control [port_group {tri_valid tri_credit tri_credit_ready}]
+set header {}
+for {set bit 0} {$bit < 64} {incr bit} {
+    lappend header [lindex [port_group [list "tri_data\\\[$bit\\\]"]] 0]
 }
-spread_pins [lrange $tri_names 0 [expr {$split - 1}]] notch_v [expr {$notch_y + 1.0}] [expr {$die_h - $corner}]
-spread_pins [lrange $tri_names $split end] notch_h [expr {$notch_x + 1.0}] [expr {$die_w - $corner}]
+set slices {}
+for {set bit 0} {$bit < 256} {incr bit} {
+    set slice {}
+    foreach corner {0 1 2} {
+        lappend slice [lindex [port_group [list "tri_data\\\[[expr {64 + 256 * $corner + $bit}]\\\]"]] 0]
+    }
+    lappend slices $slice
+}
+
+set offset $::env(NOTCH_PIN_OFFSET)
+set vertical_from [expr {$notch_y + $offset}]
+set vertical_to [expr {$die_h - $corner}]
+set horizontal_from [expr {$notch_x + $offset}]
+set horizontal_to [expr {$die_w - $corner}]
+set vertical_length [expr {$vertical_to - $vertical_from}]
+set horizontal_length [expr {$horizontal_to - $horizontal_from}]
+
+set pin_count [expr {3 * [llength $slices] + [llength $header] + [llength $control]}]
+set vertical_pins [expr {round($pin_count * $vertical_length / ($vertical_length + $horizontal_length))}]
+set vertical_slices [expr {($vertical_pins - [llength $header] - [llength $control]) / 3}]
+
+set vertical_names [concat {*}[lrange $slices 0 [expr {$vertical_slices - 1}]] $header $control]
+set horizontal_names [concat {*}[lrange $slices $vertical_slices end]]
+spread_pins $vertical_names notch_v $vertical_from $vertical_to
+spread_pins $horizontal_names notch_h $horizontal_from $horizontal_to
+puts "pins  $vertical_slices slices and the header on the vertical notch edge, [expr {256 - $vertical_slices}] slices on the horizontal one"
+
+# ----------------------------------------------------------------------------
+# Keep-out along the notch
+# ----------------------------------------------------------------------------
+
+# Raster setup sits in the notch, so no wire of the block may come within a
+# wide-metal spacing of its edges. The cross layers of each edge get a strip
+# of routing blockage 0.1 um wide, because a via on their last track left
+# the pad on the pin layer too close to the notch, and the router did not
+# mend that. The pin layers themselves stay open to the pins.
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set strip 0.1
+foreach layer {M3 M5 M7} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round(($notch_x - $strip) * $dbu)}] [expr {round($notch_y * $dbu)}] \
+        [expr {round($notch_x * $dbu)}] [expr {round($die_h * $dbu)}]
+}
+foreach layer {M2 M4 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+        [expr {round($notch_x * $dbu)}] [expr {round(($notch_y - $strip) * $dbu)}] \
+        [expr {round($die_w * $dbu)}] [expr {round($notch_y * $dbu)}]
+}
 
 # ----------------------------------------------------------------------------
 # Every signal port placed

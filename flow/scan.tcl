@@ -19,6 +19,23 @@ proc scan_twin {master} {
     return ""
 }
 
+# True of a clock gate whose functional enable is driven by a tie-low cell
+proc stopped_gate {inst} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm ENA] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # ----------------------------------------------------------------------------
 # Swap, after the floorplan
 # ----------------------------------------------------------------------------
@@ -33,8 +50,25 @@ proc scan_swap {} {
     set inverters 0
     set others {}
 
+    # Flops behind a clock gate whose functional enable is tied low are never
+    # clocked in functional mode, so a chain through one would hand the next
+    # scan input a path with no clocked start. They stay plain flops.
+    set stopped {}
+    foreach inst [$block getInsts] {
+        if {[stopped_gate $inst]} {
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    dict set stopped [[$iterm getInst] getName] 1
+                }
+            }
+        }
+    }
+
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[dict exists $stopped [$inst getName]]} {
+            continue
+        }
         set twin [scan_twin [$master getName]]
         if {$twin eq ""} {
             if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
@@ -117,6 +151,7 @@ proc scan_swap {} {
     }
 
     puts "scan  $swapped flops swapped, $inverters with an output inverter, $gates clock gates on scan_mode"
+    puts "scan  [dict size $stopped] flops left plain behind clock gates whose enable is tied low"
     if {[llength $others] > 0} {
         utl::error FLW 930 "[llength $others] flops have no scan twin, first [lindex $others 0]."
     }
@@ -335,8 +370,10 @@ proc scan_stitch {} {
     puts "scan  scan_en tree of [llength $tree] buffers in $depth levels"
 
     # The buffers that placement put on scan_en and on the scan ports now
-    # drive nothing.
+    # drive nothing. The new buffers take their supply pins from the rules
+    # of the power grid.
     eliminate_dead_logic
+    global_connect
 }
 
 # One level of the scan_en tree. Takes {curve_index inst} items in curve

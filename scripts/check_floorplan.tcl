@@ -57,7 +57,7 @@ foreach {name value} $wanted {
 }
 result settings [expr {[llength $wrong] == 0}] \
     [expr {[llength $wrong] ? [join $wrong ", "] : "utilization, notch, chains and top layer as specified"}]
-foreach name {MACRO_HALO TILE_CHANNEL SCAN_SYNC_FIRST_STAGE} {
+foreach name {MACRO_HALO TILE_CHANNEL WINDOW_CHANNEL SCAN_SYNC_FIRST_STAGE} {
     if {![info exists setting($name)]} {
         result settings 0 "$name unset, so the check cannot run"
         puts "CHECK FAIL"
@@ -66,6 +66,7 @@ foreach name {MACRO_HALO TILE_CHANNEL SCAN_SYNC_FIRST_STAGE} {
 }
 set halo $setting(MACRO_HALO)
 set channel $setting(TILE_CHANNEL)
+set window_channel $setting(WINDOW_CHANNEL)
 
 # ----------------------------------------------------------------------------
 # Design
@@ -189,13 +190,15 @@ foreach macro $macros {
     }
 
     # The pins on the left edge (R0), or the right edge (MY), face a strip
-    # of the channel width that no macro covers.
+    # of the channel width that no macro covers. The window's macros have a
+    # channel of their own.
+    set width_here [expr {$master in {fakeram_256x128 fakeregfile_128x64} ? $window_channel : $channel}]
     if {$orient eq "R0"} {
-        set s0 [expr {$x0 - $channel + $channel_tolerance}]
+        set s0 [expr {$x0 - $width_here + $channel_tolerance}]
         set s1 $x0
     } else {
         set s0 $x1
-        set s1 [expr {$x1 + $channel - $channel_tolerance}]
+        set s1 [expr {$x1 + $width_here - $channel_tolerance}]
     }
     if {$s0 < 0 || $s1 > $width || [in_notch $s1 $y1]} {
         lappend problems "$name faces the die edge"
@@ -347,8 +350,9 @@ proc pin_edge {bterm} {
     if {abs($y) < 0.05} { lappend edges south }
     if {abs($x - $width) < 0.05 && $y <= $notch_y} { lappend edges east }
     if {abs($y - $height) < 0.05 && $x <= $notch_x} { lappend edges north }
-    if {abs($x - $notch_x) < 0.05 && $y >= $notch_y} { lappend edges notch }
-    if {abs($y - $notch_y) < 0.05 && $x >= $notch_x} { lappend edges notch }
+    # Notch pins stand back inside the die, by less than 0.2 um
+    if {$x > $notch_x - 0.2 && $x < $notch_x && $y >= $notch_y} { lappend edges notch }
+    if {$y > $notch_y - 0.2 && $y < $notch_y && $x >= $notch_x} { lappend edges notch }
     return [list $edges $x $y]
 }
 
@@ -446,15 +450,48 @@ proc clock_root {iterm} {
     return ""
 }
 
+# True of a flop clocked straight from a gate whose enable is tied low, which
+# never clocks it in functional mode
+proc clock_stopped {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set gate [$iterm getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            return 0
+        }
+        set enable [[$gate findITerm ENA] getNet]
+        if {$enable eq "NULL"} {
+            return 0
+        }
+        foreach term [$enable getITerms] {
+            if {[$term isOutputSignal] && [string match TIELO* [[[$term getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 set scan_faults {}
 set scan_flops 0
 set plain_flops {}
+set stopped_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match SDF* [$master getName]]} {
         incr scan_flops
     } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-        lappend plain_flops [$inst getName]
+        if {[clock_stopped $inst]} {
+            incr stopped_flops
+        } else {
+            lappend plain_flops [$inst getName]
+        }
     }
 }
 if {[llength $plain_flops] > 0} {
@@ -587,6 +624,7 @@ if {$enable_pins != $scan_flops || $enable_fanout > $enable_fanout_limit || $ena
     lappend scan_faults "scan_en reaches $enable_pins of $scan_flops flops, $enable_depth levels deep, fanout up to $enable_fanout"
 }
 lappend summary "scan_en $enable_depth levels, fanout up to $enable_fanout"
+lappend summary "$stopped_flops plain flops behind gates tied off"
 
 result scan [expr {[llength $scan_faults] == 0}] \
     [expr {[llength $scan_faults] ? "[llength $scan_faults] faults, first: [lindex $scan_faults 0]" : "$target_chains chains, [join $summary {, }]"}]

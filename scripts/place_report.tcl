@@ -74,17 +74,17 @@ puts [format "cells  standard cell area %.1f um2, SLVT %.1f %% of the cells" $ar
 # Congestion
 # ----------------------------------------------------------------------------
 
-# Signal layers from the flow's settings, with the platform's adjustment
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# Signal layers and capacity margins as the flow sets them
+source [file join [file dirname [info script]] .. flow fastroute.tcl]
 global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
 
-# Overflow summed over the crowded gcells of the report
+# Overflow summed over the gcells of the report whose usage exceeds their
+# capacity; the report also lists gcells that are full but not over
 set overflow 0
 set crowded 0
 set congestion [open $report_dir/place_congestion.rpt]
 while {[gets $congestion line] >= 0} {
-    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
         incr overflow [expr {$usage - $capacity}]
         incr crowded
     }

@@ -2,7 +2,7 @@
 # amrum_ppf.toml  Sign-off configuration of amrum_ppf
 # ============================================================================
 
-include = "signoff/amrum_ppf.limits.toml"
+include = ["signoff/amrum_ppf.limits.toml", "signoff/amrum_ppf.sources.toml"]
 design  = "design.json"
 
 # A whole run at about 90,000 cells takes some of the tools close to their
@@ -16,7 +16,7 @@ patience = 2
 [files]
 synth = "build/syn/amrum_ppf.v"
 def   = "build/pnr/results/asap7/amrum_ppf/base/6_final.def"
-gds   = "build/pnr/results/asap7/amrum_ppf/base/6_final.gds"
+gds   = "build/pnr/results/asap7/amrum_ppf/base/amrum_ppf.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
