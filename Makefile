@@ -45,6 +45,7 @@ endef
 
 include tools/tools.mk
 include $(wildcard tools/sim.mk flow/flow.mk model/model.mk)
+include $(wildcard tools/checks.mk)
 
 synth: $(SYN_NETLIST)
 
@@ -113,6 +114,8 @@ ci:
 
 # A whole sign-off run, after the flow has rebuilt every stage to GDS and the
 # project's own checks have run.
+# The project's own checks run after the sign-off command, whatever its
+# verdict, and either one failing fails the target.
 signoff: $(SYN_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_EXTRAS)
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "flow/flow.mk sets no FINAL_DEF or FINAL_GDS"; exit 1; }
-	$(SIGNOFF)
+	status=0; $(SIGNOFF) || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status

@@ -1,0 +1,354 @@
+===========================================
+Amrum-PPF design checks
+===========================================
+
+Amrum-PPF is signed off by the sign-off command together with six short
+checks of the project's own, which measure the targets that the command does
+not. Four of them work on the routed netlist and the routed database of the
+layout flow, one on the layout's clock report and one on the sign-off run of
+the bench. Each check is a make target that exits non-zero on a miss and
+whenever it cannot run. A missing input, a line that a script cannot read, a
+simulation that does not reach its end and a run that fails the bench all
+count as misses. The scripts are in ``scripts/checks/``, and the command
+lines that start the simulator and the timer are in ``tools/checks.mk``.
+
+The block is one flat level, so the sign-off command's own timing is already
+flat, and no script of the project times across a hierarchy. The four-state
+X check of the netlist after reset belongs to the testbench (``make
+xcheck-netlist``, described in the verification document).
+
+1. Targets
+==========
+
+The table below lists each target, its limit in the specification and the
+check that holds it.
+
+=============================== ======================== ================== ===============================
+Target                          Limit                    Make target        Input
+=============================== ======================== ================== ===============================
+SLVT share of standard cells    at most 32%              ``check-slvt``     Routed netlist, else placed DEF
+Scan shift through every chain  16 chains, each exactly  ``check-scan``     Routed netlist, scan report of
+                                its length                                  the layout
+Macro clock edges without a     0                        ``check-enables``  Routed netlist, runs
+read or write                                                               ``workload``, ``quarter``,
+                                                                            ``idle``
+Macro clock edges while idle    0                        ``check-enables``  Routed netlist, run ``idle``
+Idle standard-cell power        at most 15% of full load ``check-power``    Routed netlist and database,
+                                                                            runs ``idle``, ``workload``
+Quarter-load power, standard    at most 40% of full load ``check-power``    Routed netlist and database,
+cells and total                                                             runs ``quarter``, ``workload``
+Window head to ``tri_valid``    at most 8 cycles         ``check-head``     Sign-off bench run ``peak``
+Clock insertion delay and skew  none (reported)          ``check-clocks``   Layout clock report
+=============================== ======================== ================== ===============================
+
+2. Running the checks
+=====================
+
+``make checks`` runs all six checks in turn, goes on after a miss, and ends
+non-zero if any check missed. Each check can also be run alone by its make
+target. The variables below select the inputs, and their defaults are the
+layout flow's final files.
+
+==================== ============================================ ================================================
+Variable             Default                                      Use
+==================== ============================================ ================================================
+``CHECKS_NETLIST``   ``FINAL_NETLIST``                            Netlist that is simulated and counted
+``CHECKS_DB``        database of ``ROUTED_DEF``                   Database for parasitics and power
+``CHECKS_LOGS``      log folder of the layout run                 Where the scan stitching report is read
+``CHECKS_CLOCKS``    ``clock_route.rpt`` of the layout reports    Clock report of the routed design
+``CHECKS_DIR``       ``build/checks``                             Output folder
+``CHECKS_THREADS``   2                                            Threads of each simulation and timer run
+==================== ============================================ ================================================
+
+Every check prints its report and writes it to ``CHECKS_DIR/NAME.txt``,
+with a one-line figure in ``CHECKS_DIR/figures/NAME.txt``. After the last
+check, ``make checks`` writes ``CHECKS_DIR/pending_rows.txt``, which holds
+one row for each missed limit and for each check that did not reach a
+verdict, in the form of ``signoff/pending``. The power check also writes the
+macro power for the IR analysis as ``CHECKS_DIR/macro_mw.toml``, a
+``[power]`` table in the form of the sign-off configuration.
+
+The gate-level runs use the testbench of the verification document as it is,
+with the kit's cell models and the project's macro and clock-gate models, and
+no delays. A harness (``scripts/checks/harness.py``, written into the build
+folder) binds a monitor to each macro model and adds a module that stops a
+run at a given time. Nothing in the harness reaches into the design. One
+gate-level run of the workload takes about one minute with two threads.
+
+3. Checks
+=========
+
+Each check was seen to fail on a bad input. The bad inputs were copies of the
+routed netlist of the layout run that ended at 04:21 on 22 December 2026
+(SHA-256 ``00a44be576e6``), or of the logs and reports made from it, kept in
+the build folder. The scan and enable checks make their bad netlists
+themselves (``check_scan.py cut`` and ``check_enables.py open-gate``).
+
+3.1 SLVT share
+--------------
+
+``check_slvt.py`` counts the instances of the routed netlist by threshold
+flavour, from the kit's cell name suffix (``_SL``, ``_L``, ``_R``,
+``_SRAM``). Macros and the cells without logic (tap, filler and decap cells)
+are left out, so the share is that of the logic cells. While no routed
+netlist exists, the placed DEF is counted instead, from its components. The
+check fails above 32% SLVT, on a cell of no known flavour and when no cell is
+read.
+
+It was seen to fail on a copy of the routed netlist in which every AO, OA and
+INV cell had been changed from LVT to SLVT (48.46% SLVT).
+
+3.2 Scan shift
+--------------
+
+The chain lengths are read from the scan stitching report in the newest
+layout log that holds one (lines ``scan  chain N CLOCK LENGTH flops``). Each
+of the 16 chains is also traced through the netlist, from ``scan_in[i]``
+along the scan inputs (``SI``) and through buffers and inverters, to
+``scan_out[i]``. The trace gives the chain's length and its polarity. The
+kit's scan flops have a QN output only, so every flop inverts, and a chain
+of odd length gives its pattern back inverted. The trace must reach exactly
+one scan input or output at every step, and the chains must hold every scan
+flop of the netlist.
+
+``check_scan.py`` then writes a bench (``check_scan_tb.sv`` in the build
+folder) that holds ``scan_mode`` and ``scan_en`` at 1 and both resets
+inactive, and clocks ``core_clk`` and ``reg_clk`` in phase at 100 MHz. It
+shifts a random pattern of the longest chain's length plus 256 bits into
+every chain at once, and samples ``scan_out`` 1 ns before each falling edge.
+A chain passes when its output repeats its pattern, with the chain's
+polarity, from exactly the reported number of edges on and to the end of the
+run, and when the trace agrees with the report. For each chain the report
+also gives the smallest delay at which the pattern arrives, so that a short
+chain shows its real length.
+
+It was seen to fail on two copies of the routed netlist. With the scan input
+of the 801st flop of chain 5 tied low, the trace stopped after 800 flops and
+the pattern never arrived. With the same scan input tied to ``scan_in[5]``,
+the pattern arrived after 788 edges where 1,588 were reported.
+
+3.3 Macro enables
+-----------------
+
+A monitor is bound to each clock pin of the four macro models. At every
+rising edge it takes the request pin as it stood before the edge's time step,
+because in a netlist without delays the gated clock and the enable settle in
+the same time step, in either order. The request pin is ``ce_in`` for the
+SRAMs, ``ren_in`` for the read clock of a register file and ``wen_in`` for
+its write clock. Each monitor counts edges with the request high, edges with
+the request low, and edges or requests at X. The monitors print their counts
+when the run ends.
+
+The ``workload``, ``quarter`` and ``idle`` runs of the bench are simulated on
+the routed netlist as whole runs, and each must end with ``BENCH PASS``. The
+limit is zero edges with the request low, on every clock pin of every macro
+in each run. Edges through X that come from the netlist's unknown start are
+left out when they lie before both reset pins are first released (three per
+clock pin, all within the first 2.4 ns, against a release at 10.5 ns). Any
+later one fails the check.
+
+The idle window is the one that the ``idle`` run prints (``idle_start_ns``
+to ``idle_end_ns``). The bench reads ``STATUS.IDLE`` as 1 at both ends of it,
+and the raster returns credits inside it. The ``idle`` run is simulated a
+second time, stopped at ``idle_end_ns`` and counting from ``idle_start_ns``,
+and the limit is zero clock edges on every macro in that window.
+
+It was seen to fail on two copies of the routed netlist. With the enable of
+the clock gate of the bank 0 data SRAM tied high, it counted 58,589 edges
+without a request over the three runs and none in the idle window, because
+the bank's root gate still stopped the clock there. With the bank's root gate
+tied open as well, it also counted 2,072 edges in the idle window.
+
+3.4 Power ratios
+----------------
+
+Each of the ``workload``, ``quarter`` and ``idle`` runs is simulated a
+second time after its whole run, stopped at the end of its window and with
+the simulator's activity written from the start of the window. The windows
+are read from the figures that the whole run prints.
+
+=============== ========================== ============================
+Run             Window start               Window end
+=============== ========================== ============================
+``workload``    ``warm_end_ns``            ``steady_end_ns``
+``quarter``     ``quarter_warm_end_ns``    ``quarter_steady_end_ns``
+``idle``        ``idle_start_ns``          ``idle_end_ns``
+=============== ========================== ============================
+
+The activity before each window is discarded. A sequential circuit's
+transition counts are biased by its start state until its state
+probabilities settle, and the reference document "Estimation of Sequential
+Circuit Activity Considering Spatio-Temporal Correlations", section 5.2
+(Problem of Initial Transient), counts transitions only after a warm-up
+period for that reason. In the ``workload`` and ``quarter`` runs the warm-up
+ends once staging has taken its first 1,536 fetches and the window its first
+512 triangles, which is the bench's definition of steady state. The
+discarded warm-up of each run is printed by the check and given in section 4.
+
+The simulator's activity file holds one entry per net and none for a kit
+cell, and the timer takes activity by pin. ``saif_pins.py`` therefore gives
+every cell pin the activity of its net and keeps the macro and clock-gate
+scopes as the simulator wrote them. The parasitics are extracted once from
+the routed database with the kit's RC rules (``spef.tcl``), and
+``power.tcl`` reports power at the typical corner (TT libraries of the LVT
+and SLVT cells, the RVT port drivers and the macros' own typical views) with
+the functional constraints and propagated clocks. The timer must find
+activity for all but 1% of the pins.
+
+Standard-cell power is the sum of the sequential, combinational and clock
+groups. Macro power follows the specification's figures at one access per
+cycle, scaled by each macro's accesses per cycle in the run's window: 5 mW for
+a 256x256 SRAM, 2.5 mW for a 256x128 SRAM and 2 mW for a two-port register
+file, where a read and a write in one cycle count as two accesses. Total power
+is standard-cell power plus macro power. The macro group that the timer
+derives from the kit's macro views is printed for comparison only, because
+those views are typical-only placeholders. Every macro figure is therefore an
+estimate.
+
+=============================== ===================================== =======
+Ratio                           Runs                                  Limit
+=============================== ===================================== =======
+Idle, standard cells            ``idle`` against ``workload``         15%
+Quarter load, standard cells    ``quarter`` against ``workload``      40%
+Quarter load, total             ``quarter`` against ``workload``      40%
+=============================== ===================================== =======
+
+``macro_mw.toml`` holds the macro power of the ``workload`` window for the
+sign-off configuration, one figure per macro type, taken from its busiest
+instance. The figure of every instance is listed in its comments.
+
+It was seen to fail on a copy of the reports in which the idle report had
+been replaced by the workload's (idle at 100.0% of full load), and on an idle
+report made from the simulator's activity file without the pin scopes, in
+which 414,780 pins had no activity. The quarter-load ratios also fail on the
+real design (section 4).
+
+3.5 Window head to ``tri_valid``
+--------------------------------
+
+An assertion in the RTL holds the bound, and the bench's ``peak`` run
+measures it with single credits while staged triangles wait at the head
+(``FIGURE head_to_valid_cycles``). ``check_head.py`` takes the newest
+sign-off run under ``build/`` whose recorded input hashes equal those of the
+current RTL, bench and model files, and reads the figure from its ``peak``
+log. It fails above 8 cycles, when the figure is missing and when no
+sign-off run of the current sources exists.
+
+It was seen to fail on a copy of a ``peak`` log with the figure set to 9, on
+a copy without the figure, and on a folder whose only sign-off run had been
+made on earlier sources, which it refused as stale.
+
+3.6 Clock trees
+---------------
+
+``check_clocks.py`` reads the layout's clock report (``make clock-report``,
+from ``scripts/clock_report.tcl``), which gives the rising arrival at every
+register and macro clock pin at the slow corner on extracted wires, by clock
+and unit. The report is made again when it is older than the routed
+database. The check reads every line, and fails when the report does not
+rest on extracted wires, is older than the routed database, has no row for
+all sinks of either clock, or holds another number of macro clock pins than
+the netlist (27, one on each of the 5 SRAMs and two on each of the 11
+register files).
+The specification sets no limit on insertion delay or skew, so the figures
+are reported. The sign-off command judges the skew at the port registers.
+
+It was seen to fail on copies of the report without the macro rows (0 of 27
+macro clock pins), with one row garbled, and with a time stamp older than the
+database.
+
+4. Results
+==========
+
+The figures below come from one pass of ``make checks`` on the routed
+netlist and database of the layout run that ended at 05:02 on 22 December
+2026 (netlist SHA-256 ``661e2fa9868c``, 99,390 standard cells, 16 macros),
+with that run's scan report and a clock report made from its database. The
+head-to-valid figure comes from the newest sign-off bench run on the same
+sources. The pass took 6 minutes with two threads for each run.
+
+================================= ================================================ ========== =======
+Check                             Figure                                           Limit      Verdict
+================================= ================================================ ========== =======
+``check-slvt``                    4.90% SLVT (4,868 of 99,390 cells)               32%        pass
+``check-scan``                    16 of 16 chains shift through, 23,955 flops      16 chains  pass
+``check-enables``, no request     0 edges in ``workload``, ``quarter``, ``idle``   0          pass
+``check-enables``, idle           0 edges from 334 to 2,243 ns                     0          pass
+``check-power``, idle             4.9% of full-load standard-cell power            15%        pass
+``check-power``, quarter          92.6% of full-load standard-cell power           40%        miss
+``check-power``, quarter total    88.2% of full-load total power                   40%        miss
+``check-head``                    5 cycles                                         8          pass
+``check-clocks``                  see the clock table below                        none       pass
+================================= ================================================ ========== =======
+
+The power of each run in its window is given below, in mW at the typical
+corner. The macro column is the specification's per-access model, and the
+last column is the timer's macro group from the kit's macro views.
+
+========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
+Run        Window (ns)      Cycles  Seq.   Comb.  Clock  Cells  Macros  Total  Kit views
+========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
+workload   6,137 to 34,861  30,172  10.455 5.514  10.746 26.715 19.789  46.504 24.791
+quarter    6,400 to 45,826  41,414  9.539  4.686  10.524 24.750 16.283  41.033 21.194
+idle       334 to 2,243     2,005   0.442  0.136  0.728  1.306  0.000   1.306  2.062
+========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
+
+The warm-up discarded was 6,137 ns (6,446 cycles) of the ``workload`` run,
+6,400 ns (6,723 cycles) of the ``quarter`` run and 334 ns (351 cycles) of the
+``idle`` run. The timer found activity for all 423,183 pins in each run.
+
+The quarter-load ratios miss their limit by far, for two reasons seen in
+these runs. The sustained workload moves only 326 triangles per 1,000
+cycles, against 248 in the quarter-load run, so full load carries only 1.3
+times the work of quarter load. The block is also never idle in either run,
+so the root gates stay open, and the clock and sequential groups (21.2 mW
+and 20.1 mW) take nearly the same power at both loads. Both misses
+are listed as pending rows with their figures.
+
+The macro power for the IR analysis, from the ``workload`` window, is
+listed below. The busiest data SRAM is accessed in 0.411 of the cycles.
+
+=========================== ======================== ==========
+Macro type                  Busiest instance         Power (mW)
+=========================== ======================== ==========
+``fakeram7_256x256``        bank 0 data              2.056
+``fakeram_256x128``         even window slots        0.814
+``fakeregfile_64x64``       bank 0 last-seen         1.396
+``fakeregfile_128x64``      even links               0.772
+=========================== ======================== ==========
+
+The clock trees of the routed design are given below, as arrival times of
+the rising edge at the slow corner on extracted wires.
+
+========== ======= ========== ========== ========== ========== ====================
+Clock      Sinks   Min (ps)   Mean (ps)  Max (ps)   Skew (ps)  Macro pins (ps)
+========== ======= ========== ========== ========== ========== ====================
+core_clk   23,843  206.2      252.5      275.5      69.3       27, 245.5 to 275.5
+reg_clk    139     331.4      335.4      336.6      5.2        none
+========== ======= ========== ========== ========== ========== ====================
+
+At the registers that cross between the clocks, ``reg_clk`` arrives 71.7 ps
+later than ``core_clk`` on average.
+
+5. Not checked
+==============
+
+The following is not checked, or is checked only in part, for the reasons
+given.
+
+- The gate-level runs have no delays, so glitches are not simulated and
+  their power is not counted.
+- The second run of each power window is taken to repeat the whole run cycle
+  for cycle, because it has the same netlist, bench, seed and simulator. The
+  check compares only the window's start and end.
+- The ``workload`` and ``quarter`` windows end at the last triangle
+  (``steady_end_ns``), so the drain at the end of each run is not counted.
+- Macro power is the specification's per-access model. The macros' leakage
+  and their power between accesses are not counted.
+- The enable check covers the ``workload``, ``quarter`` and ``idle`` runs. The
+  BIST, reset, error and frame runs are not simulated on the netlist here.
+- The scan check shifts only. Capture is not simulated, and flops that the
+  layout left out of the chains (behind clock gates whose enable is tied low)
+  are not shifted.
+- The head-to-valid figure comes from the RTL bench run, not from the
+  netlist.
