@@ -6,3 +6,4 @@ syn_trial_nb3,c7c7fcf,synthesis,-19,,,,,12783,78754,NUM_BANKS 3 in a scratch cop
 place_r1,c7c7fcf,placement,-72.5,-1089.6,12.0,5229,,20453,125910,NUM_BANKS 6 netlist b806be1aec77 (111207 cells); stock placement without setup repair; H/W 0.92; 135318 placed instances; RTL and flow uncommitted; SS with ideal clocks; overflow is global route tracks
 place_r2,c7c7fcf,placement,0,0,11.8,4008,,20562,127662,NUM_BANKS 6 netlist 0959231fdd76 (112799 cells); trial N: setup repair after resize; H/W 1.1; notch column 16 um; own scan_en tree; 40% density within 40 um of the notch corner; worst slack +54.1 ps; 137265 placed instances
 place_r3,a2387b0,placement,0,0,11.9,1168,,15268,86592,NUM_BANKS 3 netlist 34a0aa80e7d0 (79616 cells); H/W 1.3; clock gate test enables on scan_mode; worst slack +51.3 ps; 93409 placed instances; floorplan check passes; flow uncommitted
+power_r1,d8132e8,power,,,,,,,,routed netlist 661e2fa9868c; typical corner; idle 4.9% of full-load cell power; quarter 92.6% cell and 88.2% total (limit 40%); per-group root gate trial not kept
