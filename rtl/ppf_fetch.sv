@@ -203,11 +203,13 @@ module ppf_fetch #(
   logic       beat_through;
   logic [1:0] beat_corner;
   logic       beat_to_bank;
+  logic [4:0] beat_bank_id;
   logic [1:0] buffer_valid;
   logic [1:0] buffer_take;
   logic [1:0] buffer_drain;
 
   assign beat_through = fetch_r_id >= 5'(THROUGH_ID);
+  assign beat_bank_id = beat_through ? '0 : fetch_r_id;
   assign beat_corner = 2'(fetch_r_id - 5'(THROUGH_ID));
   assign fetch_r_ready = beat_through | (~(&buffer_valid) & id_old[fetch_r_id]);
   assign beat_to_bank = fetch_r_valid & fetch_r_ready & ~beat_through;
@@ -334,9 +336,9 @@ module ppf_fetch #(
   always_ff @(posedge clk) begin
     for (int f = 0; f < 2; f++) begin
       if (buffer_take[f]) begin
-        held_bank[f] <= id_bank[fetch_r_id];
-        held_set[f] <= id_set[fetch_r_id];
-        held_way[f] <= id_way[fetch_r_id];
+        held_bank[f] <= id_bank[beat_bank_id];
+        held_set[f] <= id_set[beat_bank_id];
+        held_way[f] <= id_way[beat_bank_id];
         held_error[f] <= fetch_r_error;
         held_data[f] <= fetch_r_data;
       end
