@@ -15,10 +15,15 @@ set channel [open $netlist]
 set text [read $channel]
 close $channel
 
-set header_count [regsub {(module\s+amrum_ppf\s*\([^;]*?),\s*scan_out\s*\)} $text {\1)} text]
+# The port may stand anywhere in the header: the synthesized netlist lists
+# it last, the routed one among the outputs.
+set header_count [regsub {(module\s+amrum_ppf\s*\([^;]*?)\mscan_out\s*,\s*} $text {\1} text]
+if {$header_count == 0} {
+    set header_count [regsub {(module\s+amrum_ppf\s*\([^;]*?),\s*scan_out\s*\)} $text {\1)} text]
+}
 set declaration_count [regsub {output\s*\[15:0\]\s*scan_out\s*;} $text {wire [15:0] scan_out;} text]
 if {$header_count != 1 || $declaration_count != 1} {
-    puts stderr "equiv_job: scan_out is not the last port of amrum_ppf in $netlist"
+    puts stderr "equiv_job: scan_out is not a port of amrum_ppf in $netlist"
     exit 1
 }
 
