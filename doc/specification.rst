@@ -387,6 +387,8 @@ Peak, slowest 1,000 cycles          ``peak``          20 to 40    1,000
 Window head to ``tri_valid``        ``peak``          20 to 40    5 cycles
 =================================== ================= =========== =========
 
+The power runs (``workload``, ``quarter`` and ``idle``) answer within 20 to 60 cycles, an L2 hit, because at 20 to 200 cycles the 29 bank fetch IDs hold full load near quarter load (verification, section 2).
+
 The fetch IDs set the sustained rate. With 29 bank fetch IDs and a mean
 round trip of about 110 cycles, at most 29 / 110 = 0.26 fetches complete
 per cycle. The rate model fetches 0.78 blocks per triangle at three banks

@@ -125,84 +125,101 @@ Each run is selected with ``+test=NAME``, has its own watchdog, and ends with
 draws (1 by default). Every run prints ``FIGURE cycles N``. The runs are
 listed below.
 
-============== ===================================================== =====================================
-Run            Stimulus                                              Run-specific checks and figures
-============== ===================================================== =====================================
-``workload``   Sustained mesh case (192 tiles, 11,744 triangles),    ``sustained_triangles_per_kcycle``
-               raster taking one triangle per cycle, 16 credits,     from the end of warm-up to the last
-               L2 latency 20 to 200 cycles                           triangle, ``warm_end_ns``,
-                                                                     ``steady_end_ns``
-``quarter``    The same case, raster taking one triangle in four     ``quarter_triangles_per_kcycle``,
-               cycles                                                ``quarter_warm_end_ns``,
-                                                                     ``quarter_steady_end_ns``
-``peak``       Peak case: one tile stages 256 blocks, four tiles of  ``peak_triangles_per_kcycle``, the
-               512 triangles hit them, corners in three banks, a     slowest 1,000-cycle window of a
-               credit every cycle, L2 latency 20 to 40 cycles; then  1,600-cycle span, fails below 1,000.
-               single credits with staged triangles waiting          ``head_to_valid_cycles``, fails
-                                                                     above 8
-``idle``       Tiles that use every credit (8), an idle block, the   ``STATUS.IDLE`` while idle and
-               raster returning 8 credits while idle, then more      after the credits, low while
-               tiles; tile streams with gaps                         triangles wait. ``idle_start_ns``,
-                                                                     ``idle_end_ns``
-``evict``      Bank conflicts and repeated corners; hot sets of 12   ``DEMAND_COUNT`` above 0, else the
-               blocks in three banks at once, corners in random      case was not reached.
-               order, credits in bursts; A, B, A in one bank beside  ``evict_demand_reads``,
-               live ways; 8 or 10 blocks per set re-referenced soon  ``evict_fetches``,
-               after eviction with fills of up to 150 cycles; three  ``evict_first_use_fetches``
-               hot blocks beside new blocks of the same set; a
-               random mix over two sets per bank with AR
-               back-pressure
-``axi``        AR ready 50%, R gaps 30%, interleaved bursts, tile    Cut of the tile at the failing
-               gaps; one-triangle and empty tiles; lists across      beat, flags of every corner with
-               4 KB; fetch errors; list errors on beats 0, 3 and 9;  an error, ``ERROR`` both bits.
-               AR held while tiles are offered; a tile of 65,535     At least 4 and at most 8 tiles
-               triangles                                             accepted with AR held
-``core_reset`` Core reset with at least 8 reads outstanding and a    Counters since the reset.
-               read offered and not accepted; two core resets 150    ``core_reset_ignored_credits``,
-               cycles apart with the L2 at 1,500 to 2,500 cycles;    fails at 0
-               credits pulsed every cycle from the pin's rise, a
-               tile offered through every reset
-``reg_reset``  Register reset while tiles stream; a read and a       First read returns ``0x200``, every
-               write held from the pin's rise; accepted tiles        register at its reset value,
-               complete; a new base and enable after                 ``ERROR`` cleared, counters kept
-``bist``       BIST when idle; the same blocks again after it; BIST  ``BIST_DONE``, ``BIST_PASS``,
-               requested with tiles in flight; then BIST on faulty   ``BIST_RESULT`` 0, ``DIR_INIT``
-               macro models (section 2.1)                            falls, ``BIST_DONE`` falls in the
-                                                                     second run. On faulty macros
-                                                                     ``BIST_PASS`` 0 and ``BIST_RESULT``
-                                                                     exactly ``0x0F00_0FFF``.
-                                                                     ``tile_ready`` low 4,166 to 4,174
-                                                                     cycles for a request from an idle
-                                                                     block. ``bist_idle_cycles``,
-                                                                     ``bist_busy_cycles``,
-                                                                     ``bist_fault_cycles``,
-                                                                     ``bist_*_ready_low_cycles``
-``lookahead``  Credits withheld, ``LOOKAHEAD`` 16, then 512 with a   Blocks fetched ahead of the raster
-               write of 16 after acceptance; one new block per       exactly ``LOOKAHEAD`` + 2.
-               triangle                                              ``lookahead_16_fetches_ahead``,
-                                                                     ``lookahead_512_fetches_ahead``
-``frames``     Same block indices in three buffers (a new base,      ``STATUS.IDLE`` and ``tile_ready``
-               then the same base rewritten); idle after the last    within 2,000 cycles after a frame.
-               tile of a frame; a base change inside a frame; a      Longest gap between triangles at
-               tile of 10,200 triangles with blocks dead before and  most 300 cycles,
-               back after the position wrap                          ``frames_longest_gap_cycles``
-``csr``        Register map after a block reset, reserved bits,      Reset values, clamping (0, 15, 16,
-               clamping, strobes, unmapped and unaligned addresses,  300, 513, 1023), SLVERR with data 0,
-               a read and a write in one cycle, read-only writes,    old value for a read in the write's
-               W1C, traffic with ``ENABLE`` low, ``STATUS`` during   cycle, ``STATUS.CORE_RESET`` and
-               and after a core reset                                ``DIR_INIT``, counters cleared
-============== ===================================================== =====================================
+============== =============== ==================================================== =====================================
+Run            L2 latency      Stimulus                                             Run-specific checks and figures
+               (cycles)
+============== =============== ==================================================== =====================================
+``workload``   20 to 60        Sustained mesh case (192 tiles, 11,744 triangles),   ``sustained_triangles_per_kcycle``
+                               raster taking one triangle per cycle, 16 credits     from the end of warm-up to the last
+                                                                                    triangle, ``warm_end_ns``,
+                                                                                    ``steady_end_ns``, ``sustained_fetches``
+``quarter``    20 to 60        The same case, raster taking one triangle in four    ``quarter_triangles_per_kcycle``,
+                               cycles                                               ``quarter_warm_end_ns``,
+                                                                                    ``quarter_steady_end_ns``,
+                                                                                    ``quarter_fetches``
+``peak``       20 to 40        Peak case: one tile stages 256 blocks, four tiles of ``peak_triangles_per_kcycle``, the
+                               512 triangles hit them, corners in three banks, a    slowest 1,000-cycle window of a
+                               credit every cycle; then single credits with staged  1,600-cycle span, fails below 1,000.
+                               triangles waiting                                    ``head_to_valid_cycles``, fails
+                                                                                    above 8
+``idle``       20 to 60        Tiles that use every credit (8), an idle block, the  ``STATUS.IDLE`` while idle and
+                               raster returning 8 credits while idle, then more     after the credits, low while
+                               tiles; tile streams with gaps                        triangles wait. ``idle_start_ns``,
+                                                                                    ``idle_end_ns``
+``evict``      20 to 200, hot  Bank conflicts and repeated corners; hot sets of 12  ``DEMAND_COUNT`` above 0, else the
+               sets and first  blocks in three banks at once, corners in random     case was not reached.
+               use 20 to 40,   order, credits in bursts; A, B, A in one bank beside ``evict_demand_reads``,
+               re-references   live ways; 8 or 10 blocks per set re-referenced soon ``evict_fetches``,
+               20 to 100 and   after eviction while fills are slow; three hot       ``evict_first_use_fetches``
+               20 to 150,      blocks beside new blocks of the same set; a random
+               random mix      mix over two sets per bank with AR back-pressure
+               20 to 60
+``axi``        20 to 200, the  AR ready 50%, R gaps 30%, interleaved bursts, tile   Cut of the tile at the failing
+               longest tile    gaps; one-triangle and empty tiles; lists across     beat, flags of every corner with
+               20 to 60        4 KB; fetch errors; list errors on beats 0, 3 and 9; an error, ``ERROR`` both bits.
+                               AR held while tiles are offered; a tile of 65,535    At least 4 and at most 8 tiles
+                               triangles                                            accepted with AR held
+``core_reset`` 100 to 400 up   Core reset with at least 8 reads outstanding and a   Counters since the reset.
+               to the first    read offered and not accepted; two core resets 150   ``core_reset_ignored_credits``,
+               reset, 1,500 to cycles apart before the slow L2 drains; credits      fails at 0
+               2,500 before    pulsed every cycle from the pin's rise, a tile
+               the two resets, offered through every reset
+               else 20 to 200
+``reg_reset``  20 to 200       Register reset while tiles stream; a read and a      First read returns ``0x200``, every
+                               write held from the pin's rise; accepted tiles       register at its reset value,
+                               complete; a new base and enable after                ``ERROR`` cleared, counters kept
+``bist``       20 to 200       BIST when idle; the same blocks again after it; BIST ``BIST_DONE``, ``BIST_PASS``,
+                               requested with tiles in flight; then BIST on faulty  ``BIST_RESULT`` 0, ``DIR_INIT``
+                               macro models (section 2.1)                           falls, ``BIST_DONE`` falls in the
+                                                                                    second run. On faulty macros
+                                                                                    ``BIST_PASS`` 0 and ``BIST_RESULT``
+                                                                                    exactly ``0x0F00_0FFF``.
+                                                                                    ``tile_ready`` low 4,166 to 4,174
+                                                                                    cycles for a request from an idle
+                                                                                    block. ``bist_idle_cycles``,
+                                                                                    ``bist_busy_cycles``,
+                                                                                    ``bist_fault_cycles``,
+                                                                                    ``bist_*_ready_low_cycles``
+``lookahead``  20 to 100       Credits withheld, ``LOOKAHEAD`` 16, then 512 with a  Blocks fetched ahead of the raster
+                               write of 16 after acceptance; one new block per      exactly ``LOOKAHEAD`` + 2.
+                               triangle                                             ``lookahead_16_fetches_ahead``,
+                                                                                    ``lookahead_512_fetches_ahead``
+``frames``     20 to 200, the  Same block indices in three buffers (a new base,     ``STATUS.IDLE`` and ``tile_ready``
+               long tile       then the same base rewritten); idle after the last   within 2,000 cycles after a frame.
+               20 to 60        tile of a frame; a base change inside a frame; a     Longest gap between triangles at
+                               tile of 10,200 triangles with blocks dead before and most 300 cycles,
+                               back after the position wrap                         ``frames_longest_gap_cycles``
+``csr``        20 to 200       Register map after a block reset, reserved bits,     Reset values, clamping (0, 15, 16,
+                               clamping, strobes, unmapped and unaligned addresses, 300, 513, 1023), SLVERR with data 0,
+                               a read and a write in one cycle, read-only writes,   old value for a read in the write's
+                               W1C, traffic with ``ENABLE`` low, ``STATUS`` during  cycle, ``STATUS.CORE_RESET`` and
+                               and after a core reset                               ``DIR_INIT``, counters cleared
+============== =============== ==================================================== =====================================
 
-The warm-up of the two stream runs ends when staging has been filled once
-(1,536 fetches) and the window once (512 triangles). In the peak run the L2
-answers list reads within 40 cycles, because four list bursts of 32 entries
-cover a round trip of at most 128 cycles at one triangle per cycle, and a
-slower L2 would measure the list reader instead of the head. For the long
-tile of the ``frames`` run the L2 answers within 20 to 60 cycles, so a gap
-above 300 cycles can only be a stall inside the block. The ``axi`` bound of
-8 accepted tiles with AR held assumes that the list reader holds at most a
-few tiles beside the tile queue of 4, which the specification does not
-state.
+The L2 model draws the latency of every read evenly from the run's range.
+The three power runs (``workload``, ``quarter`` and ``idle``) answer within
+20 to 60 cycles, an L2 hit. With 29 bank fetch IDs and a round trip of L
+cycles, at most 29 / L fetches complete per cycle. The sustained case
+fetches 0.71 to 0.78 blocks per triangle (specification, section 2.8), so
+the fetch IDs allow one triangle per cycle up to a round trip of about 37 to
+41 cycles. At 20 to 200 cycles the mean round trip of about 110 cycles caps
+full load near 330 triangles per 1,000 cycles, barely above the 250 of
+quarter load, and the quarter-load power ratio would then follow the L2 and
+not the clock gating. The runs that stress latency, reordering and slow
+drains keep 20 to 200 cycles or longer. ``+l2_latency_min=N`` and
+``+l2_latency_max=N`` replace the range of the two stream runs, for the
+sweep of section 6.1.
+
+The warm-up of the two stream runs ends after 1,536 fetches, twice the 768
+blocks that staging holds at three banks, and once the window has been
+filled (512 triangles). In the peak run the L2 answers list reads within 40
+cycles, because four list bursts of 32 entries cover a round trip of at most
+128 cycles at one triangle per cycle, and a slower L2 would measure the list
+reader instead of the head. For the long tile of the ``frames`` run the L2
+answers within 20 to 60 cycles, so a gap above 300 cycles can only be a
+stall inside the block. The ``axi`` bound of 8 accepted tiles with AR held
+assumes that the list reader holds at most a few tiles beside the tile queue
+of 4, which the specification does not state.
 
 2.1 Macro faults
 ----------------
@@ -346,20 +363,23 @@ the bench against the RTL.
 The figures below come from the sign-off bench check (``--only
 lock,design,bench``) on the RTL of this revision. It built the bench with
 Verilator 5.046 and ran all twelve runs in 43 s, build included, and every
-run passed. The runs alone take about 7 s.
+run passed. The runs alone take about 6 s.
 
 ============================================ =========== ==============================
 Figure                                       Value       Run
 ============================================ =========== ==============================
-``sustained_triangles_per_kcycle``           327         ``workload``
-``warm_end_ns``                              6,161       ``workload``
-``steady_end_ns``                            34,897      ``workload``
-``cycles``                                   36,695      ``workload``
-``quarter_triangles_per_kcycle``             248         ``quarter``
-``quarter_warm_end_ns``                      6,384       ``quarter``
+``sustained_triangles_per_kcycle``           520         ``workload``
+``warm_end_ns``                              3,668       ``workload``
+``steady_end_ns``                            21,796      ``workload``
+``sustained_fetches``                        8,966       ``workload``
+``cycles``                                   22,933      ``workload``
+``quarter_triangles_per_kcycle``             249         ``quarter``
+``quarter_warm_end_ns``                      5,525       ``quarter``
+``quarter_steady_end_ns``                    44,901      ``quarter``
+``quarter_fetches``                          8,682       ``quarter``
 ``peak_triangles_per_kcycle``                1,000       ``peak``
 ``head_to_valid_cycles``                     5           ``peak``
-``idle_start_ns``, ``idle_end_ns``           334, 2,243  ``idle``
+``idle_start_ns``, ``idle_end_ns``           219, 2,127  ``idle``
 ``evict_demand_reads``                       2,034       ``evict``
 ``evict_first_use_fetches``                  11          ``evict``
 ``lookahead_16_fetches_ahead``               18          ``lookahead``
@@ -370,27 +390,62 @@ Figure                                       Value       Run
 ``bist_fault_ready_low_cycles``              4,169       ``bist``
 ============================================ =========== ==============================
 
-The same twelve runs pass in the four-state simulator, with figures within
-1% of these because the two simulators order the bench's random draws
-differently. After the faulty BIST pass was added, only the ``bist`` run was
-repeated in the four-state simulator. It passed with ``tile_ready`` low for
-4,169 cycles in both idle-block passes. The X check passes on the RTL and on the synthesized netlist
-of this revision (80 triangles, no unknown control output). On a netlist
-synthesized from an earlier RTL it had failed, with ``axi_arvalid`` unknown
-from cycle 1,025. Earlier RTL also failed the ``peak``, ``quarter`` and
-``evict`` runs and the four-state runs, and those failures led to the RTL
-fixes of this revision. The final netlist has not been simulated yet.
+The workload fetches 0.76 blocks per triangle (8,966 for 11,744), inside the
+rate model's 0.71 to 0.78. Full load runs at 520 triangles per 1,000 cycles
+and quarter load at 249, so quarter load sends 48% of the full load's
+triangles per cycle. With the L2 at 20 to 200 cycles the same RTL gave 327
+and 248.
 
-6.1 Mutants
+The twelve runs passed in the four-state simulator before the power runs
+moved to an L2 at 20 to 60 cycles, with figures within 1% of the two-state
+ones because the two simulators order the bench's random draws differently.
+Since then, the ``workload``, ``quarter`` and ``idle`` runs were repeated in
+the four-state simulator and passed, with a sustained rate of 518, a quarter
+rate of 249 and ``warm_end_ns`` at 3,655. After the faulty BIST pass was
+added, only the ``bist`` run was repeated in the four-state simulator. It
+passed with ``tile_ready`` low for 4,169 cycles in both idle-block passes.
+The X check passes on the RTL of this revision and passed on the synthesized
+netlist of the previous one (80 triangles, no unknown control output). On a
+netlist synthesized from an earlier RTL it had failed, with ``axi_arvalid``
+unknown from cycle 1,025. Earlier RTL also failed the ``peak``, ``quarter``
+and ``evict`` runs and the four-state runs, and those failures led to the
+RTL fixes of this revision. The final netlist has not been simulated yet.
+
+6.1 L2 latency
+--------------
+
+The ``workload`` run was repeated in the two-state simulator on the RTL of
+this revision with the latency plusargs of section 2. The results are
+listed below.
+
+=============== ============================ ========= ===============
+L2 latency      Sustained triangles per      Fetches   ``warm_end_ns``
+(cycles)        1,000 cycles
+=============== ============================ ========= ===============
+20              519                          8,996     3,639
+20 to 60        520                          8,966     3,668
+60              505                          9,007     3,933
+80              430                          9,012     4,635
+100             354                          9,016     5,563
+20 to 200       327                          8,931     6,161
+=============== ============================ ========= ===============
+
+From 20 to 60 cycles the rate stays near 520, so the L2 does not set it
+there. That limit lies inside the block and has not been analysed. From 80
+cycles on, the fetch IDs set the rate, with a round trip about 8 cycles
+longer than the L2 latency (29 IDs at 430 × 0.77 / 1,000 = 0.33 fetches per
+cycle give 88 cycles at 80).
+
+6.2 Mutants
 -----------
 
 The mutant check of sign-off (``--only mutants``, default draw), run on the
-same revision with all twelve runs, caught 28 of 30 mutants drawn over all
-modules (26 are required, one was proved equivalent) and 16 of 20 in
-control logic (14 are required, three were proved equivalent). It took
-592 s at 4 threads. The three BIST survivors of the previous revision are
-now caught by the faulty pass of the ``bist`` run. The survivors are listed
-below.
+same revision with all twelve runs and the power runs at 20 to 60 cycles,
+caught 28 of 30 mutants drawn over all modules (26 are required, one was
+proved equivalent) and 16 of 20 in control logic (14 are required, three
+were proved equivalent). It took 582 s at 4 threads. The three BIST
+survivors of the previous revision are now caught by the faulty pass of the
+``bist`` run. The survivors are listed below.
 
 ================================================ ================================================
 Survivor                                         Why no run catches it
@@ -407,7 +462,8 @@ stuck at 1; a hit condition of
 (control)                                        to change replacement quality only
 ================================================ ================================================
 
-A second draw (``--seed 2``) did not hold the catch. It caught 23 of 30
+A second draw (``--seed 2``), run before the power runs moved to 20 to 60
+cycles and not repeated since, did not hold the catch. It caught 23 of 30
 over all modules, below the 26 required, and 18 of 20 in control logic. Of
 its seven survivors, five change only the replacement choice (a link-queue
 slot, an allocated way, a next-use way, a distance bit and a protection
@@ -430,7 +486,7 @@ The following is not checked, for the reasons given.
   at the pins beyond fetch counts and rates, which the bench prints without a
   limit. No directed case yet makes one victim choice between a block needed
   soon and one needed late cost a countable fetch, so the link-write
-  survivors of section 6.1 stay uncaught.
+  survivors of section 6.2 stay uncaught.
 - ``DEMAND_COUNT`` is only checked to be 0 after a reset and above 0 in
   ``evict``, because the number of read-throughs depends on the design's
   choices.

@@ -521,8 +521,8 @@ module amrum_ppf_tb;
   // Sustained workload and quarter load
   // ==========================================================================
 
-  // Steady state is taken once staging has been filled once (1,536 fetches
-  // at six banks) and the window has been filled once (512 triangles).
+  // Steady state is taken after 1,536 fetches (twice the staging of three
+  // banks) and once the window has been filled (512 triangles).
   task automatic run_stream(input string prefix, input int unsigned interval, input int unsigned tile_limit);
     int unsigned     triangles;
     longint unsigned warm_cycle;
@@ -530,11 +530,15 @@ module amrum_ppf_tb;
     int unsigned     warm_ns;
     longint unsigned rate;
 
+    // The power runs answer at L2 hit latency. At 20 to 200 cycles the 29
+    // bank fetch IDs would cap full load near quarter load.
     start_run(PB_CASE);
     raster_depth    = 16;
     raster_interval = interval;
     l2_latency_min  = 20;
-    l2_latency_max  = 200;
+    l2_latency_max  = 60;
+    void'($value$plusargs("l2_latency_min=%d", l2_latency_min));
+    void'($value$plusargs("l2_latency_max=%d", l2_latency_max));
     load_case("sustained", tile_limit, triangles);
     watchdog_cycles = cycle + 64'(triangles) * 64'(interval + 3) + 20000;
 
@@ -554,8 +558,10 @@ module amrum_ppf_tb;
     $display("FIGURE %ssteady_end_ns %0d", prefix, $rtoi(period_ns * real'(last_triangle_cycle)));
     if (prefix == "") begin
       $display("FIGURE sustained_triangles_per_kcycle %0d", rate);
+      $display("FIGURE sustained_fetches %0d", fetches_since);
     end else begin
       $display("FIGURE %striangles_per_kcycle %0d", prefix, rate);
+      $display("FIGURE %sfetches %0d", prefix, fetches_since);
     end
     wait_reads_done(2000);
   endtask
@@ -641,6 +647,8 @@ module amrum_ppf_tb;
     logic [19:0] next_index;
     raster_depth    = 8;
     raster_stall    = 1'b1;
+    l2_latency_min  = 20;
+    l2_latency_max  = 60;
     start_run(40'h00_2000_0000);
     watchdog_cycles = 60000;
     next_index      = 20'h00100;
