@@ -1,15 +1,15 @@
 ===========================================
-Amrum-PPF floorplan
+Amrum-PPF floorplan and layout
 ===========================================
 
 Amrum-PPF is laid out as an L. The bounding box loses its north-east corner,
 35% of the width and 45% of the height, to the notch where raster setup
 sits. The bank tiles form two macro rows, one along the south edge and one
 in the west arm, and the triangle port leaves from the two inner edges of
-the notch. The outline, rows, pins, power grid and scan chains are made by
-the scripts in ``flow/`` from the synthesized netlist, and every figure
-below is taken from run ``place_r3`` (``runs/place_r3.rst``) unless another
-run is named. That run placed the netlist with ``NUM_BANKS = 3``.
+the notch. The outline, rows, pins, power grid, scan chains, clock tree and
+routing are made by the scripts in ``flow/`` from the synthesized netlist,
+and every figure below is taken from run ``route_r3``
+(``runs/route_r3.rst``, ``NUM_BANKS = 3``) unless another run is named.
 
 1. Outline
 ==========
@@ -27,50 +27,46 @@ is then
     A_L = A_cells / 0.62 + A_macros + A_halos = (1 - 0.35 x 0.45) W H
 
 with H = 1.3 W. W is rounded up to the 0.054 um site and H to the 0.27 um
-row. The terms of run ``place_r3`` are listed below.
+row. The terms of run ``route_r3`` are listed below.
 
 ================================ ===================================
 Term                             Value
 ================================ ===================================
-Synthesized cell area            12,894.7 um2
-Scan twin growth, 23,772 flops   1,733.0 um2
-Cell area at the outline         14,627.7 um2
+Synthesized cell area            13,060.1 um2
+Scan twin growth, 23,955 flops   1,746.3 um2
+Cell area at the outline         14,806.4 um2
 Macro area, 16 macros            13,856.5 um2
-Halo area                        2,726.0 um2
-Area left free                   23,641.8 um2
-Utilization of the free area     61.87%
-L area                           40,224.3 um2
-Bounding box                     191.538 x 249.210 um (47,733 um2)
-Notch                            67.014 x 112.050 um (0.350 x 0.450)
-Notch corner                     124.524, 137.160 um
+Halo area                        2,927.9 um2
+Area left free                   23,893.1 um2
+Utilization of the free area     61.97%
+L area                           40,677.5 um2
+Bounding box                     192.726 x 250.560 um (48,289 um2)
+Notch                            67.446 x 112.860 um (0.350 x 0.450)
+Notch corner                     125.280, 137.700 um
 ================================ ===================================
 
 The aspect ratio H/W = 1.3 comes from the south side of the L. Its height
-below the notch, 0.55 H = 137.16 um, holds the south band (35.04 um), a
-bank tile (84.064 um) and a corridor of 18.1 um under the notch. At
-H/W = 1.1 that corridor is 7 um, and the lanes and the crossbar at the
-notch corner overflowed global routing by 4,371 tracks against 1,133 at
-1.3 (run ``place_r3``).
+below the notch, 0.55 H = 137.7 um, holds the south band (35.04 um), a bank
+tile (84.16 um) and a corridor of 18.5 um under the notch. At H/W = 1.1
+that corridor was 7 um, and the lanes and the crossbar at the notch corner
+overflowed global routing by 4,371 tracks against 1,133 at 1.3 (run
+``place_r3``).
 
 1.2 Polygon die
 ---------------
 
-The die and the core are the same six-vertex polygon. Rows, taps and the
-power grid are made inside it, so the notch holds no cell, wire or pin of
-the block, and the place-and-route tool adds a hard placement blockage over
-it as well.
+The die is a six-vertex polygon. The core is the same L with its notch
+corner moved 0.5 um further in on both edges (0.54 um, two rows, on the
+horizontal edge), so that the rows, taps and cells stop short of the notch.
+The router takes the notch for a wide obstruction, and a cell beside it
+left a wire within that spacing which detailed routing did not mend (run
+``route_r1``).
 
 Sign-off reports ``die_area_um2`` and ``core_area_um2`` of the bounding
 box, not of the polygon. A 40 x 40 um test layout with a 14 x 18.4 um notch
 read 1,600 um2 in place of 1,342 um2, and this block's die area figure will
-therefore read about 47,700 um2 for an L of 40,200 um2. The outline figure
+therefore read about 48,300 um2 for an L of 40,700 um2. The outline figure
 that joins the limits at RTL freeze must be stated on that basis.
-
-The router counts the notch as an obstruction. On the same test layout it
-reported one short for each pin on a notch edge, and an end-of-line spacing
-fault as well for a pin set back so that it only touched the edge.
-Sign-off's routing check on that layout found no violation. The routing
-stage will therefore see such markers at the 835 triangle port pins.
 
 2. Macro rows
 =============
@@ -80,12 +76,17 @@ stage will therefore see such markers at the 835 triangle port pins.
 
 A bank tile holds one data SRAM (33.25 x 84 um) and its three directory RFs
 (8.36 x 28 um each) stacked to the same height. The pins of every macro lie
-on its left edge on M4, so the SRAM is mirrored and both face a channel of
-10 um between them, which holds the slice logic. With a halo of 2 um on
-every macro side, 6 um of rows remain in each channel. The RFs of a stack
-stand 28.032 um apart, because every macro origin sits on the M4 track
-pitch of 0.048 um so that the pins of R0 and MY copies land on tracks.
-The tile is 51.624 um wide and 84.064 um high.
+on its left edge on M4, so the SRAM is mirrored and both face a slice
+channel of 20 um between them, which holds the slice logic, its read and
+fill registers and the hold buffers on the macro inputs. With a halo of
+2 um on every macro side, 16 um of rows remain in the channel. The window
+keeps a channel of 10 um, so that both window SRAMs still fit in the arm.
+
+Every macro origin sits on the M4 track pitch of 0.048 um, so that the pins
+of R0 and MY copies land on tracks. Neighbouring macros keep at least the
+wide-metal spacing of M1 to M4 (0.072 um) between their blockages, which
+the router checks like wires. The RFs of a stack therefore stand 28.080 um
+apart, and a tile is 61.776 um wide and 84.16 um high.
 
 The orientations of the macros are listed below.
 
@@ -105,62 +106,77 @@ Link RFs                    fakeregfile_128x64 R0          west, west channel
 One bank in three goes to the west arm and the others to the south strip,
 so three banks give two tiles in the strip and one in the arm, and six
 banks give four and two (run ``place_r2``). The macros are found by their
-master and hierarchy names, never by a list of instances. The rows of run
-``place_r3`` are listed below, with their length held against the width of
-the outline at their height.
+master and hierarchy names, never by a list of instances. The rows are
+listed below, with their length held against the width of the outline at
+their height.
 
 =========== ================================== ================== ======= ======= =====
 Row         Contents, from the notch outwards  y span (um)        Length  Width   Ratio
 =========== ================================== ================== ======= ======= =====
-South strip banks 0 and 1 from the east edge,  35.040 to 119.104  181.484 191.538 0.948
+South strip banks 0 and 1 from the east edge,  35.040 to 119.200  182.564 192.726 0.947
             link RFs stacked at x = 10.044
-West arm    bank 2 from the notch column,      165.120 to 249.184 95.084  124.524 0.764
-            window SRAMs
+West arm    bank 2 from the notch column,      166.368 to 250.528 109.178 125.280 0.871
+            window SRAMs from x = 0
 =========== ================================== ================== ======= ======= =====
 
-The free areas around the rows are listed below, with the units whose
-registers the placer put there in run ``place_r3``.
+The free areas around the rows are listed below.
 
 ============================ ==================== =========================================
-Area                         Size                 Registers placed there
+Area                         Size                 Logic placed there
 ============================ ==================== =========================================
 South band                   35.04 um high        list reader, read master
-South strip, west of bank 1  about 70 um wide     fetch unit, window logic, slices of banks
-                                                  0 and 1
+South strip, west of bank 1  about 59 um wide     fetch unit, window logic
 West channel                 10 um wide           window logic at the link RFs
-Corridor, west part          46 um high           lookahead, head, evicted-in-use table
-Corridor, under the notch    18.1 um high         crossbar
+Corridor, west part          47 um high           lookahead, head, evicted-in-use table,
+                                                  root clock gates
+Corridor, under the notch    18.5 um high         crossbar, lanes
 Notch column                 16 um wide           lanes
-Slice channels               10 um between macros part of each slice
+Slice channels               20 um between macros slice logic of each bank
 ============================ ==================== =========================================
 
 A west margin too narrow for rows beyond the halo (under 6 um) is given to
 the gap between the window SRAMs and the arm's last bank instead, so that no
-sliver of rows is left along the west edge.
+sliver of rows is left along the west edge. With the 20 um slice channel
+the even window SRAM therefore stands flush with the west edge.
 
 3. Pins
 =======
 
 Each interface has its own edge, and the pins of a group are spread evenly
-over its span on the tracks of the layer. The groups of run ``place_r3``
-are listed below.
+over its span on the tracks of the layer. The groups are listed below.
 
 ==================================== ======================== ================== ===== =====
 Ports                                Edge                     Span (um)          Layer Pins
 ==================================== ======================== ================== ===== =====
-``core_clk``, ``reg_clk``            west, middle             124.6, 124.8       M4    2
-``core_rst_n``, ``reg_rst_n``        west, beside the clocks  123.6, 125.8       M4    2
-``tile_*``                           west, below the clocks   120.6 down to 84.6 M4    66
-``csr_*``                            west, above the clocks   128.6 to 174.6     M4    106
-``scan_*``                           west, top                178.6 to 244.2     M4    34
-``axi_*``                            south                    19.2 to 172.4      M5    328
-``tri_valid``, ``tri_credit*``,      notch, vertical edge     138.2 to 244.2     M4    579
-``tri_data[575:0]``
-``tri_data[831:576]``                notch, horizontal edge   125.5 to 186.5     M5    256
+``core_clk``, ``reg_clk``            west, middle             125.3, 125.5       M4    2
+``core_rst_n``, ``reg_rst_n``        west, beside the clocks  124.3, 126.5       M4    2
+``tile_*``                           west, below the clocks   121.3 down to 85.3 M4    66
+``scan_*``                           west, below the tiles    81.3 down to 61.3  M4    34
+``csr_*``                            west, above the clocks   129.3 to 163.4     M4    106
+``axi_*``                            south                    19.3 to 173.4      M5    328
+slices 0 to 153 of ``tri_data``      notch, vertical edge     140.7 to 235.0     M4    462
+``tri_data[63:0]``, ``tri_valid``,   notch, vertical edge     235.1 to 248.6     M4    67
+``tri_credit``, ``tri_credit_ready``
+slices 154 to 255 of ``tri_data``    notch, horizontal edge   128.3 to 190.7     M5    306
 ==================================== ======================== ================== ===== =====
 
-The header and corners 0 and 1 leave on the vertical notch edge and corner
-2 on the horizontal one, each in bit order from the inner corner outwards.
+The crossbar is a bit slice: bit i of each corner is taken from bit i of
+every bank. The three pins of slice i (``tri_data[64 + i]``,
+``tri_data[320 + i]`` and ``tri_data[576 + i]``) therefore sit side by
+side, so that no slice straddles the inner corner of the notch. The slices
+fill both edges from 3 um beside the inner corner outwards, in the ratio of
+the edge lengths, and the header and handshake take the far end of the
+vertical edge. The register pins end a halo below the even window SRAM,
+whose M4 blockage covers the west edge above it.
+
+Pins are 0.084 um long. On the outer edges they straddle the die edge. On
+the notch edges they lie wholly inside the die and stand 0.072 um back from
+the notch, the wide-metal spacing of M4 and M5 to the notch that the router
+checks. A strip of routing blockage 0.1 um wide runs along each notch edge
+on the layers across it (M3, M5 and M7 on the vertical edge, M2, M4 and M6
+on the horizontal one), so that no via pad of the block comes within that
+spacing of raster setup. The pin layers stay open to the pins. Integration
+must route the last 0.072 um to each notch pin inside the block's outline.
 
 4. Power grid
 =============
@@ -177,7 +193,8 @@ Layer Width     Spacing     Pitch     Offset     Role
 M1    0.018 um  rails       0.54 um   rows       cell rails
 M2    0.018 um  rails       0.54 um   rows       cell rails
 M5    0.120 um  0.072 um    5.4 um    0.300 um   straps over cells and macros
-M6    0.288 um  0.096 um    5.0 um    4.300 um   straps between the M8 straps
+M6    0.288 um  0.096 um    5.0 um    4.300 um   straps between the M8 straps,
+                                                 not over macros
 M8    1.600 um  3.400 um    10.0 um   1.700 um   mesh, VDD first
 M9    1.600 um  3.400 um    10.0 um   1.700 um   mesh, VDD first, block pins
 ===== ========= =========== ========= ========== ==============================
@@ -192,11 +209,21 @@ Connection  Cut pitch     Where
 =========== ============= ================================================
 M1 to M2    default       along the rows
 M2 to M5    default       rails under the M5 straps
-M5 to M6    default       strap crossings
+M5 to M6    default       strap crossings outside the macros
 M5 to M8    0.114 um      stacked through M6 and M7 at strap crossings
 M8 to M9    0.114 um      mesh crossings
 M4 to M5    default       macro supply pins under the M5 straps, 2 um halo
 =========== ============= ================================================
+
+Over a macro, M6 is the only horizontal signal layer. The macro grid
+carries M6 straps of its own, which keep the core's M6 straps off the
+macros, and ``flow/post_pdn.tcl`` then removes them with their vias from
+M5 and the pin shapes that they left at the die edge. A macro's supply pins
+reach M8 through the M5 straps, which run on past its edges, so the M6
+straps carried no current that M5 does not. Both supply nets pass the grid
+connectivity check after this step. The straps over the macros had taken
+about 15% of the M6 tracks there, and removing them cut the global-route
+overflow by 95% (run ``place_r5``).
 
 4.2 Bumps
 ---------
@@ -207,10 +234,11 @@ and VSS where it is odd. The M8 and M9 straps of VDD are centred at
 2.5 um past every multiple of 10 um and those of VSS at 7.5 um. A bump
 centre therefore lies 2.5 um from one strap of each net, and each 16 um
 bump pad covers two M9 straps of its own net, at 2.5 and 7.5 um from its
-centre. Sixteen bumps have their centre over the L (8 VDD, 8 VSS), and the
-feed points, two per bump on M9, are written to ``bumps.tsv`` beside the
-floorplan database for the IR drop analysis. No drop was analysed at
-placement.
+centre. The feed points, two per bump on M9 (17 for each net), are written
+to ``bumps.tsv`` beside the floorplan database. ``scripts/power_sources.tcl``
+turns them into the sign-off sources (``signoff/amrum_ppf.sources.toml``),
+and the flow check fails when that file no longer matches the list. No
+drop was analysed by the flow.
 
 5. Scan
 =======
@@ -224,8 +252,16 @@ Flop                 Scan twin              Note
 DFFHQNx1, x2, x3     SDFHx1, x2, x3         same pins, QN
 DFFLQNx1, x2, x3     SDFLx1, x2, x3         same pins, QN
 DFFHQx4, DFFLQx4     SDFHx4, SDFLx4         an inverter restores Q
+behind a tied-off    none                   stays a plain flop
+clock gate
 other sequential     none                   the swap stops with an error
 ==================== ====================== ==================================
+
+A flop behind a clock gate whose functional enable a tie-low cell drives is
+never clocked in functional mode and carries no function. It stays a plain
+flop outside the chains, because a chain through it gives the next scan
+input a path with no clocked start in every mode (run ``place_r4``). The
+netlist of run ``route_r3`` has no such flop.
 
 After global placement the 16 chains are stitched by location. The scan
 flops of each clock are sorted along a Hilbert curve over the die, and each
@@ -233,12 +269,12 @@ clock gets chains in proportion to its flops, at least one. No chain
 crosses between ``core_clk`` and ``reg_clk``. Each clock's curve is cut
 into chains whose lengths differ by at most one flop, each chain starts at
 its end nearer the west edge, and a synchronizer's first stage is moved
-from a chain's end. The chain ends replace the ties on ``scan_out``. In run
-``place_r3`` the 139 flops of ``reg_clk`` form one chain and the 23,633 of
-``core_clk`` form 15 chains of 1,575 or 1,576. Every SDFH stage inverts,
-so a pattern comes out inverted after an odd number of flops.
+from a chain's end. The chain ends replace the ties on ``scan_out``. The
+139 flops of ``reg_clk`` form one chain and the 23,816 of ``core_clk`` form
+15 chains of 1,587 or 1,588. Every SDFH stage inverts, so a pattern comes
+out inverted after an odd number of flops.
 
-The 1,460 clock gates that synthesis added have their test enable tied
+The 1,450 clock gates that synthesis added have their test enable tied
 low. The swap connects it to ``scan_mode``, like that of the wrappers'
 gates, so that their registers shift whatever their functional enable.
 
@@ -246,24 +282,131 @@ gates, so that their registers shift whatever their functional enable.
 drive runs of 48 scan flops along the curve, and each upper level (BUFx8)
 drives runs of 8 buffers below, up to one root. The tree is kept from the
 repairs, which would rebuild it as chains, and only the port's net is left
-to them. Run ``place_r3`` gave 567 buffers in 4 levels and 6 levels from
-the port.
+to them. The new buffers take their supply pins from the grid's rules at
+once. Run ``route_r3`` gave 572 buffers in 4 levels and 5 levels from the
+port.
+
+Each scan input drives its chain through a BUFx4 and two HB4xp67, kept from
+the repairs. The functional constraints hold ``scan_in`` constant, so the
+flow neither buffers these ports nor repairs their hold, and the shift
+constraints give them no minimum delay against the mean clock arrival.
+Without the cells the first flop of a chain missed hold in shift mode by up
+to 50 ps at SS and 36 ps at FF (run ``route_r2``). The two hold cells add
+about 58 ps at FF and 104 ps at SS.
 
 6. Placement
 ============
 
-Global placement is timing and routability driven at the flow's density
-for the free rows. While it runs, cells within 40 um of the notch corner are
-held to 40% density, which spreads the crossbar and lanes over the corridor
-and the notch column. The limit is taken away before legalization, because
-the taps under it would fail the legality check. The macro placer's soft
-blockages between fixed macros are removed, so that the channels stay open
-to the slice and window logic. The halos are kept by the rows, which are
-cut 2 um from every macro. After the slew and load repair, setup is
-repaired on the placed wires, with ideal clocks, ahead of legalization.
+Global placement is timing and routability driven, with a target density
+0.10 above the utilization of the free rows. While it runs, cells within
+40 um of the notch corner are held to 40% density, which spreads the
+crossbar and lanes over the corridor and the notch column. The limit is
+taken away before legalization, because the taps under it would fail the
+legality check. The macro placer's soft blockages between fixed macros are
+removed, so that the channels stay open to the slice and window logic. The
+halos are kept by the rows, which are cut 2 um from every macro. After the
+slew and load repair, setup is repaired on the placed wires, with ideal
+clocks, ahead of legalization.
 
-7. Floorplan check
-==================
+The flow bars the platform's weak cells (``*xp*``) except the hold buffers
+HB1xp67 to HB4xp67, one of which stands in for several BUFx2 on a hold
+path into a macro.
+
+7. Clock tree
+=============
+
+7.1 Structure
+-------------
+
+Both clocks enter at the middle of the west edge. The root gates are the
+RTL's own clock gates in the top module whose clock input sits on the
+``core_clk`` port's net (one per unit group and one per bank, nine at three
+banks). Before the tree is built they are moved in two rows to the centre
+of the bounding box (96 um, 125.3 to 125.6 um), which lies in the corridor
+above bank 1, and fixed there. The tree builder then runs a trunk from the
+pin to them and builds the gated branches below, so the wrappers' macro
+gates and the synthesized gates are sinks of the register tree like the
+flops. Each SRAM and RF clock pin hangs on its wrapper's own gate on that
+tree, not on a separate macro tree. Gates are not copied.
+
+The tree aims at 25 ps of skew and 60 ps of slew at the registers. Clock
+nets are routed on M5 to M7 with a non-default rule of twice the spacing
+there, and their wires are estimated with M5's values
+(``set_wire_rc -clock -layer M5``) until they are routed.
+
+7.2 reg_clk
+-----------
+
+The ``reg_clk`` tree drives 139 registers and, built alone, ends some
+200 ps before the core tree. Core and register registers read each other
+directly, so a chain of BUFx4 at the ``reg_clk`` root delays it to the core
+tree's mean arrival at the registers that cross between the two clocks
+(290 core and 80 register flops). A first chain of four gives the delay of
+one buffer, and the chain is then sized to end within half a buffer of the
+core tree. Run ``route_r3`` took 9 buffers.
+
+7.3 Constraints and repair
+--------------------------
+
+The flow skips the tree step's own timing repair. After the tree it sets
+``clock_tree_built``, reads the committed constraints again so that the
+port budgets count from the built tree, and repairs setup and hold at the
+slow and fast corners with 10 ps of hold in hand, then legalizes. With
+5 ps the hold slack on extracted wires missed by 3.6 ps at one SRAM write
+input (run ``route_r1``). The macros have a typical
+view only, which both corners read.
+
+7.4 Insertion delay and skew
+----------------------------
+
+``scripts/clock_report.tcl`` (``make clock-report``) records the rising
+arrival at every register and macro clock pin by clock and unit, and at
+the registers that cross between the clocks. The timer's own skew report
+counts one level's registers only. The figures of run ``route_r3`` at the
+slow corner are listed below.
+
+============================================ ================== ==================
+Figure                                       After the tree     Routed, extracted
+============================================ ================== ==================
+core_clk insertion, min to max               347.3 to 359.7 ps  337.6 to 358.2 ps
+core_clk spread over all register pins       12.4 ps            20.5 ps
+Macro clock pins against their unit's flops  -6.6 to +2.3 ps    -6.9 to +2.4 ps
+reg_clk insertion, min to max                353.0 to 354.7 ps  351.1 to 353.5 ps
+reg_clk minus core_clk, crossing registers   +1.0 ps            +7.2 ps
+============================================ ================== ==================
+
+8. Routing and finishing
+========================
+
+Global routing holds back a quarter of the tracks on M2 to M4, 15% on M5
+and M7 and 10% on M6. The upper layers carry long runs with vias at their
+ends only, and over the macros M6 has nothing below it to reach. Hold and
+setup are repaired again on the global routes, with the same hold margin.
+The hold cells of that repair come after the stage's slew and load repair,
+and one of them left a slew over the library's limit (run ``route_r2``), so
+a hook then repairs slew and load once more and hold after it.
+Detailed routing uses M2 to M7 for signals (M1 for pin access), and
+antennas are checked after global and detailed routing. The platform gives
+ASAP7 no antenna rules, and both checks found no violation. Filler and
+decap cells then fill the rows.
+
+The final report extracts the wires, writes ``6_final.def``, its netlist
+and SPEF, and runs the drop analysis, for which ``flow/pre_final_report.tcl``
+gives M8 and M9 the extraction rules' resistance. The merge writes each pin
+on its layer's pin datatype alone (M4.PIN, 40/251 in the platform's layer
+map), and ``scripts/gds_pins.py`` draws every pin on its metal where a wire
+does not already cover it, for the DRC deck and the level above
+(``amrum_ppf.gds``). Note that the merge of this platform uses datatype 251
+for pins, not 16.
+
+The flow's last netlist for equivalence is ``5_route.v``, written with the
+routed database and without taps, fillers and decaps.
+
+9. Checks
+=========
+
+9.1 Floorplan check
+-------------------
 
 ``scripts/check_floorplan.tcl`` holds the placed DEF, the floorplan DEF and
 ``flow/config.mk`` to the targets below. It prints one line per check and
@@ -277,56 +420,94 @@ settings        utilization 62, notch 0.35 and 0.45, 16 chains, top signal layer
 outline         six-vertex L, notch shares within 0.01 of 0.35 and 0.45
 macros          3 to 6 bank tiles and 4 macros per bank plus 4, inside the L,
                 no overlap, R0 or MY, pins facing a free strip of the channel
-                width, each bank's RFs 10 +/- 0.5 um from its SRAM
+                width (the window's own for its macros), each bank's RFs one
+                slice channel +/- 0.5 um from its SRAM
 rows            each row 0.65 to 1.0 of the width at its height
 halos           no standard cell within 2 um of a macro
 utilization     61 to 63% at the floorplan, 61 to 70% placed
-pins            tri on the notch edges, axi south, all others west, clocks
-                within 5 um of the middle of the west edge
+pins            tri on the notch edges (up to 0.2 um inside), axi south, all
+                others west, clocks within 5 um of the middle of the west edge
 scan            16 chains from scan_in to scan_out, every scan flop in one,
                 one clock per chain, lengths per clock within one flop,
                 chains per clock within one of their share, no chain ending
-                on a synchronizer's first stage, no flop without scan,
-                scan_en reaching every flop in at most 8 levels with a fanout
-                of at most 64, every clock gate's test enable on scan_mode
+                on a synchronizer's first stage, no flop without scan but
+                those clocked straight from a gate tied off, scan_en reaching
+                every flop in at most 8 levels with a fanout of at most 64,
+                every clock gate's test enable on scan_mode
 layers          signal pins and wires on M7 and below
 =============== ===================================================================
 
 The check was seen to fail on a copy of the run ``place_r3`` DEF with
 ``tri_data[5]`` moved to the west edge, on a copy of the settings with a
 utilization of 70, on a run ``place_r2`` placement whose ``scan_en`` tree
-the repair had built 26 levels deep, and on a run ``place_r3`` trial whose
-synthesized clock gates kept their test enable tied low.
+the repair had built 26 levels deep, on a run ``place_r3`` trial whose
+synthesized clock gates kept their test enable tied low, and on a run
+``place_r4`` DEF in which one tied-off gate's enable was moved to a live
+net.
 
-8. Results
-==========
+9.2 Flow check
+--------------
 
-Run ``place_r3`` gave the figures below at the slow corner, with ideal
-clocks, 5% derates and 30 ps of setup uncertainty.
+``make flow-check`` runs ``scripts/route_checks.tcl`` on the routed
+database and ``scripts/check_flow.tcl`` on its figures, on the router's DRC
+report and on ``signoff/pending``. The first reads the committed functional
+constraints as sign-off reads them after the tree, extracts the wires and
+times both corners. A failing check whose key (the first column below) has
+a row in ``signoff/pending`` is printed as pending and does not fail the
+run. A missing report or figure, or a line that it cannot parse, fails it.
+The command also fails when the sign-off sources no longer match the bump
+list.
+
+==================== ============================================================
+Key                  Fails on
+==================== ============================================================
+flow_macros          a macro not fixed, not R0 or MY, outside the L or over
+                     another macro
+flow_placement       a placement fault of the legality check
+flow_supply          a supply pin off VDD or VSS, or a grid net in more than
+                     one part
+flow_unrouted        a net of two pins or more without wire
+flow_unconstrained   an endpoint without a check, other than pins held constant,
+                     registers whose clock is held constant, inputs that reach
+                     no cell and ends that a set_max_delay bounds
+flow_setup           negative setup slack at either corner
+flow_hold            negative hold slack at either corner
+flow_constraints     a warning of the timer while it reads the constraints
+flow_drc             a violation left by the detailed router
+==================== ============================================================
+
+The check was seen to fail on the run ``route_r1`` database, whose scan_en
+buffers had no supply pins connected (1,162 pins) and whose hold slack on
+extracted wires was -3.6 ps, on a copy of the constraints with
+``tri_credit`` misspelt, on the router report of an earlier run with 17
+violations, and on a figures file with a line added. A row for
+``flow_hold`` in a copy of the pending list turned that failure into a
+pending item.
+
+10. Results
+===========
+
+Run ``route_r3`` gave the figures below. Timing is at the slow corner for
+setup and at both corners for hold, with 5% derates and the constraints'
+uncertainty.
 
 =================================== ==============================
 Figure                              Value
 =================================== ==============================
-Worst setup slack                   +51.3 ps
-Total negative slack                0
-Worst hold slack, no hold repair    +11.9 ps
-Placed instances                    93,409
-Standard cells                      86,592
-Standard cell area                  15,267.7 um2 (64.58% of free)
-SLVT share of the cells             4.1%
-Global route overflow               1,168 tracks in 670 gcells
+Setup, placed, ideal clocks         +61.1 ps
+Global route overflow, placed       1 track in 1 gcell
+Global route overflow after the     0 in every round
+tree, as detailed routing takes it
+Setup, extracted, propagated        +34.0 ps, TNS 0
+Hold, extracted, both corners       +4.4 ps, TNS 0
+Router violations                   0
+Standard cells, routed              104,546 (16,740.8 um2)
+Instances with taps and fill        190,736
+Hold buffers, tree and routes       8,732 and 4,716
+Clock buffers                       2,969
+SLVT share of the cells             5.4%
 =================================== ==============================
 
-The worst setup paths end in the slice of bank 1, in the beat count and the
-last-seen distance of the directory loop. The registers of the slices of
-banks 0 and 1 were placed a median of 91 and 47 um west of their tiles,
-where the lookahead and the fetch unit sit, so the loop from the RF outputs
-through the compare and back to the RF inputs crosses that distance twice.
-Timing at placement still meets, and this is the first place to look once
-the clock tree adds its skew. The overflow lies at the notch corner and
-over the data SRAM of bank 1, where horizontal routes over the macro have
-M6 alone.
-
-Sign-off's early run on this placement failed on 18 scan inputs of the
-fetch unit that no mode times, each between two registers behind clock
-gates that synthesis added. The cause is open and recorded with the run.
+The routed standard cells take 70.1% of the free area, against 64.8%
+placed. Sign-off's own timing checks on this layout are recorded in
+``runs/route_r3.rst``.

@@ -77,7 +77,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins
 PLACE_INPUTS     = flow/scan.tcl flow/outline.tcl flow/pre_global_place.tcl flow/post_global_place.tcl \
                    flow/post_resize.tcl
 CTS_INPUTS       = flow/outline.tcl flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS     = flow/fastroute.tcl
+ROUTE_INPUTS     = flow/fastroute.tcl flow/post_global_route.tcl
 FINISH_INPUTS    = flow/pre_final_report.tcl scripts/gds_pins.py
 
 # The netlist is a prerequisite too, so that a fresh build folder runs
@@ -138,11 +138,11 @@ $(FINAL_NETLIST): $(ROUTED_DEF)
 $(FINAL_DEF): $(PNR_DIR)/finish.sha256 $(ROUTED_DEF)
 	$(ORFS) do-finish
 
-# The merged GDS carries pin shapes on datatype 16 only, and the DRC deck
-# looks for them on 20.
+# The merged GDS carries each pin on its layer's pin datatype alone, and the
+# DRC deck reads drawn metal, so the pins are drawn on their metal as well.
 $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
-	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(PNR_RESULTS)/6_final.gds $@
+	$(KLAYOUT_PYTHON) scripts/gds_pins.py $(PNR_RESULTS)/6_final.gds $@ $(PNR_PLATFORM)/KLayout/asap7.lyt
 
 # Stage targets beside the Makefile's floorplan, place and route
 .PHONY: cts grt finish gds
@@ -186,7 +186,7 @@ runs/amrum_ppf_place.png: $(PLACED_DEF) scripts/layout_image.tcl
 	convert $@ -colors 24 -strip $@
 
 runs/amrum_ppf_route.png: $(ROUTED_DEF) scripts/layout_image.tcl
-	IMAGE_DEF=$(ROUTED_DEF) IMAGE_LEFS="$(PNR_LEFS)" IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=400 IMAGE_WIRES=1 \
+	IMAGE_DEF=$(ROUTED_DEF) IMAGE_LEFS="$(PNR_LEFS)" IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=400 IMAGE_CLOCK=1 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_image.tcl
 	convert $@ -colors 32 -strip $@
 

@@ -42,14 +42,16 @@ proc crossing_arrival {clock} {
 }
 
 # Buffers put in series at the root of a clock, placed beside its port,
-# or behind those that an earlier call put there
+# or behind those that an earlier call put there. Nets and buffers get
+# different names, because a netlist reader takes a cell and a wire of one
+# name as a clash.
 proc root_delay {port_name count first} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     if {$first == 0} {
         set root [[$block findBTerm $port_name] getNet]
     } else {
-        set root [$block findNet ${port_name}_delay_[expr {$first - 1}]]
+        set root [$block findNet ${port_name}_delay_net_[expr {$first - 1}]]
     }
     set loads {}
     foreach iterm [$root getITerms] {
@@ -61,7 +63,7 @@ proc root_delay {port_name count first} {
     set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
     for {set k $first} {$k < $first + $count} {incr k} {
         set buffer [odb::dbInst_create $block $master ${port_name}_delay_$k]
-        set net [odb::dbNet_create $block ${port_name}_delay_$k]
+        set net [odb::dbNet_create $block ${port_name}_delay_net_$k]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $net

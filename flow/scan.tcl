@@ -309,7 +309,7 @@ proc scan_stitch {} {
             utl::error FLW 935 "Port scan_in or scan_out \[$index\] is missing."
         }
 
-        set previous [$scan_in getNet]
+        set previous [scan_input_cells $scan_in $index]
         foreach inst $chain {
             [$inst findITerm SI] connect $previous
             set previous [[$inst findITerm QN] getNet]
@@ -374,6 +374,32 @@ proc scan_stitch {} {
     # of the power grid.
     eliminate_dead_logic
     global_connect
+}
+
+# Port buffer and hold delay between a scan input and its chain. The tester
+# drives scan_in at the mean clock arrival with no minimum delay, and the
+# functional constraints hold scan_in constant, so the flow's repairs never
+# see these paths. Two HB4xp67 (about 29 ps each at FF and 52 ps at SS)
+# cover the 36 to 50 ps of hold that the first flop of a chain missed in
+# shift mode without them (run route_r2). Returns the net that the chain
+# starts on.
+proc scan_input_cells {scan_in index} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set box [[lindex [$scan_in getBPins] 0] getBBox]
+    set previous [$scan_in getNet]
+    foreach {name master} [list buffer BUFx4_ASAP7_75t_L delay_0 HB4xp67_ASAP7_75t_L delay_1 HB4xp67_ASAP7_75t_L] \
+            step {0 1 2} {
+        set cell [odb::dbInst_create $block [$db findMaster $master] scan_in_${name}_$index]
+        set net [odb::dbNet_create $block scan_in_${index}_$step]
+        [$cell findITerm A] connect $previous
+        [$cell findITerm Y] connect $net
+        $cell setLocation [expr {[$box xMax] + 1000 + 600 * $step}] [$box yMin]
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+        set previous $net
+    }
+    return $previous
 }
 
 # One level of the scan_en tree. Takes {curve_index inst} items in curve

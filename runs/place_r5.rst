@@ -82,13 +82,15 @@ problem to the router and was not kept at placement.
 
 The slice pin order, the M6 straps of the macro grid and the 20 um slice
 channel were kept, with the window's channel staying at 10 um so that the
-window SRAMs fit in the arm. The placement check of the flow, with the
-margins of the flow, then gave:
+window SRAMs fit in the arm. Run ``route_r1`` then took the M6 straps off
+the macros altogether and lowered the placement density. The placement of
+run ``route_r2``, with the margins of the flow, gave:
 
 ::
 
-    timing  setup worst 57.1 ps (WNS 0.0 ps), TNS 0.0 ps, hold worst 11.9 ps
+    timing  setup worst 60.0 ps (WNS 0.0 ps), TNS 0.0 ps, hold worst 13.7 ps
     congestion  1 crowded gcells, overflow 1 tracks
 
-The flow's own global routing after the clock tree is covered in
-``runs/route_r1.rst``. The scratch trials are not rebuilt by the Makefile.
+The last track lies in the south band, in the list reader. The flow's own
+global routing after the tree is covered in ``runs/route_r1.rst``. The
+scratch trials are not rebuilt by the Makefile.

@@ -7,3 +7,8 @@ place_r1,c7c7fcf,placement,-72.5,-1089.6,12.0,5229,,20453,125910,NUM_BANKS 6 net
 place_r2,c7c7fcf,placement,0,0,11.8,4008,,20562,127662,NUM_BANKS 6 netlist 0959231fdd76 (112799 cells); trial N: setup repair after resize; H/W 1.1; notch column 16 um; own scan_en tree; 40% density within 40 um of the notch corner; worst slack +54.1 ps; 137265 placed instances
 place_r3,a2387b0,placement,0,0,11.9,1168,,15268,86592,NUM_BANKS 3 netlist 34a0aa80e7d0 (79616 cells); H/W 1.3; clock gate test enables on scan_mode; worst slack +51.3 ps; 93409 placed instances; floorplan check passes; flow uncommitted
 power_r1,d8132e8,power,,,,,,,,routed netlist 661e2fa9868c; typical corner; idle 4.9% of full-load cell power; quarter 92.6% cell and 88.2% total (limit 40%); per-group root gate trial not kept
+place_r4,35dd657,placement,0,0,11.5,921,,15470,88007,netlist 80929 cells of the RTL then in the work tree; 33 flops behind tied-off clock gates left out of the chains; early run passes (SIGNOFF PARTIAL 5 passed); worst slack +50.1 ps; SS ideal clocks; flow uncommitted
+place_r5,35dd657,placement,0,0,,6,,,,best trial pF of the same netlist: slice pin order; macro grid M6 straps; 20 um slice channel; M6 margin 0.15; worst slack +41.1 ps on global routes; scratch folders; flow uncommitted
+cts_r1,35dd657,clock tree,,,,,,,,first trees; reg_clk 190 ps early then balanced by a root chain; hold margin 15 ps stopped at 19405 buffers and 5 ps took 7681; slacks not recorded; not routed; flow uncommitted
+route_r1,a864c46,routing,0,0,2.0,0,0,,,route 11 of eleven; notch pin shorts (835) then macro spacing (15) then one wire at the notch mended; flow check passes with setup +17.8 ps; cell figures not kept; netlist 80925 cells; flow uncommitted
+route_r2,0507e5d,routing,0,0,2.4,0,0,16664,102732,netlist 80653 cells; setup +49.9 ps and hold on extracted wires at both corners; 189325 instances with fill; overflow 1 track at placement and 0 after the repairs on global routes; GDS written; flow uncommitted

@@ -11,6 +11,9 @@ read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(REPORT_RCX_RULES)]} {
     extract_parasitics -ext_model_file $::env(REPORT_RCX_RULES)
+    set spef [file rootname $::env(REPORT_FILE)].spef
+    write_spef $spef
+    read_spef $spef
     set wires "extracted wires"
 } else {
     set_wire_rc -clock -layer M5

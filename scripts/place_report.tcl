@@ -78,8 +78,8 @@ puts [format "cells  standard cell area %.1f um2, SLVT %.1f %% of the cells" $ar
 source [file join [file dirname [info script]] .. flow fastroute.tcl]
 global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
 
-# Overflow summed over the gcells of the report whose usage exceeds their
-# capacity; the report also lists gcells that are full but not over
+# Overflow summed over the gcells whose usage exceeds their capacity. The
+# report lists gcells that are only full as well.
 set overflow 0
 set crowded 0
 set congestion [open $report_dir/place_congestion.rpt]
