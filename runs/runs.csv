@@ -12,3 +12,4 @@ place_r5,35dd657,placement,0,0,,6,,,,best trial pF of the same netlist: slice pi
 cts_r1,35dd657,clock tree,,,,,,,,first trees; reg_clk 190 ps early then balanced by a root chain; hold margin 15 ps stopped at 19405 buffers and 5 ps took 7681; slacks not recorded; not routed; flow uncommitted
 route_r1,a864c46,routing,0,0,2.0,0,0,,,route 11 of eleven; notch pin shorts (835) then macro spacing (15) then one wire at the notch mended; flow check passes with setup +17.8 ps; cell figures not kept; netlist 80925 cells; flow uncommitted
 route_r2,0507e5d,routing,0,0,2.4,0,0,16664,102732,netlist 80653 cells; setup +49.9 ps and hold on extracted wires at both corners; 189325 instances with fill; overflow 1 track at placement and 0 after the repairs on global routes; GDS written; flow uncommitted
+so_r1,c173321,signoff,,,-49.5,,,,,whole sign-off on the 05:45 layout, stopped at 35 min during DRC; placement grid routing macros corners lvs pass; shift hold, electrical, parasitics fail; final-netlist checks not run (name clash)
