@@ -112,10 +112,76 @@ ci:
 	echo "$$passed passed, $$(echo $$failed | wc -w) failed"; \
 	[ -z "$$failed" ]
 
-# A whole sign-off run, after the flow has rebuilt every stage to GDS and the
-# project's own checks have run.
-# The project's own checks run after the sign-off command, whatever its
-# verdict, and either one failing fails the target.
+# A whole sign-off run, after the flow has rebuilt every stage to GDS.
+# The project's own checks and the hand-off views follow, whatever the
+# command's verdict, and any one failing fails the target.
 signoff: $(SYN_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_EXTRAS)
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "flow/flow.mk sets no FINAL_DEF or FINAL_GDS"; exit 1; }
-	status=0; $(SIGNOFF) || status=1; $(MAKE) --no-print-directory checks || status=1; exit $$status
+	status=0; $(SIGNOFF) || status=1; $(MAKE) --no-print-directory checks || status=1; \
+	    $(MAKE) --no-print-directory views || status=1; exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Timing models at each corner, constraints by mode, the routed layout and
+# netlist, the power reports of the project's runs and the drop map of the
+# sign-off run. The drop map needs the sign-off run's voltage lists.
+VIEWS_DIR        = $(BUILD)/views
+VIEW_DB          = $(FINAL_DEF:.def=.odb)
+VIEW_SPEF        = $(PNR_RESULTS)/6_final.spef
+VIEW_NETLIST     = $(PNR_RESULTS)/6_final.v
+VIEW_LIBS_slow    = $(PNR_LIBS)
+VIEW_LIBS_fast    = $(PNR_FAST_LIBS)
+VIEW_LIBS_typical = $(subst _SS_,_TT_,$(PNR_LIBS))
+VIEW_SUPPLY_V    = 0.70
+VIEW_IR_DIR      = $(BUILD)/signoff/$(DESIGN)/ir
+VIEW_RUN         = $(PNR_EXE) -no_init -exit scripts/views.tcl
+
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc \
+          $(foreach corner,slow fast typical,_$(corner).lib) \
+          $(foreach run,workload quarter idle,_$(run)_power.rpt) _ir.png _ir.txt)
+
+.PHONY: views
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_DEF)
+	@mkdir -p $(dir $@)
+	cp $(VIEW_NETLIST) $@
+
+$(VIEWS_DIR)/$(DESIGN).spef: $(FINAL_DEF)
+	@mkdir -p $(dir $@)
+	cp $(VIEW_SPEF) $@
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DEF) scripts/views.tcl
+	@mkdir -p $(dir $@)
+	VIEW_KIND=lef VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_DB=$(VIEW_DB) VIEW_FILE=$@ \
+	    $(VIEW_RUN) > $(@:.lef=_lef.log) 2>&1 || { tail -5 $(@:.lef=_lef.log); exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) scripts/views.tcl $(SDC_FUNC)
+	@mkdir -p $(dir $@)
+	@test -n "$(VIEW_LIBS_$*)" || { echo "no corner $*"; exit 1; }
+	VIEW_KIND=model VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(SDC_FUNC) \
+	    VIEW_FILE=$@ $(VIEW_RUN) > $(@:.lib=_lib.log) 2>&1 || { tail -5 $(@:.lib=_lib.log); exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DEF) scripts/views.tcl constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(dir $@)
+	VIEW_KIND=sdc VIEW_MODE=$* VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_DB=$(VIEW_DB) VIEW_SDC=constraints/$(DESIGN)_$*.sdc \
+	    VIEW_FILE=$@ $(VIEW_RUN) > $(@:.sdc=_sdc.log) 2>&1 || { tail -5 $(@:.sdc=_sdc.log); exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN)_%_power.rpt: $(CHECKS_DIR)/power/%.rpt
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN)_ir.png $(VIEWS_DIR)/$(DESIGN)_ir.txt &: scripts/ir_map.py $(wildcard $(VIEW_IR_DIR)/*.voltage.csv)
+	@mkdir -p $(VIEWS_DIR)
+	@test -f $(VIEW_IR_DIR)/VDD.voltage.csv -a -f $(VIEW_IR_DIR)/VSS.voltage.csv \
+	    || { echo "no voltage lists in $(VIEW_IR_DIR): the drop map needs a whole sign-off run"; exit 1; }
+	python3 scripts/ir_map.py --vdd $(VIEW_IR_DIR)/VDD.voltage.csv --vss $(VIEW_IR_DIR)/VSS.voltage.csv \
+	    --supply $(VIEW_SUPPLY_V) --ppm $(VIEWS_DIR)/$(DESIGN)_ir.ppm --summary $(VIEWS_DIR)/$(DESIGN)_ir.txt
+	convert $(VIEWS_DIR)/$(DESIGN)_ir.ppm $(VIEWS_DIR)/$(DESIGN)_ir.png
+	rm $(VIEWS_DIR)/$(DESIGN)_ir.ppm

@@ -45,8 +45,12 @@ set_case_analysis 1 [get_ports {scan_mode scan_en}]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
+# The block's timing models are written without the drivers, because the
+# top's own cells drive the ports there.
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists ::VIEW_TIMING_MODEL]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # ----------------------------------------------------------------------------
 # Clock reference for port budgets
