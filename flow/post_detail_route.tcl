@@ -5,6 +5,51 @@
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Reroute of marked nets
+# ----------------------------------------------------------------------------
+
+# The router can end on a few markers that its last rounds brought back,
+# after an earlier round had none (three opens on one scan-enable net in
+# run pdn_r1). The marked nets lose their wires and are routed again on
+# the same guides, with every other wire fixed, for at most two rounds.
+# This runs before the extraction below, which refuses wires that touch
+# another net's (three shorts in one trial of run power_r3), and again
+# after the last routing.
+proc reroute_marked_nets {} {
+    set block [ord::get_db_block]
+    set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+    for {set round 1} {$round <= 2} {incr round} {
+        set names {}
+        set channel [open $drc_report]
+        while {[gets $channel line] >= 0} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                if {[lsearch -exact $names $name] < 0} {
+                    lappend names $name
+                }
+            }
+        }
+        close $channel
+        if {[llength $names] == 0} {
+            return
+        }
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                utl::error FLW 930 "The router marked $name, which is no signal net of the block."
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "reroute  round $round: [llength $names] marked nets, [join $names {, }]"
+        detailed_route {*}$::all_args
+    }
+}
+
+reroute_marked_nets
+
+# ----------------------------------------------------------------------------
 # Hold on extracted wires
 # ----------------------------------------------------------------------------
 
@@ -22,9 +67,14 @@ foreach corner $::env(CORNERS) {
 }
 file delete $spef
 
+# A weak hold buffer at the end of a long wire put a slew 23% over the
+# library's limit (run so_r6), so slew and load are repaired after hold,
+# with the margin of the global-route hook.
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
+set ::env(SLEW_MARGIN) $::env(ROUTE_SLEW_MARGIN)
+repair_design_helper
 detailed_placement
 global_route -end_incremental
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
@@ -43,39 +93,4 @@ if {$cells_added > 0} {
     detailed_route {*}$::all_args
 }
 
-# ----------------------------------------------------------------------------
-# Reroute of marked nets
-# ----------------------------------------------------------------------------
-
-# The router can end on a few markers that its last rounds brought back,
-# after an earlier round had none (three opens on one scan-enable net in
-# run pdn_r1). The marked nets lose their wires and are routed again on
-# the same guides, with every other wire fixed, for at most two rounds.
-set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
-for {set round 1} {$round <= 2} {incr round} {
-    set names {}
-    set channel [open $drc_report]
-    while {[gets $channel line] >= 0} {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            if {[lsearch -exact $names $name] < 0} {
-                lappend names $name
-            }
-        }
-    }
-    close $channel
-    if {[llength $names] == 0} {
-        break
-    }
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net isSpecial]} {
-            utl::error FLW 930 "The router marked $name, which is no signal net of the block."
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "reroute  round $round: [llength $names] marked nets, [join $names {, }]"
-    detailed_route {*}$::all_args
-}
+reroute_marked_nets
