@@ -446,8 +446,16 @@ limit, and hold after it. Extraction had put one scan input 1% over the
 limit where the estimate met it (run ``route_r3``).
 Detailed routing uses M2 to M7 for signals (M1 for pin access), and
 antennas are checked after global and detailed routing. The platform gives
-ASAP7 no antenna rules, and both checks found no violation. Filler and
-decap cells then fill the rows.
+ASAP7 no antenna rules, and both checks found no violation.
+
+Nets that the router marks at the end are routed again, for at most two
+rounds. The flow's own extraction makes the long wires into the SRAM
+inputs faster than the estimate of global routing, and one SRAM data pin
+misses hold by 1.8 ps in the flow check where sign-off times the same
+layout at +6.6 ps. A hold repair on the extracted wires after routing
+closed that, but the routing after it left opens in the dense rows by the
+south pins (run ``route_r5``), so it is not part of the flow.
+Filler and decap cells then fill the rows.
 
 The final report extracts the wires, writes ``6_final.def``, its netlist
 and SPEF, and runs the drop analysis, for which ``flow/pre_final_report.tcl``

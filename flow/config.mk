@@ -114,10 +114,6 @@ export GLOBAL_ROUTE_ARGS          = -congestion_iterations 50 -verbose
 export POST_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL      = $(FLOW_DIR)/post_detail_route.tcl
 
-# Hold repair on the extracted wires after detailed routing leaves 5 ps in
-# hand, in ps as the libraries give it.
-export ROUTE_HOLD_MARGIN          = 5
-
 # The last slew repair on the global routes aims at 90% of the library's
 # limit, because extracted wires put one scan input 1% over a limit that
 # the estimate had met (run route_r3).

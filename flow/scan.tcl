@@ -347,9 +347,6 @@ proc scan_stitch {} {
     # scan_en tree: leaf buffers drive runs of flops along the curve, and
     # each upper level drives runs of the level below, up to one root on the
     # port. The tree is kept from the repairs, which would chain it for slew.
-    # From the second level up the wires span the die, and a BUFx8 there
-    # left 0.40 ns of slew at the level below (limit 0.32 ns), so those
-    # levels take a BUFx16f.
     set order {}
     dict for {root flops} $domains {
         lappend order {*}$flops
@@ -359,8 +356,7 @@ proc scan_stitch {} {
     set tree $level
     set depth 1
     while {[llength $level] > 1} {
-        set master [expr {$depth == 1 ? "BUFx8_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_L"}]
-        set level [scan_enable_level $level A $::env(SCAN_ENABLE_BRANCH_FANOUT) $master scan_en_$depth]
+        set level [scan_enable_level $level A $::env(SCAN_ENABLE_BRANCH_FANOUT) BUFx8_ASAP7_75t_L scan_en_$depth]
         lappend tree {*}$level
         incr depth
     }

@@ -58,13 +58,14 @@ reroute left 23, so the stage stopped on unrouted nets. Routing every
 signal net again on its guides took the detailed-routing stage from 23 s
 to 70 s and closed with no marker.
 
-3. Result
-=========
+3. Result and withdrawal
+========================
 
-``flow/post_detail_route.tcl`` extracts the routed wires, repairs hold at
-both corners with a 5 ps margin (``ROUTE_HOLD_MARGIN``), legalizes the new
-cells, updates the global routes and routes every signal net again before
-the reroute of marked nets. The flow check then gave:
+Commit ``3bf976b`` put the repair into ``flow/post_detail_route.tcl``: it
+extracts the routed wires, repairs hold at both corners with a 5 ps margin
+(``ROUTE_HOLD_MARGIN``), legalizes the new cells, updates the global routes
+and routes every signal net again before the reroute of marked nets. In the
+scratch build the flow check then gave:
 
 ::
 
@@ -73,6 +74,25 @@ the reroute of marked nets. The flow check then gave:
     PASS     flow_drc             0 violations left by the router
     FLOW CHECK PASS (9 checks)
 
-Setup is 5.6 ps lower than before, since every wire was routed again. The
-sign-off run of this layout is recorded separately. The row ``flow_hold``
-leaves ``signoff/pending``.
+The whole sign-off run of that commit (run ``so_r6``) failed on the slew of
+one of the new hold buffers. Commit ``70f449a`` added a slew repair after
+the hold repair, a reroute of marked nets before the extraction and
+stronger upper levels of the scan-enable tree. Its build from empty at 12
+threads (run ``route_r6``) then stopped in the routing stage:
+
+::
+
+    hold eco  1034 cells added
+    reroute  round 1: 1 marked nets, clknet_0__026053_
+    reroute  round 2: 1 marked nets, _013044_
+    Error: detail_route.tcl, 79 Design has unrouted nets.
+
+The first routing had closed with no marker. The routing after the repair
+ran 9 rounds where the first had run its full count, and left an open at
+the output pin of the buffer that drives ``scan_out[5]``, among read-master
+and list-ring registers and 20 hold buffers within 1 um by the south pins.
+Taking up every wire within 2, 4 and 8 um of the markers in further rounds
+raised them to 12. The repair is therefore taken out of the flow again, and
+``flow_hold`` is back in ``signoff/pending`` with this reason. A repair that
+ends in a routing stage of its own, with the router's full rounds, is the
+next step.

@@ -25,3 +25,5 @@ pdn_r3,fe4f418,routing,,,,1,0,,,macro grid M5 straps 0.312 um with one-row stack
 so_r5,fe4f418,signoff,35.2,0,6.6,1,0,,107577,whole run with --record at 12 threads: SIGNOFF PASS 27 passed; ir 1.89% VSS; mutants 29 of 30 and 17 of 20; own checks pass but the quarter-load ratios (51.2% cells and 44.3% total)
 ci_e2f7fd8,e2f7fd8,routing,30.2,0,-1.8,1,0,,,CI dry run at 12 threads: 5 of 6 steps passed; flow check failed on hold at one data pin of bank 2 data SRAM (one extraction for both corners); sign-off hold of the same layout +6.6 ps; row added to signoff/pending
 route_r5,3bf976b,routing,24.6,0,7.0,,0,,,hold repair on extracted wires after detailed routing with a 5 ps margin and every signal net routed again; 1040 hold cells; trials in runs/route_r5.rst; flow at 12 threads in a scratch build
+so_r6,cc19da4,signoff,28.5,0,7.2,1,0,17030,108617,whole run with --record at 12 threads: SIGNOFF FAIL 26 passed; electrical failed on the slew of one hold buffer of the repair after routing (0.39 ns against 0.32); own checks as so_r5; views built; record not committed
+route_r6,70f449a,routing,,,,1,,,,build from empty at 12 threads stopped in detailed routing: after the hold repair on extracted wires the second routing left an open at the scan_out[5] buffer by the south pins; repair withdrawn

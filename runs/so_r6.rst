@@ -24,10 +24,11 @@ The one failing item was a slew at the slow corner in both modes::
     fail slew/func/SS: 1 pins over; worst hold31479/Y 0.3925 ns (at most 0.32)
 
 ``hold31479`` is an ``HB1xp67`` that the hold repair after routing put at
-the end of a long wire. That repair had no slew repair after it, so
-``flow/post_detail_route.tcl`` now repairs slew and load after hold, with
-the 10% slew margin of the global-route hook. The record of this run was
-not committed, because it failed.
+the end of a long wire. That repair had no slew repair after it. Commit
+``70f449a`` added one, and its build then stopped in routing (run
+``route_r6`` in ``runs/route_r5.rst``), so the repair was taken out of the
+flow again. The command's record of this run was not committed, because
+the run failed.
 
 2. Results
 ==========
