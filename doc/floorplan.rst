@@ -449,12 +449,16 @@ antennas are checked after global and detailed routing. The platform gives
 ASAP7 no antenna rules, and both checks found no violation.
 
 Nets that the router marks at the end are routed again, for at most two
-rounds. The flow's own extraction makes the long wires into the SRAM
-inputs faster than the estimate of global routing, and one SRAM data pin
-misses hold by 1.8 ps in the flow check where sign-off times the same
-layout at +6.6 ps. A hold repair on the extracted wires after routing
-closed that, but the routing after it left opens in the dense rows by the
-south pins (run ``route_r5``), so it is not part of the flow.
+rounds. Extraction makes the long wires into the SRAM inputs faster than
+the estimate of global routing, and after one routing an SRAM data pin
+missed hold by 1.8 ps (run ``route_r5``). The routing stage therefore runs
+twice. ``flow/hold_repair.tcl`` takes the first route, repairs hold on its
+extracted wires at both corners with 5 ps in hand, repairs slew and load
+after it with the 10% margin, legalizes the new cells and routes the nets
+globally again without their detailed wires. The second routing stage
+starts from that database in a session of its own. A second routing in
+the same session as the repair left an open at a pin that the repair had
+moved (run ``route_r6``).
 Filler and decap cells then fill the rows.
 
 The final report extracts the wires, writes ``6_final.def``, its netlist

@@ -76,7 +76,8 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins
 PLACE_INPUTS     = flow/scan.tcl flow/outline.tcl flow/pre_global_place.tcl flow/post_global_place.tcl \
                    flow/post_resize.tcl
 CTS_INPUTS       = flow/outline.tcl flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS     = flow/fastroute.tcl flow/post_global_route.tcl flow/post_detail_route.tcl
+ROUTE_INPUTS     = flow/fastroute.tcl flow/post_global_route.tcl flow/post_detail_route.tcl \
+                   flow/hold_repair.tcl
 FINISH_INPUTS    = flow/pre_final_report.tcl scripts/gds_pins.py
 
 # The netlist is a prerequisite too, so that a fresh build folder runs
@@ -123,10 +124,29 @@ $(CTS_DEF): $(PNR_DIR)/cts.sha256 $(PLACED_DEF)
 
 $(GRT_DEF): $(PNR_DIR)/route.sha256 $(CTS_DEF)
 	$(ORFS) do-5_1_grt
+	cp $(@:.def=.odb) $(PNR_RESULTS)/5_1_grt_global.odb
 	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ $(PNR_EXE) -no_init -exit flow/write_def.tcl
 
-# Detailed routing, then filler cells
+# Hold repair on the extracted wires of a first detailed route, with 5 ps
+# in hand and the slew margin of the global-route hook (10%). It writes
+# the stage's input of the second detailed route, which the routing stage
+# reads under its one name.
+HOLD_REPAIR = REPAIR_SLOW_LIBS="$(PNR_LIBS)" REPAIR_FAST_LIBS="$(PNR_FAST_LIBS)" \
+              REPAIR_ROUTED_DB=$(PNR_RESULTS)/5_2_route_first.odb REPAIR_GRT_DB=$(PNR_RESULTS)/5_1_grt.odb \
+              REPAIR_SDC=$(PNR_SDC) REPAIR_DONT_USE="$(PNR_DONT_USE)" \
+              REPAIR_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules REPAIR_HOLD_MARGIN=5 REPAIR_SLEW_MARGIN=10 \
+              REPAIR_FASTROUTE_TCL=flow/fastroute.tcl REPAIR_GLOBAL_ROUTE_ARGS="-congestion_iterations 50" \
+              $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/hold_repair.tcl
+
+# Detailed routing, hold repair and detailed routing again, then filler
+# cells
 $(ROUTED_DEF): $(GRT_DEF)
+	cp $(PNR_RESULTS)/5_1_grt_global.odb $(PNR_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+	mv $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_route_first.odb
+	cp $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_route.log $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_route_first.log
+	$(HOLD_REPAIR) > $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_hold_repair.log 2>&1 \
+	    || { tail -20 $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_hold_repair.log; exit 1; }
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ STAGE_NETLIST=$(FINAL_NETLIST) \
 	    $(PNR_EXE) -no_init -exit flow/write_def.tcl

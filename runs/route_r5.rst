@@ -96,3 +96,25 @@ raised them to 12. The repair is therefore taken out of the flow again, and
 ``flow_hold`` is back in ``signoff/pending`` with this reason. A repair that
 ends in a routing stage of its own, with the router's full rounds, is the
 next step.
+
+4. Repair as a stage of its own (route_r7)
+==========================================
+
+``flow/hold_repair.tcl`` now runs between two routing stages. It reads the
+first route, extracts its wires, repairs hold at both corners with a 5 ps
+margin and then slew and load with the 10% margin, legalizes the new cells,
+removes the detailed wires, routes globally again and writes the database
+that the second routing stage reads in a fresh session. On the placement
+of run ``so_r5``, from the tree onwards at 4 threads in a scratch build,
+both routing stages closed with no marker and the flow check gave:
+
+::
+
+    hold repair  1038 cells added
+    PASS     flow_setup           worst setup slack 28.4 ps, TNS 0.0 ps
+    PASS     flow_hold            worst hold slack 9.6 ps, TNS 0.0 ps
+    PASS     flow_drc             0 violations left by the router
+    FLOW CHECK PASS (9 checks)
+
+The row ``flow_hold`` leaves ``signoff/pending``. The sign-off runs of this
+flow are recorded separately.
