@@ -27,4 +27,4 @@ ci_e2f7fd8,e2f7fd8,routing,30.2,0,-1.8,1,0,,,CI dry run at 12 threads: 5 of 6 st
 route_r5,3bf976b,routing,24.6,0,7.0,,0,,,hold repair on extracted wires after detailed routing with a 5 ps margin and every signal net routed again; 1040 hold cells; trials in runs/route_r5.rst; flow at 12 threads in a scratch build
 so_r6,cc19da4,signoff,28.5,0,7.2,1,0,17030,108617,whole run with --record at 12 threads: SIGNOFF FAIL 26 passed; electrical failed on the slew of one hold buffer of the repair after routing (0.39 ns against 0.32); own checks as so_r5; views built; record not committed
 route_r6,70f449a,routing,,,,1,,,,build from empty at 12 threads stopped in detailed routing: after the hold repair on extracted wires the second routing left an open at the scan_out[5] buffer by the south pins; repair withdrawn
-route_r7,,routing,28.4,0,9.6,1,0,,,hold repair on the extracted wires of a first route as a stage of its own and a second routing stage in a fresh session; 1038 cells; both routes closed with no marker; flow from the tree at 4 threads in a scratch build on the placement of so_r5; sign-off electrical and slack groups passed on it
+route_r7,007e095,routing,28.4,0,9.6,1,0,,,hold repair on the extracted wires of a first route as a stage of its own and a second routing stage in a fresh session; 1038 cells; both routes closed with no marker; flow from the tree at 4 threads in a scratch build on the placement of so_r5; sign-off electrical and slack groups passed on it
