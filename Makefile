@@ -185,3 +185,7 @@ $(VIEWS_DIR)/$(DESIGN)_ir.png $(VIEWS_DIR)/$(DESIGN)_ir.txt &: scripts/ir_map.py
 	    --supply $(VIEW_SUPPLY_V) --ppm $(VIEWS_DIR)/$(DESIGN)_ir.ppm --summary $(VIEWS_DIR)/$(DESIGN)_ir.txt
 	convert $(VIEWS_DIR)/$(DESIGN)_ir.ppm $(VIEWS_DIR)/$(DESIGN)_ir.png
 	rm $(VIEWS_DIR)/$(DESIGN)_ir.ppm
+
+# The drop map in runs/, with fewer colours
+runs/$(DESIGN)_ir.png: $(VIEWS_DIR)/$(DESIGN)_ir.png
+	convert $< -colors 32 -strip $@

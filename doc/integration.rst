@@ -14,18 +14,20 @@ the design in the specification.
 1. Placement and ports
 ======================
 
-The block is built with ``NUM_BANKS`` set to 3. Its size in run
-``place_r3`` is listed below. The outline is not yet fixed, and joins the
-sign-off limits at RTL freeze.
+The block is built with ``NUM_BANKS`` set to 3. Its outline is frozen with
+the RTL (specification, section 8.4) and is listed below, with the cell
+count of the last whole sign-off run.
 
 ================================ ======================================
-Item                             Run ``place_r3``
+Item                             Value
 ================================ ======================================
-Bounding box                     191.538 x 249.210 um
-Notch (north-east corner)        67.014 x 112.050 um
-L area                           40,224.3 um²
+Bounding box                     193.266 x 251.370 um
+Notch (north-east corner)        67.662 x 113.130 um, from (125.604,
+                                 138.240) um
+Bounding box area                48,581.27 um² (``die_area_um2``)
+L area                           40,926.7 um²
 SRAM macros                      16
-Placed instances                 93,409
+Placed instances                 108,615 (run ``so_r7``)
 ================================ ======================================
 
 The pin edges and the delay that the top may spend outside each port group
@@ -190,41 +192,66 @@ pad. The top's drop up to those pads, in the bumps, the package and any grid
 of the top, adds to it.
 
 The block is signed off against the whole 2.4%, so the top's share is what
-the block's measured drop leaves. The sign-off run ``so_r4`` of the routed
+the block's measured drop leaves. The sign-off run ``so_r7`` of the routed
 block gave 12.6 mV on VDD and 13.2 mV on VSS (``ir_drop_mv``), which leaves
 the top 3.6 mV of VSS drop and 4.2 mV of VDD drop up to the pads at
-full-load power.
+full-load power. The drop map of the hand-off shows where it falls.
 
 6.3 Power figures
 -----------------
 
 Full-load, quarter-load and idle power are given in the power reports of the
-hand-off, at the typical corner with activity from the sustained workload.
-No figure has been measured yet.
+hand-off, at the typical corner on the routed netlist, with activity from
+the testbench's runs after their warm-up. Run ``so_r7`` gave the figures
+below, in mW. Macro power follows the specification's figures at the
+measured access rates and is an estimate.
+
+============ ============== ============== ============== ===================
+Load         Standard cells Macros         Total          Share of full load
+============ ============== ============== ============== ===================
+Full         37.34          41.24          78.58          100%
+Quarter      19.13          15.69          34.82          51.2% cells, 44.3%
+Idle         1.41           0.00           1.41           3.8% cells
+============ ============== ============== ============== ===================
+
+The quarter-load figure misses the specification's 40% (design checks,
+section 4), so the top must budget 34.8 mW for a pipe at quarter load.
+The sign-off command's own power check gave 93.3 mW for the whole workload
+run, with the macros' kit views in place of the per-access figures.
 
 7. Hand-off views
 =================
 
-The Makefile builds the views below from a clean checkout.
+``make views`` builds the views below in ``build/views/`` from the routed
+block, and ``make signoff`` ends with it. The drop map is drawn from the
+voltage lists of the whole sign-off run, so it needs that run first.
 
-=============== ============================================================ ==================
-View            Content                                                      Corners and modes
-=============== ============================================================ ==================
-GDS             Merged layout of the routed block
-LEF             Abstract with the L outline, pins, obstructions and the
-                M9 supply straps
-Liberty         Timing model of the ports                                    Slow, fast, typical
-Netlist         Final Verilog netlist with the scan chains
-SPEF            Parasitics of the routed block
-SDC             Constraints of the block                                     func, shift
-Power reports   Idle, quarter-load and full-load power                       Typical
-IR map          Static drop of each rail at full-load power                  Typical
-=============== ============================================================ ==================
+======================================= ===================================================== ==================
+File                                    Content                                               Corners and modes
+======================================= ===================================================== ==================
+``amrum_ppf.gds``                       Merged layout of the routed block
+``amrum_ppf.lef``                       Abstract with pins, obstructions and the M9 supply
+                                        straps
+``amrum_ppf_slow.lib`` and others       Timing model of the ports                             Slow, fast, typical
+``amrum_ppf.v``                         Final netlist with the scan chains
+``amrum_ppf.spef``                      Parasitics of the routed block
+``amrum_ppf_func.sdc``, ``_shift.sdc``  Constraints of the block, as the timer read them      func, shift
+``amrum_ppf_*_power.rpt``               Full-load, quarter-load and idle power                Typical
+``amrum_ppf_ir.png``, ``_ir.txt``       Static drop of each rail at full-load power           Typical
+======================================= ===================================================== ==================
 
-Each corner's timing model is written in a separate session and from
-constraints without driving cells, so that the top's drivers are not
-counted twice. The macros have a typical view only, so the timing inside the
-models rests on derated estimates for the macro paths.
+Each corner's timing model is written in a session that loads that corner
+alone, in functional mode and from constraints without driving cells, so
+that the top's drivers are not counted twice. The macros have a typical
+view only, so the timing inside the models rests on derated estimates for
+the macro paths.
+
+The kit's technology LEF has no overlap layer, so the abstract gives the
+bounding box as the block's size and cannot mark the notch as outside the
+block. Its obstructions follow the drawn shapes, and the notch holds no
+shape apart from the pins on its edges. Raster setup is placed in the
+notch, so the top's placement must take the L outline of section 1 in
+place of the abstract's size.
 
 8. What is not checked
 ======================
