@@ -217,7 +217,8 @@ stack holds at most four rows of cuts in one column, so that its M6 pad
 straps are 0.312 um wide and a stack holds one row of three cuts, so that
 its M6 pad blocks one M6 track instead of four. With four-row stacks there,
 global routing ended with 18 tracks of overflow on M6 over the macros, and
-with one-row stacks with 1 (run ``pdn_r3``). A stack as tall as the M8
+with one-row stacks with 1 (run ``pdn_r3``), which M6's adjustment of
+section 8 then cleared. A stack as tall as the M8
 strap broke that rule 346 times (run ``so_r3``). The cut pitches of the
 stacks and of M8 to M9 keep the V6 and V8 arrays at the deck's spacing,
 which is wider than the LEF's. The connections are listed below.
@@ -436,8 +437,11 @@ reg_clk minus core_clk, crossing registers   +1.0 ps            +7.3 ps
 ========================
 
 Global routing holds back a quarter of the tracks on M2 to M4, 15% on M5
-and M7 and 10% on M6. The upper layers carry long runs with vias at their
-ends only, and over the macros M6 has nothing below it to reach. Hold and
+and M7 and none on M6. The upper layers carry long runs with vias at their
+ends only, M6 reaches no pin, and over the macros it has nothing below it
+to reach. With 10% on M6 one gcell edge at the west side of bank 1's
+register file column stayed one track over (runs ``pdn_r3`` to ``so_r7``),
+and with none global routing ends with no overflow (run ``route_r8``). Hold and
 setup are repaired again on the global routes, with the same hold margin.
 The hold cells of that repair come after the stage's slew and load repair,
 and one of them left a slew over the library's limit (run ``route_r2``), so
