@@ -30,4 +30,4 @@ route_r6,70f449a,routing,,,,1,,,,build from empty at 12 threads stopped in detai
 route_r7,007e095,routing,28.4,0,9.6,1,0,,,hold repair on the extracted wires of a first route as a stage of its own and a second routing stage in a fresh session; 1038 cells; both routes closed with no marker; flow from the tree at 4 threads in a scratch build on the placement of so_r5; sign-off electrical and slack groups passed on it
 so_r7,1b6b962,signoff,35.1,0,9.2,1,0,17030,108615,whole run with --record at 12 threads: SIGNOFF PASS 27 passed; hold repair stage of route_r7 (1038 cells); ir 1.89% VSS; mutants 29 of 30 and 17 of 20; own checks pass but the quarter-load ratios (51.2% cells and 44.3% total); views built
 power_r3,1b6b962,power,,,,,,,,split of cell power by clock domain on the netlist of so_r7: 8.0 mW of 19.1 mW at quarter load runs in every cycle; trial with -max_bits 256 on synthesis clock gating gave 45.9% cells and 41.6% total but failed the scan-enable slew and left a routing open; not kept
-route_r8,,routing,45.9,0,9.8,0,0,,,M6 global-route adjustment 0 in place of 0.10: no overflow in any round (1 track before); hold repair stage 959 cells; one marked net rerouted; flow from empty at 6 threads in a scratch build
+route_r8,2d14712,routing,45.9,0,9.8,0,0,,,M6 global-route adjustment 0 in place of 0.10: no overflow in any round (1 track before); hold repair stage 959 cells; one marked net rerouted; flow from empty at 6 threads in a scratch build
