@@ -281,24 +281,24 @@ database.
 4. Results
 ==========
 
-The figures below come from the pass of ``make checks`` in run ``so_r7``
-(``runs/so_r7.rst``), on the routed netlist and database of commit
-``1b6b962`` (108,615 standard cells, 16 macros), with that run's scan report
+The figures below come from the pass of ``make checks`` in run ``so_r8``
+(``runs/so_r8.rst``), on the routed netlist and database of commit
+``49fd273`` (107,911 standard cells, 16 macros), with that run's scan report
 and clock report. The head-to-valid figure comes from the same run's bench.
 The pass took about 12 minutes with three threads for each run.
 
 ================================= ================================================ ========== =======
 Check                             Figure                                           Limit      Verdict
 ================================= ================================================ ========== =======
-``check-slvt``                    3.94% SLVT of 108,615 cells                      32%        pass
+``check-slvt``                    3.88% SLVT of 107,911 cells                      32%        pass
 ``check-scan``                    16 of 16 chains shift through, 24,138 flops      16 chains  pass
 ``check-enables``, no request     0 edges in ``workload``, ``quarter``, ``idle``   0          pass
 ``check-enables``, idle           0 edges from 218 to 2,125 ns                     0          pass
-``check-power``, idle             3.8% of full-load standard-cell power            15%        pass
-``check-power``, quarter          51.2% of full-load standard-cell power           40%        miss
-``check-power``, quarter total    44.3% of full-load total power                   40%        miss
+``check-power``, idle             3.7% of full-load standard-cell power            15%        pass
+``check-power``, quarter          51.8% of full-load standard-cell power           40%        miss
+``check-power``, quarter total    44.6% of full-load total power                   40%        miss
 ``check-head``                    5 cycles                                         8          pass
-``check-clocks``                  core_clk 339 ps mean, skew 27 ps, reg_clk 353 ps none       pass
+``check-clocks``                  core_clk 336 ps mean, skew 22 ps, reg_clk 350 ps none       pass
 ``check-xprop``                   80 triangles, 0 cycles with an unknown output    0 cycles   pass
 ================================= ================================================ ========== =======
 
@@ -309,19 +309,19 @@ last column is the timer's macro group from the kit's macro views.
 ========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
 Run        Window (ns)      Cycles  Seq.   Comb.  Clock  Cells  Macros  Total  Kit views
 ========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
-workload   2,705 to 14,371  12,254  13.030 12.519 11.794 37.343 41.240  78.583 53.135
-quarter    5,482 to 44,884  41,389  5.725  4.694  8.711  19.130 15.689  34.820 22.103
-idle       218 to 2,125     2,003   0.444  0.133  0.831  1.407  0.000   1.407  2.062
+workload   2,705 to 14,371  12,254  13.018 12.496 12.234 37.748 41.240  78.989 53.138
+quarter    5,482 to 44,884  41,389  5.721  4.683  9.141  19.546 15.689  35.235 22.104
+idle       218 to 2,125     2,003   0.444  0.133  0.814  1.390  0.000   1.390  2.062
 ========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
 
 The warm-up discarded was 2,705 ns (2,841 cycles) of the ``workload`` run,
 5,482 ns (5,758 cycles) of the ``quarter`` run and 218 ns (229 cycles) of the
 ``idle`` run. The quarter-load ratios miss their limit. The clock group
-still takes 8.7 mW at quarter load against 11.8 mW at full load, because the
+still takes 9.1 mW at quarter load against 12.2 mW at full load, because the
 tree to the synthesized clock gates and to the root-gated registers runs in
 every cycle that is not idle (``runs/power_r2.rst``). The split by clock
-domain (``make power-split``, ``runs/power_r3.rst``) puts 8.0 mW of the
-quarter-load cell power in the tree between the root gates and the 1,528
+domain (``make power-split``, ``runs/power_r3.rst``, on the netlist of run
+``so_r7``) puts 8.0 mW of the quarter-load cell power in the tree between the root gates and the 1,528
 synthesized gates, the gates themselves and the registers on the root
 gates. Both misses are listed as pending rows with their figures.
 

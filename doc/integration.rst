@@ -27,7 +27,7 @@ Notch (north-east corner)        67.662 x 113.130 um, from (125.604,
 Bounding box area                48,581.27 um² (``die_area_um2``)
 L area                           40,926.7 um²
 SRAM macros                      16
-Placed instances                 108,615 (run ``so_r7``)
+Placed instances                 107,911 (run ``so_r8``)
 ================================ ======================================
 
 The pin edges and the delay that the top may spend outside each port group
@@ -192,7 +192,7 @@ pad. The top's drop up to those pads, in the bumps, the package and any grid
 of the top, adds to it.
 
 The block is signed off against the whole 2.4%, so the top's share is what
-the block's measured drop leaves. The sign-off run ``so_r7`` of the routed
+the block's measured drop leaves. The sign-off run ``so_r8`` of the routed
 block gave 12.6 mV on VDD and 13.2 mV on VSS (``ir_drop_mv``), which leaves
 the top 3.6 mV of VSS drop and 4.2 mV of VDD drop up to the pads at
 full-load power. The drop map of the hand-off shows where it falls.
@@ -202,21 +202,21 @@ full-load power. The drop map of the hand-off shows where it falls.
 
 Full-load, quarter-load and idle power are given in the power reports of the
 hand-off, at the typical corner on the routed netlist, with activity from
-the testbench's runs after their warm-up. Run ``so_r7`` gave the figures
+the testbench's runs after their warm-up. Run ``so_r8`` gave the figures
 below, in mW. Macro power follows the specification's figures at the
 measured access rates and is an estimate.
 
 ============ ============== ============== ============== ===================
 Load         Standard cells Macros         Total          Share of full load
 ============ ============== ============== ============== ===================
-Full         37.34          41.24          78.58          100%
-Quarter      19.13          15.69          34.82          51.2% cells, 44.3%
-Idle         1.41           0.00           1.41           3.8% cells
+Full         37.75          41.24          78.99          100%
+Quarter      19.55          15.69          35.24          51.8% cells, 44.6%
+Idle         1.39           0.00           1.39           3.7% cells
 ============ ============== ============== ============== ===================
 
 The quarter-load figure misses the specification's 40% (design checks,
-section 4), so the top must budget 34.8 mW for a pipe at quarter load.
-The sign-off command's own power check gave 93.3 mW for the whole workload
+section 4), so the top must budget 35.2 mW for a pipe at quarter load.
+The sign-off command's own power check gave 93.7 mW for the whole workload
 run, with the macros' kit views in place of the per-access figures.
 
 7. Hand-off views

@@ -36,16 +36,16 @@ amrum_ppf,bench_steady_end_ns,14403
 amrum_ppf,bench_sustained_fetches,8215
 amrum_ppf,bench_sustained_triangles_per_kcycle,805
 amrum_ppf,bench_warm_end_ns,2702
-amrum_ppf,cell_area_um2,17030
+amrum_ppf,cell_area_um2,17003.2
 amrum_ppf,core_area_um2,48581.3
 amrum_ppf,die_area_um2,48581.3
 amrum_ppf,excepted_endpoints,1996
 amrum_ppf,exceptions,11
-amrum_ppf,hold_slack_ns,0.009169
+amrum_ppf,hold_slack_ns,0.008644
 amrum_ppf,max_delays_ns,0.952
 amrum_ppf,period_ns,0.952
-amrum_ppf,power_mw,93.276
-amrum_ppf,setup_slack_ns,0.035148
+amrum_ppf,power_mw,93.6806
+amrum_ppf,setup_slack_ns,0.046668
 amrum_ppf,synth_cells,81849
 amrum_ppf,timed_endpoints,104758
-amrum_ppf,wire_length_um,916530
+amrum_ppf,wire_length_um,916798
