@@ -84,3 +84,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_peak_triangles_per_kcycle"
 min    = 1000
+
+# Outline fixed at RTL freeze: the L sized for 62% utilization of the area
+# left free by macros and halos. The figure is that of the bounding box.
+[[goal]]
+figure = "die_area_um2"
+max    = 48581.3
