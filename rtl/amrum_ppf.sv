@@ -118,6 +118,15 @@ module amrum_ppf #(
                     & ~table_busy & ~core_reset;
   assign idle = units_idle & ~bist_busy;
 
+  logic                 list_enable;
+  logic                 lookahead_enable;
+  logic [NUM_BANKS-1:0] bank_enable;
+  logic                 fetch_enable;
+  logic                 window_enable;
+  logic                 head_enable;
+  logic                 table_enable;
+  logic                 lanes_enable;
+
   logic                 list_clk;
   logic                 lookahead_clk;
   logic [NUM_BANKS-1:0] bank_clk;
@@ -128,42 +137,42 @@ module amrum_ppf #(
 
   ppf_clock_gate u_list_gate (
     .clk         (core_clk),
-    .enable      (~idle),
+    .enable      (list_enable),
     .test_enable (scan_mode),
     .gated_clk   (list_clk)
   );
 
   ppf_clock_gate u_lookahead_gate (
     .clk         (core_clk),
-    .enable      (~idle),
+    .enable      (lookahead_enable),
     .test_enable (scan_mode),
     .gated_clk   (lookahead_clk)
   );
 
   ppf_clock_gate u_fetch_gate (
     .clk         (core_clk),
-    .enable      (~idle),
+    .enable      (fetch_enable),
     .test_enable (scan_mode),
     .gated_clk   (fetch_clk)
   );
 
   ppf_clock_gate u_window_gate (
     .clk         (core_clk),
-    .enable      (~idle),
+    .enable      (window_enable),
     .test_enable (scan_mode),
     .gated_clk   (window_clk)
   );
 
   ppf_clock_gate u_head_gate (
     .clk         (core_clk),
-    .enable      (~idle),
+    .enable      (head_enable | table_enable),
     .test_enable (scan_mode),
     .gated_clk   (head_clk)
   );
 
   ppf_clock_gate u_lanes_gate (
     .clk         (core_clk),
-    .enable      (~idle),
+    .enable      (lanes_enable),
     .test_enable (scan_mode),
     .gated_clk   (lanes_clk)
   );
@@ -357,7 +366,8 @@ module amrum_ppf #(
     .le_base           (le_base),
     .le_lookahead      (le_lookahead),
     .list_error_toggle (list_error_toggle),
-    .list_reader_busy  (list_reader_busy)
+    .list_reader_busy  (list_reader_busy),
+    .clock_enable      (list_enable)
   );
 
   logic         fetch_ar_valid;
@@ -423,8 +433,10 @@ module amrum_ppf #(
   logic        init_active;
   logic [5:0]  init_set;
   logic        staging_clear;
+  logic        staging_clear_early;
 
   logic [NUM_BANKS-1:0] lookup_valid;
+  logic [NUM_BANKS-1:0] lookup_need;
   logic [NUM_BANKS-1:0] lookup_ready;
   logic [5:0]           lookup_set   [NUM_BANKS];
   logic [13:0]          lookup_tag   [NUM_BANKS];
@@ -477,6 +489,7 @@ module amrum_ppf #(
     .commit_pos         (commit_pos),
     .pb_base            (pb_base),
     .lookup_valid       (lookup_valid),
+    .lookup_need        (lookup_need),
     .lookup_ready       (lookup_ready),
     .lookup_set         (lookup_set),
     .lookup_tag         (lookup_tag),
@@ -495,6 +508,7 @@ module amrum_ppf #(
     .init_active        (init_active),
     .init_set           (init_set),
     .clear              (staging_clear),
+    .clear_early        (staging_clear_early),
     .window_write       (window_write),
     .window_pos         (window_pos),
     .window_data        (window_data),
@@ -502,7 +516,8 @@ module amrum_ppf #(
     .link_pos           (link_pos),
     .link_corner        (link_corner),
     .link_distance      (link_distance),
-    .busy               (lookahead_busy)
+    .busy               (lookahead_busy),
+    .clock_enable       (lookahead_enable)
   );
 
   // ==========================================================================
@@ -532,6 +547,7 @@ module amrum_ppf #(
 
   logic [NUM_BANKS-1:0] request_valid;
   logic [NUM_BANKS-1:0] request_ready;
+  logic                 request_free;
   logic [5:0]           request_set[NUM_BANKS];
   logic [1:0]           request_way[NUM_BANKS];
   logic [13:0]          request_tag[NUM_BANKS];
@@ -566,7 +582,7 @@ module amrum_ppf #(
 
     ppf_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (~idle),
+      .enable      (bank_enable[b]),
       .test_enable (scan_mode),
       .gated_clk   (bank_clk[b])
     );
@@ -575,11 +591,14 @@ module amrum_ppf #(
       .BANK (b)
     ) u_bank (
       .clk                (bank_clk[b]),
+      .free_clk           (core_clk),
       .reset              (core_reset),
+      .sweep_run          (~idle),
       .scan_mode          (scan_mode),
       .init_request       (init_active),
       .init_request_set   (init_set),
       .lookup_valid       (lookup_valid[b]),
+      .lookup_need        (lookup_need[b]),
       .lookup_ready       (lookup_ready[b]),
       .lookup_set         (lookup_set[b]),
       .lookup_tag         (lookup_tag[b]),
@@ -616,6 +635,7 @@ module amrum_ppf #(
       .evict_seen         (evict_seen[b]),
       .fetch_valid        (request_valid[b]),
       .fetch_ready        (request_ready[b]),
+      .fetch_free         (request_free),
       .fetch_set          (request_set[b]),
       .fetch_way          (request_way[b]),
       .fetch_tag          (request_tag[b]),
@@ -648,7 +668,8 @@ module amrum_ppf #(
       .bist_invert        (bist_invert),
       .bist_clear         (bist_clear),
       .bist_fail          (bist_fail[4*b +: 4]),
-      .busy               (slice_busy[b])
+      .busy               (slice_busy[b]),
+      .clock_enable       (bank_enable[b])
     );
 
   end
@@ -671,6 +692,7 @@ module amrum_ppf #(
     .clk          (head_clk),
     .reset        (core_reset),
     .clear        (staging_clear),
+    .clear_early  (staging_clear_early),
     .insert_valid (evict_valid),
     .insert_index (evict_index),
     .insert_seen  (evict_seen),
@@ -678,7 +700,8 @@ module amrum_ppf #(
     .head_pos     (head_pos),
     .check_index  (table_index),
     .check_match  (table_match),
-    .busy         (table_busy)
+    .busy         (table_busy),
+    .clock_enable (table_enable)
   );
 
   // ==========================================================================
@@ -700,6 +723,7 @@ module amrum_ppf #(
     .pb_base        (pb_base),
     .request_valid  (request_valid),
     .request_ready  (request_ready),
+    .request_free   (request_free),
     .request_set    (request_set),
     .request_way    (request_way),
     .request_tag    (request_tag),
@@ -727,7 +751,8 @@ module amrum_ppf #(
     .buffer_error   (buffer_error),
     .through_issued (through_issued),
     .error_toggle   (fetch_error_toggle),
-    .busy           (fetch_busy)
+    .busy           (fetch_busy),
+    .clock_enable   (fetch_enable)
   );
 
   // ==========================================================================
@@ -748,6 +773,7 @@ module amrum_ppf #(
     .reset           (core_reset),
     .scan_mode       (scan_mode),
     .clear           (staging_clear),
+    .clear_early     (staging_clear_early),
     .write_valid     (window_write),
     .write_pos       (window_pos),
     .write_data      (window_data),
@@ -772,7 +798,8 @@ module amrum_ppf #(
     .bist_invert     (bist_invert),
     .bist_clear      (bist_clear),
     .bist_fail       (bist_fail[27:24]),
-    .busy            (window_busy)
+    .busy            (window_busy),
+    .clock_enable    (window_enable)
   );
 
   // ==========================================================================
@@ -842,13 +869,15 @@ module amrum_ppf #(
     .lane_source        (lane_source),
     .lane_last          (lane_last),
     .lane_header        (lane_header),
-    .busy               (head_busy)
+    .busy               (head_busy),
+    .clock_enable       (head_enable)
   );
 
   ppf_lanes #(
     .NUM_BANKS (NUM_BANKS)
   ) u_lanes (
     .clk          (lanes_clk),
+    .free_clk     (core_clk),
     .reset        (core_reset),
     .bank_data    (bank_data),
     .bank_error   (bank_error),
@@ -862,7 +891,8 @@ module amrum_ppf #(
     .lane_header  (lane_header),
     .tri_valid    (tri_valid),
     .tri_data     (tri_data),
-    .busy         (lanes_busy)
+    .busy         (lanes_busy),
+    .clock_enable (lanes_enable)
   );
 
 endmodule

@@ -6,13 +6,16 @@ module ppf_dir_slice #(
   parameter int BANK = 0
 ) (
   input  logic                  clk,
+  input  logic                  free_clk,
   input  logic                  reset,
+  input  logic                  sweep_run,
   input  logic                  scan_mode,
 
   input  logic                  init_request,
   input  logic [5:0]            init_request_set,
 
   input  logic                  lookup_valid,
+  input  logic                  lookup_need,
   output logic                  lookup_ready,
   input  logic [5:0]            lookup_set,
   input  logic [13:0]           lookup_tag,
@@ -54,6 +57,7 @@ module ppf_dir_slice #(
 
   output logic                  fetch_valid,
   input  logic                  fetch_ready,
+  input  logic                  fetch_free,
   output logic [5:0]            fetch_set,
   output logic [1:0]            fetch_way,
   output logic [13:0]           fetch_tag,
@@ -93,7 +97,8 @@ module ppf_dir_slice #(
   input  logic                  bist_clear,
   output logic [3:0]            bist_fail,
 
-  output logic                  busy
+  output logic                  busy,
+  output logic                  clock_enable
 );
 
   localparam logic [1:0] OP_LOOKUP = 2'd0;
@@ -120,7 +125,9 @@ module ppf_dir_slice #(
   end
 
   always_ff @(posedge clk) begin
-    init_set <= init_request_set;
+    if (init_request) begin
+      init_set <= init_request_set;
+    end
   end
 
   // ==========================================================================
@@ -220,7 +227,7 @@ module ppf_dir_slice #(
 
   // scrub_set is registered from the covered flags of the previous cycle, so
   // it cannot yet exclude a scrub taken then, and no scrub follows a scrub.
-  assign scrub_ready = scrub_wanted & ~(l0_valid & (l0_kind == OP_SCRUB));
+  assign scrub_ready = sweep_run & scrub_wanted & ~(l0_valid & (l0_kind == OP_SCRUB));
   assign scrub_force = sweep_closing & scrub_ready;
 
   assign demand_ready = ~init_active;
@@ -279,7 +286,7 @@ module ppf_dir_slice #(
     if (l0_valid && (l0_kind != OP_DEMAND)) begin
       covered_view[l0_set] = 1'b1;
     end
-    sweep_restart = (sweep_count == 11'd2047) & (&covered_view);
+    sweep_restart = sweep_run & (sweep_count == 11'd2047) & (&covered_view);
     covered_next = sweep_restart ? 64'd0 : covered_view;
 
     lowest_found = 1'b0;
@@ -294,11 +301,13 @@ module ppf_dir_slice #(
 
   assign sweep_closing = sweep_count[10:8] == 3'b111;
 
-  always_ff @(posedge clk) begin
+  // The sweep counts on the free-running clock in every cycle that is not
+  // idle, so that it does not hold the root gate open while the bank waits.
+  always_ff @(posedge free_clk) begin
     if (reset | init_active) begin
       sweep_count <= '0;
       scrub_wanted <= 1'b0;
-    end else begin
+    end else if (sweep_run) begin
       if (sweep_restart) begin
         sweep_count <= '0;
       end else if (sweep_count != 11'd2047) begin
@@ -331,7 +340,9 @@ module ppf_dir_slice #(
   end
 
   always_ff @(posedge clk) begin
-    scrub_set <= lowest_open;
+    if (covered_write) begin
+      scrub_set <= lowest_open;
+    end
   end
 
   // ==========================================================================
@@ -1205,7 +1216,9 @@ module ppf_dir_slice #(
 
   logic read_error_stage;
 
-  always_ff @(posedge clk) begin
+  // The head's read request is taken on the free-running clock, so that
+  // the root gate enable holds only the registered request.
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       read_request <= 1'b0;
     end else begin
@@ -1213,7 +1226,7 @@ module ppf_dir_slice #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (read_valid) begin
       read_request_set <= read_set;
       read_request_way <= read_way;
@@ -1254,6 +1267,17 @@ module ppf_dir_slice #(
               | fetch_queue_valid[0] | first_queue_valid[0] | first_last_valid | head_next_valid
               | read_request | result_valid | demand_done | evict_valid | alloc_valid
               | (|lock_valid);
+
+  // Root gate enable, high when a register or RF can change at the next
+  // edge. It is formed from registers and short handshakes, because the
+  // root gate takes it early in the tree, so a few terms are wider than the
+  // change they stand for. Fetches that wait for an ID leave it low.
+  assign clock_enable = reset | init_request | init_active | take_demand | lookup_need | scrub_ready
+                      | l0_valid | a_valid | b_valid | c_valid | update_1_valid | update_2_valid
+                      | next_valid | head_next_valid | first_queue_valid[0] | first_last_valid
+                      | (fetch_valid & fetch_free) | (|lock_valid) | fill_valid | read_request
+                      | result_valid | demand_done | evict_valid | alloc_valid | bist_active
+                      | (sweep_run & (sweep_count == 11'd2047));
 
   // ==========================================================================
   // Assertions

@@ -8,6 +8,7 @@ module ppf_evict_table #(
   input  logic                       clk,
   input  logic                       reset,
   input  logic                       clear,
+  input  logic                       clear_early,
 
   input  logic [NUM_BANKS-1:0]       insert_valid,
   input  logic [NUM_BANKS-1:0][19:0] insert_index,
@@ -18,7 +19,8 @@ module ppf_evict_table #(
   input  logic [2:0][19:0]           check_index,
   output logic [2:0]                 check_match,
 
-  output logic                       busy
+  output logic                       busy,
+  output logic                       clock_enable
 );
 
   localparam int ENTRIES = 16;
@@ -154,6 +156,9 @@ module ppf_evict_table #(
   end
 
   assign busy = |entry_valid;
+
+  // Root gate enable share, high when an entry or reservation can change
+  assign clock_enable = reset | clear_early | (|insert_valid) | (|refill_bank) | (|(entry_valid & ~entry_ahead));
 
   // Checks wait until the core reset is known and low, because a four-state
   // run starts with every register unknown until the synchronizer fills.

@@ -12,6 +12,7 @@ module ppf_fetch #(
 
   input  logic [NUM_BANKS-1:0]       request_valid,
   output logic [NUM_BANKS-1:0]       request_ready,
+  output logic                       request_free,
   input  logic [5:0]                 request_set [NUM_BANKS],
   input  logic [1:0]                 request_way [NUM_BANKS],
   input  logic [13:0]                request_tag [NUM_BANKS],
@@ -47,7 +48,8 @@ module ppf_fetch #(
   output logic                       through_issued,
   output logic                       error_toggle,
 
-  output logic                       busy
+  output logic                       busy,
+  output logic                       clock_enable
 );
 
   // IDs 0 to 28 fetch into the banks. IDs 29 to 31 read a block through to
@@ -92,6 +94,10 @@ module ppf_fetch #(
 
   assign ar_load = ~fetch_ar_valid | fetch_ar_ready;
   assign select_load = ~select_valid | ar_load;
+
+  // A bank request can be taken in this cycle, for the slices' root gate
+  // enables
+  assign request_free = select_load & (|(~id_used[BANK_IDS-1:0] & ~id_busy[BANK_IDS-1:0]));
 
   always_comb begin
     id_found = 1'b0;
@@ -275,6 +281,7 @@ module ppf_fetch #(
   logic              older;
   logic [1:0]        can_drain;
   logic [1:0]        next_valid;
+  logic              older_next;
 
   assign next_valid = buffer_take | (buffer_valid & ~buffer_drain);
 
@@ -313,6 +320,14 @@ module ppf_fetch #(
     end
   end
 
+  always_comb begin
+    if (next_valid == 2'b11) begin
+      older_next = buffer_take[0] ? 1'b1 : (buffer_take[1] ? 1'b0 : older);
+    end else begin
+      older_next = next_valid[1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       buffer_valid <= '0;
@@ -325,11 +340,7 @@ module ppf_fetch #(
           buffer_valid[f] <= 1'b0;
         end
       end
-      if (next_valid == 2'b11) begin
-        older <= buffer_take[0] ? 1'b1 : (buffer_take[1] ? 1'b0 : older);
-      end else begin
-        older <= next_valid[1];
-      end
+      older <= older_next;
     end
   end
 
@@ -362,5 +373,12 @@ module ppf_fetch #(
   end
 
   assign busy = select_valid | fetch_ar_valid | through_issued | (|id_used) | (|through_used) | (|buffer_valid);
+
+  // Root gate enable, high when a register can change at the next edge.
+  // Outstanding IDs, an AR held by the read master and a fill that waits
+  // for a head read leave it low.
+  assign clock_enable = reset | (select_load & (select_valid | through_pick | bank_pick))
+                      | (fetch_ar_valid & fetch_ar_ready) | (id_old != id_used) | fetch_r_valid
+                      | (|buffer_drain) | (older_next != older) | through_issued;
 
 endmodule

@@ -73,7 +73,8 @@ module ppf_head #(
   output logic                       lane_last,
   output logic [34:0]                lane_header,
 
-  output logic                       busy
+  output logic                       busy,
+  output logic                       clock_enable
 );
 
   localparam logic [2:0] MODE_NORMAL       = 3'd0;
@@ -484,12 +485,18 @@ module ppf_head #(
     end
   end
 
+  logic [2:0] p_staged_update;
+  logic [2:0] i_staged_update;
+
+  assign p_staged_update = (p_staged | (p_checked & p_check_clear)) & ~p_event;
+  assign i_staged_update = (i_staged | (i_checked & i_check_clear)) & ~i_event;
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       p_word <= queue_word[0];
       p_staged <= '0;
     end else begin
-      p_staged <= (p_staged | (p_checked & p_check_clear)) & ~p_event;
+      p_staged <= p_staged_update;
     end
   end
 
@@ -542,7 +549,7 @@ module ppf_head #(
   always_ff @(posedge clk) begin
     if (p_to_i) begin
       i_word <= p_word;
-      i_staged <= (p_staged | (p_checked & p_check_clear)) & ~p_event;
+      i_staged <= p_staged_update;
       i_issued <= '0;
       i_started <= 1'b0;
       for (int c = 0; c < 3; c++) begin
@@ -550,7 +557,7 @@ module ppf_head #(
         i_way[c] <= word_way(p_word, c);
       end
     end else begin
-      i_staged <= (i_staged | (i_checked & i_check_clear)) & ~i_event;
+      i_staged <= i_staged_update;
       if (issue) begin
         i_issued <= i_issued | group;
         i_started <= 1'b1;
@@ -747,6 +754,29 @@ module ppf_head #(
   end
 
   assign busy = read_returning | (|queue_valid) | p_valid | i_valid | nu_1_valid | nu_2_valid | nu_3_valid;
+
+  // Root gate enable, high when a register can change at the next edge. A
+  // head triangle that waits for a credit, a fill or a demand result, with
+  // its checks settled, leaves it low.
+  logic [2:0] mode_change;
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      unique case (i_mode[c])
+        MODE_NORMAL:       mode_change[c] = i_valid & ~i_started & i_primary[c] & table_match[c];
+        MODE_DEMAND:       mode_change[c] = corner_demand_taken[c];
+        MODE_DEMAND_WAIT:  mode_change[c] = corner_demand_done[c];
+        MODE_THROUGH:      mode_change[c] = through_ready[c];
+        MODE_THROUGH_WAIT: mode_change[c] = buffer_write[c];
+        default:           mode_change[c] = 1'b0;
+      endcase
+    end
+  end
+
+  assign clock_enable = reset | (staging_reset & (|held_valid)) | (window_read & window_grant) | read_returning
+                      | queue_pop | p_to_i | (i_valid & (i_started | credit_held)) | (|i_needs_check) | (|p_needs_check)
+                      | ((i_valid | p_valid) & (|alloc_valid)) | (|mode_change) | nu_1_move | nu_2_move
+                      | nu_3_valid | (nu_2_valid & ~nu_2_held);
 
   // ==========================================================================
   // Assertions

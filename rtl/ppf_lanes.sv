@@ -6,6 +6,7 @@ module ppf_lanes #(
   parameter int NUM_BANKS = 6
 ) (
   input  logic                 clk,
+  input  logic                 free_clk,
   input  logic                 reset,
 
   input  logic [255:0]         bank_data [NUM_BANKS],
@@ -24,7 +25,8 @@ module ppf_lanes #(
   output logic                 tri_valid,
   output logic [831:0]         tri_data,
 
-  output logic                 busy
+  output logic                 busy,
+  output logic                 clock_enable
 );
 
   // ==========================================================================
@@ -60,23 +62,34 @@ module ppf_lanes #(
   logic            delay_2_last;
   logic [34:0]     delay_2_header;
 
-  always_ff @(posedge clk) begin
+  // The first stage runs on the free-running clock, so that the root gate
+  // enable starts from its registers rather than from the head's issue.
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       delay_1_valid <= 1'b0;
-      delay_2_valid <= 1'b0;
     end else begin
       delay_1_valid <= lane_valid;
-      delay_2_valid <= delay_1_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (lane_valid) begin
       delay_1_capture <= lane_capture;
       delay_1_source <= lane_source;
       delay_1_last <= lane_last;
       delay_1_header <= lane_header;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      delay_2_valid <= 1'b0;
+    end else begin
+      delay_2_valid <= delay_1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (delay_1_valid) begin
       delay_2_capture <= delay_1_capture;
       delay_2_source <= delay_1_source;
@@ -162,5 +175,8 @@ module ppf_lanes #(
   end
 
   assign busy = delay_1_valid | delay_2_valid | tri_valid;
+
+  // Root gate enable, high when a register can change at the next edge
+  assign clock_enable = reset | (|buffer_write) | delay_1_valid | delay_2_valid | tri_valid;
 
 endmodule

@@ -41,7 +41,8 @@ module ppf_list_reader (
   output logic [9:0]   le_lookahead,
 
   output logic         list_error_toggle,
-  output logic         list_reader_busy
+  output logic         list_reader_busy,
+  output logic         clock_enable
 );
 
   // The ring holds every beat that the four list IDs can have in flight
@@ -379,5 +380,10 @@ module ppf_list_reader (
 
   assign list_reader_busy = issue_active | list_ar_valid | tile_valid | le_valid
                             | (reserve_pointer != drain_pointer);
+
+  // Root gate enable, high when a register can change at the next edge. A
+  // tile that waits for list IDs, ring space or the lookahead leaves it low.
+  assign clock_enable = core_reset | tile_push | issue | (list_ar_valid & list_ar_ready) | list_r_valid
+                      | tile_pop | emit_flush | emit_entry | hit_error | discard | (le_valid & le_ready);
 
 endmodule

@@ -31,6 +31,7 @@ module ppf_lookahead #(
   output logic [34:0]                pb_base,
 
   output logic [NUM_BANKS-1:0]       lookup_valid,
+  output logic [NUM_BANKS-1:0]       lookup_need,
   input  logic [NUM_BANKS-1:0]       lookup_ready,
   output logic [5:0]                 lookup_set   [NUM_BANKS],
   output logic [13:0]                lookup_tag   [NUM_BANKS],
@@ -51,6 +52,7 @@ module ppf_lookahead #(
   output logic                       init_active,
   output logic [5:0]                 init_set,
   output logic                       clear,
+  output logic                       clear_early,
 
   output logic                       window_write,
   output logic [12:0]                window_pos,
@@ -61,7 +63,8 @@ module ppf_lookahead #(
   output logic [2:0][1:0]            link_corner,
   output logic [2:0][9:0]            link_distance,
 
-  output logic                       busy
+  output logic                       busy,
+  output logic                       clock_enable
 );
 
   localparam int ENTRIES = 8;
@@ -69,6 +72,8 @@ module ppf_lookahead #(
   localparam logic [1:0] CORNER_NEED     = 2'd0;
   localparam logic [1:0] CORNER_INFLIGHT = 2'd1;
   localparam logic [1:0] CORNER_DONE     = 2'd2;
+  localparam logic [1:0] CORNER_WAIT     = 2'd3;
+  localparam int         IN_USE_REACH    = 64;
 
   // ==========================================================================
   // Directory initialization and flush
@@ -92,7 +97,10 @@ module ppf_lookahead #(
 
   assign window_empty = (alloc_pos == head_pos);
   assign drained = pipeline_empty & window_empty & ~drain_busy;
-  assign init_start = ~init_running & ~flush_done & drained & (init_pending | (le_valid & le_flush & ~flush_running));
+  logic init_ready;
+
+  assign init_ready = ~init_running & ~flush_done & (init_pending | (le_valid & le_flush & ~flush_running));
+  assign init_start = init_ready & drained;
   assign init_finish = init_running & (init_count == 7'd64);
 
   always_ff @(posedge clk) begin
@@ -136,6 +144,7 @@ module ppf_lookahead #(
   assign init_active = init_running & ~init_count[6];
   assign init_set = init_count[5:0];
   assign clear = init_start;
+  assign clear_early = init_ready;
   assign dir_init_running = init_pending | init_running;
 
   // ==========================================================================
@@ -339,6 +348,24 @@ module ppf_lookahead #(
   // Results and commit
   // ==========================================================================
 
+  // A lookup that fails farther than IN_USE_REACH from the head found only
+  // ways in use, which a slice evicts only near the head. The corner waits
+  // until its triangle comes that near instead of looking up again in every
+  // round, which would keep the slices busy without any work.
+  logic [ENTRIES-1:0]      entry_near;
+  logic [ENTRIES-1:0][2:0] entry_wake;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic [12:0] distance;
+      distance = entry_pos[e] - head_pos;
+      entry_near[e] = distance < 13'(IN_USE_REACH);
+      for (int c = 0; c < 3; c++) begin
+        entry_wake[e][c] = entry_valid[e] & (entry_state[e][c] == CORNER_WAIT) & entry_near[e];
+      end
+    end
+  end
+
   assign rob_commit = entry_valid[rob_head]
                     & (entry_state[rob_head][0] == CORNER_DONE)
                     & (entry_state[rob_head][1] == CORNER_DONE)
@@ -364,6 +391,14 @@ module ppf_lookahead #(
   end
 
   always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (entry_wake[e][c]) begin
+          entry_state[e][c] <= CORNER_NEED;
+        end
+      end
+    end
+
     if (rob_insert) begin
       entry_list[rob_tail] <= b_entry;
       entry_number[rob_tail] <= b_number;
@@ -392,7 +427,7 @@ module ppf_lookahead #(
     for (int b = 0; b < NUM_BANKS; b++) begin
       if (result_valid[b]) begin
         if (result_fail[b] & ~(oldest_waited & (result_entry[b] == rob_head))) begin
-          entry_state[result_entry[b]][result_corner[b]] <= CORNER_NEED;
+          entry_state[result_entry[b]][result_corner[b]] <= entry_near[result_entry[b]] ? CORNER_NEED : CORNER_WAIT;
         end else begin
           entry_state[result_entry[b]][result_corner[b]] <= CORNER_DONE;
         end
@@ -487,5 +522,27 @@ module ppf_lookahead #(
 
   assign busy = ~pipeline_empty | init_pending | init_running | flush_done | window_write | (|link_valid)
               | (le_valid & le_flush);
+
+  // A waiting corner of each bank, from registers only, for the slices'
+  // root gate enables
+  always_comb begin
+    lookup_need = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (entry_valid[e] && (entry_state[e][c] == CORNER_NEED) && (entry_bank[e][c] == 3'(b))) begin
+            lookup_need[b] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Root gate enable, high when a register can change at the next edge. A
+  // full reorder buffer whose corners are all in flight or waiting, and an
+  // entry held back by pacing, leave it low.
+  assign clock_enable = reset | (init_request ^ request_seen) | init_ready | init_running | flush_done
+                      | accept | a_advance | b_advance | (|lookup_valid) | (|result_valid) | rob_commit
+                      | window_write | (|link_valid) | (|entry_wake);
 
 endmodule

@@ -7,6 +7,7 @@ module ppf_window (
   input  logic               reset,
   input  logic               scan_mode,
   input  logic               clear,
+  input  logic               clear_early,
 
   input  logic               write_valid,
   input  logic [12:0]        write_pos,
@@ -37,7 +38,8 @@ module ppf_window (
   input  logic               bist_clear,
   output logic [3:0]         bist_fail,
 
-  output logic               busy
+  output logic               busy,
+  output logic               clock_enable
 );
 
   // ==========================================================================
@@ -279,5 +281,10 @@ module ppf_window (
   );
 
   assign busy = buffer_valid | queue_busy;
+
+  // Root gate enable, high when a register, flag or macro can change at the
+  // next edge
+  assign clock_enable = reset | clear_early | write_valid | read_valid | buffer_valid | link_read | (|link_valid)
+                      | queue_busy | bist_active;
 
 endmodule

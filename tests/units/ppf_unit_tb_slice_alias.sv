@@ -56,14 +56,18 @@ module ppf_unit_tb_slice_alias;
   logic [1:0]   alloc_way;
   logic [3:0]   bist_fail;
   logic         busy;
+  logic         clock_enable;
 
   ppf_dir_slice #(.BANK(0)) u_slice (
     .clk                (clk),
+    .free_clk           (clk),
     .reset              (reset),
+    .sweep_run          (1'b1),
     .scan_mode          (1'b0),
     .init_request       (init_request),
     .init_request_set   (init_request_set),
     .lookup_valid       (lookup_valid),
+    .lookup_need        (lookup_valid),
     .lookup_ready       (lookup_ready),
     .lookup_set         (lookup_set),
     .lookup_tag         (lookup_tag),
@@ -100,6 +104,7 @@ module ppf_unit_tb_slice_alias;
     .evict_seen         (evict_seen),
     .fetch_valid        (fetch_valid),
     .fetch_ready        (1'b1),
+    .fetch_free         (1'b1),
     .fetch_set          (fetch_set),
     .fetch_way          (fetch_way),
     .fetch_tag          (fetch_tag),
@@ -132,7 +137,8 @@ module ppf_unit_tb_slice_alias;
     .bist_invert        (1'b0),
     .bist_clear         (1'b0),
     .bist_fail          (bist_fail),
-    .busy               (busy)
+    .busy               (busy),
+    .clock_enable       (clock_enable)
   );
 
   task automatic check(input logic condition, input string what);
