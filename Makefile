@@ -189,3 +189,42 @@ $(VIEWS_DIR)/$(DESIGN)_ir.png $(VIEWS_DIR)/$(DESIGN)_ir.txt &: scripts/ir_map.py
 # The drop map in runs/, with fewer colours
 runs/$(DESIGN)_ir.png: $(VIEWS_DIR)/$(DESIGN)_ir.png
 	convert $< -colors 32 -strip $@
+
+# ----------------------------------------------------------------------------
+# Check of the timing models
+# ----------------------------------------------------------------------------
+
+# Each corner's model, in a top that holds one instance of the block, is
+# timed under the block's functional constraints and compared port by port
+# with flat timing of the routed netlist and SPEF. Every corner and side
+# runs in a session of its own.
+VIEWS_CHECK_DIR       = $(BUILD)/views_check
+VIEWS_CHECK_CORNERS   = slow fast typical
+VIEWS_CHECK_TOLERANCE = 25
+VIEWS_CHECK_RUN       = $(PNR_EXE) -no_init -exit scripts/views_check.tcl
+VIEWS_CHECK_SLACKS    = $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).tsv \
+                          $(VIEWS_CHECK_DIR)/model_$(corner).tsv)
+
+.PHONY: views-check
+views-check: $(VIEWS_CHECK_SLACKS) scripts/views_check.py
+	set -o pipefail; python3 scripts/views_check.py compare --dir $(VIEWS_CHECK_DIR) \
+	    --corners $(VIEWS_CHECK_CORNERS) --tolerance $(VIEWS_CHECK_TOLERANCE) | tee $(VIEWS_CHECK_DIR)/report.txt
+
+$(VIEWS_CHECK_DIR)/top.v: $(VIEWS_DIR)/$(DESIGN).v scripts/views_check.py
+	@mkdir -p $(dir $@)
+	python3 scripts/views_check.py top --netlist $< --module $(DESIGN) --out $@
+
+$(VIEWS_CHECK_DIR)/flat_%.tsv: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef scripts/views_check.tcl $(SDC_FUNC)
+	@mkdir -p $(dir $@)
+	@test -n "$(VIEW_LIBS_$*)" || { echo "no corner $*"; exit 1; }
+	CHECK_SIDE=flat CHECK_LIBS="$(VIEW_LIBS_$*)" CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHECK_TOP=$(DESIGN) \
+	    CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).spef CHECK_SDC=$(SDC_FUNC) CHECK_OUT=$@.run \
+	    $(VIEWS_CHECK_RUN) > $(@:.tsv=.log) 2>&1 || { rm -f $@.run; tail -5 $(@:.tsv=.log); exit 1; }
+	mv $@.run $@
+
+$(VIEWS_CHECK_DIR)/model_%.tsv: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_CHECK_DIR)/top.v scripts/views_check.tcl $(SDC_FUNC)
+	@mkdir -p $(dir $@)
+	CHECK_SIDE=model CHECK_LIBS=$< CHECK_NETLIST=$(VIEWS_CHECK_DIR)/top.v CHECK_TOP=$(DESIGN)_top \
+	    CHECK_SDC=$(SDC_FUNC) CHECK_OUT=$@.run \
+	    $(VIEWS_CHECK_RUN) > $(@:.tsv=.log) 2>&1 || { rm -f $@.run; tail -5 $(@:.tsv=.log); exit 1; }
+	mv $@.run $@
