@@ -138,7 +138,7 @@ VIEW_SUPPLY_V    = 0.70
 VIEW_IR_DIR      = $(BUILD)/signoff/$(DESIGN)/ir
 VIEW_RUN         = $(PNR_EXE) -no_init -exit scripts/views.tcl
 
-VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc \
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _outline.def .v .spef _func.sdc _shift.sdc \
           $(foreach corner,slow fast typical,_$(corner).lib) \
           $(foreach run,workload quarter idle,_$(run)_power.rpt) _ir.png _ir.txt)
 
@@ -161,6 +161,23 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DEF) scripts/views.tcl
 	@mkdir -p $(dir $@)
 	VIEW_KIND=lef VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_DB=$(VIEW_DB) VIEW_FILE=$@ \
 	    $(VIEW_RUN) > $(@:.lef=_lef.log) 2>&1 || { tail -5 $(@:.lef=_lef.log); exit 1; }
+
+# The outline view carries the L that the abstract cannot, with the pins and
+# blockages over the notch. It is read back in a fresh session and held to
+# the frozen outline of the layout settings.
+VIEW_OUTLINE_BOX   = $(shell sed -n 's/^export OUTLINE_BOX *= *//p' $(PNR_CONFIG))
+VIEW_OUTLINE_NOTCH = $(shell sed -n 's/^export OUTLINE_NOTCH *= *//p' $(PNR_CONFIG))
+
+$(VIEWS_DIR)/$(DESIGN)_outline.def: $(FINAL_DEF) scripts/views.tcl scripts/outline_check.tcl flow/outline.tcl \
+                                    $(PNR_CONFIG)
+	@mkdir -p $(dir $@)
+	VIEW_KIND=outline VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_DB=$(VIEW_DB) VIEW_FILE=$@ \
+	    $(VIEW_RUN) > $(@:.def=_def.log) 2>&1 || { tail -5 $(@:.def=_def.log); exit 1; }
+	OUTLINE_LEFS="$(PNR_LEFS)" OUTLINE_DEF=$@ OUTLINE_BOX="$(VIEW_OUTLINE_BOX)" OUTLINE_NOTCH="$(VIEW_OUTLINE_NOTCH)" \
+	    OUTLINE_PINS=$$(grep -m 1 '^PINS ' $(FINAL_DEF) | cut -d ' ' -f 2) \
+	    $(PNR_EXE) -no_init -exit scripts/outline_check.tcl > $(@:.def=_check.log) 2>&1 \
+	    || { tail -5 $(@:.def=_check.log); exit 1; }
+	@tail -1 $(@:.def=_check.log)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) scripts/views.tcl $(SDC_FUNC)
 	@mkdir -p $(dir $@)

@@ -23,6 +23,56 @@ switch $::env(VIEW_KIND) {
         source $::env(VIEW_SDC)
         write_timing_model -library_name [file rootname [file tail $view]] -cell_name amrum_ppf $view
     }
+    outline {
+        source [file join [file dirname [info script]] .. flow outline.tcl]
+        lassign [outline_corners] width height notch_x notch_y
+        set block [ord::get_db_block]
+
+        # Pins alone. Some nets and cells are kept from repair, which would
+        # stop their removal.
+        foreach net [$block getNets] {
+            $net setDoNotTouch 0
+        }
+        foreach inst [$block getInsts] {
+            $inst setDoNotTouch 0
+        }
+        foreach inst [$block getInsts] {
+            odb::dbInst_destroy $inst
+        }
+        foreach net [$block getNets] {
+            if {[llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+                continue
+            }
+            foreach swire [$net getSWires] {
+                odb::dbSWire_destroy $swire
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        foreach row [$block getRows] {
+            odb::dbRow_destroy $row
+        }
+
+        # Blockages over the notch, on every routing layer, in place of the
+        # flow's strips along its edges
+        foreach obstruction [$block getObstructions] {
+            odb::dbObstruction_destroy $obstruction
+        }
+        foreach blockage [$block getBlockages] {
+            odb::dbBlockage_destroy $blockage
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set notch [lmap value [list $notch_x $notch_y $width $height] {expr {round($value * $dbu)}}]
+        odb::dbBlockage_create $block {*}$notch
+        foreach layer [[ord::get_db_tech] getLayers] {
+            if {[$layer getType] eq "ROUTING"} {
+                odb::dbObstruction_create $block $layer {*}$notch
+            }
+        }
+        write_def $view
+    }
     sdc {
         set ::clock_tree_built 1
         set ::SIGNOFF_MODE $::env(VIEW_MODE)
