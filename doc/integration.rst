@@ -222,6 +222,9 @@ run, with the macros' kit views in place of the per-access figures.
 7. Hand-off views
 =================
 
+7.1 Views
+---------
+
 ``make views`` builds the views below in ``build/views/`` from the routed
 block, and ``make signoff`` ends with it. The drop map is drawn from the
 voltage lists of the whole sign-off run, so it needs that run first.
@@ -232,6 +235,7 @@ File                                    Content                                 
 ``amrum_ppf.gds``                       Merged layout of the routed block
 ``amrum_ppf.lef``                       Abstract with pins, obstructions and the M9 supply
                                         straps
+``amrum_ppf_outline.def``               L outline, pins and blockages over the notch
 ``amrum_ppf_slow.lib`` and others       Timing model of the ports                             Slow, fast, typical
 ``amrum_ppf.v``                         Final netlist with the scan chains
 ``amrum_ppf.spef``                      Parasitics of the routed block
@@ -246,12 +250,104 @@ that the top's drivers are not counted twice. The macros have a typical
 view only, so the timing inside the models rests on derated estimates for
 the macro paths.
 
+7.2 Outline view
+----------------
+
 The kit's technology LEF has no overlap layer, so the abstract gives the
 bounding box as the block's size and cannot mark the notch as outside the
 block. Its obstructions follow the drawn shapes, and the notch holds no
-shape apart from the pins on its edges. Raster setup is placed in the
-notch, so the top's placement must take the L outline of section 1 in
-place of the abstract's size.
+shape apart from the pins on its edges. ``amrum_ppf_outline.def`` carries
+the L instead. It contains the die area as a polygon of six points, all
+1,375 pins of the routed block (the supply pins included), one placement
+blockage and one routing blockage on each of the ten routing layers (M1 to
+M9 and Pad), each covering exactly the notch of section 1. It holds no
+cells and no wires. The top's floorplan takes the block's footprint from
+the polygon and places raster setup in the notch.
+
+The polygon is read from the routed database, whose outline is the frozen
+``OUTLINE_BOX`` and ``OUTLINE_NOTCH`` of the layout settings. ``make views``
+reads the DEF back in a fresh session of the router with the kit's LEFs,
+and fails unless the following hold.
+
+* The die polygon has six points, and its box and notch corner equal the
+  frozen outline to 0.5 nm.
+* The DEF's blockages cover exactly the notch, once for placement and on
+  every routing layer.
+* No pin shape lies inside the notch, and the pin count equals that of the
+  routed block.
+
+Note that OpenROAD's DEF reader adds blockages of its own outside a polygon
+die, so the DEF's own blockages matter only to tools that do not. In run
+``views_r1`` the check passed with six points, a box of 193.266 x
+251.370 um, the notch corner at (125.604, 138.240) um, 1,375 pins and 10 of
+10 routing layers blocked.
+
+7.3 Timing models against flat timing
+-------------------------------------
+
+``make views-check`` times each corner's model in a top that holds one
+instance of the block, and compares the setup and hold slack of every port
+with flat timing of the netlist and SPEF views at the same corner. Both
+sides read the block's functional constraints without driving cells, one
+corner per session. The functional constraints count the port budgets of
+the specification, section 8.3, from the mean clock arrival at the block's
+registers, which lies inside the model. The top therefore moves each port
+delay by the model's insertion delay of its clock: inputs by the late
+insertion for setup and the early one for hold, outputs by the other. A top
+that times the block from its models must apply the budgets in the same
+way. The insertion delays of the models are listed below, in ps (run
+``views_r1``).
+
+=========== =========================== ===========================
+Corner      ``core_clk``, early / late  ``reg_clk``, early / late
+=========== =========================== ===========================
+Slow        287.7 / 325.8               317.6 / 329.5
+Fast        169.4 / 199.2               187.1 / 193.5
+Typical     214.7 / 242.9               235.4 / 243.8
+=========== =========================== ===========================
+
+The ports are grouped by interface. The check fails when the slack of any
+port differs by more than 25 ps between the model and flat timing, when a
+port is timed on one side only, or when a group has no timed path at a
+corner. Run ``views_r1`` (commit ``3bc57d5``, on the views of run
+``so_r8``) passed. Its largest differences are listed below, in ps, as the
+model's slack minus the flat slack.
+
+=========================== ======= ======= ======= ======= ======= =======
+Interface                   Slow            Fast            Typical
+--------------------------- --------------- --------------- ---------------
+\                           Setup   Hold    Setup   Hold    Setup   Hold
+=========================== ======= ======= ======= ======= ======= =======
+Tile descriptors            -2.6    +5.7    -10.5   -6.3    -11.1   -10.3
+AXI4 AR channel             -2.5    +5.6    -10.8   -6.4    -11.3   -10.4
+AXI4 R channel              +2.4    +5.7    -10.5   -6.2    -11.0   -10.4
+Triangle port and credits   -2.6    +5.7    -10.8   -6.4    -11.2   -10.3
+AXI4-Lite registers         +16.1   +14.7   +8.9    +8.5    -19.9   -18.8
+=========================== ======= ======= ======= ======= ======= =======
+
+The models' own arcs agree with flat timing to within 1 ps. The
+differences come from the reference of the budgets. Flat timing counts each
+budget from one reference register, whose early and late arrivals lie up to
+16 ps from the model's insertion delays (``reg_clk`` at the slow corner).
+On output paths it also removes the clock reconvergence pessimism that the
+launching register shares with the reference register (29.8 ps at
+``csr_rdata[25]`` at the typical corner), which the model cannot. A positive
+figure means that the model reads more slack than the block has, so the top
+must keep that margin on those ports. The largest are 16.1 ps of setup and
+14.7 ps of hold on the register port's inputs, and 5.7 ps of hold on the
+``core_clk`` inputs, all at the slow corner.
+
+The tolerance passes these two effects with 5 ps to spare and fails a bad
+model in every interface. In run ``views_r1`` the largest difference of
+each interface was 70.2 to 130.0 ps for a slow model written without the
+parasitics, and 134.4 to 254.2 ps for the fast model read as the slow one.
+
+The reset pins are not judged. The block bounds them by a maximum delay of
+one ``core_clk`` period from the pin, without clock latency, while the
+model gives them setup arcs against the clock, which read 175 to 282 ps
+more slack. The top treats both resets as asynchronous inputs and bounds
+their wires itself. The scan ports are held or cut in functional mode, and
+the models are written in functional mode only.
 
 8. What is not checked
 ======================
@@ -276,4 +372,8 @@ The block's sign-off leaves the following unchecked.
 * Scan is simulated in shift only. No capture patterns or fault coverage are
   produced.
 * Timing across the boundary is closed by the top against the delays of the
-  specification, section 8.3, and is not checked flat from the block.
+  specification, section 8.3, and is not checked flat from the block. The
+  models are compared with flat timing in a one-instance top only
+  (section 7.3).
+* The scan shift mode has no timing model, and the reset pins' timing is
+  not carried by the models.

@@ -33,3 +33,4 @@ power_r3,1b6b962,power,,,,,,,,split of cell power by clock domain on the netlist
 route_r8,2d14712,routing,45.9,0,9.8,0,0,,,M6 global-route adjustment 0 in place of 0.10: no overflow in any round (1 track before); hold repair stage 959 cells; one marked net rerouted; flow from empty at 6 threads in a scratch build
 so_r8,49fd273,signoff,46.7,0,8.6,0,0,17003,107911,whole run with --record at 12 threads: SIGNOFF PASS 27 passed; no M6 reserve in global routing (no overflow); hold repair 959 cells; ir 1.89% VSS; mutants 29 of 30 and 17 of 20; own checks pass but the quarter-load ratios (51.8% cells and 44.6% total); views built
 ci_49fd273,49fd273,routing,45.9,0,9.8,0,0,,,CI dry run at 12 threads from a clean clone: 6 of 6 steps passed in 15 min 34 s
+views_r1,3bc57d5,views,,,,,,,,timing models of so_r8 in a one-instance top against flat timing of the netlist and SPEF: largest difference 19.9 ps (typical; AXI4-Lite outputs) against a tolerance of 25 ps; slow setup at most 16.1 and fast hold at most 8.5; fails on a slow model without parasitics (130.0 ps) and on the fast model read as slow (254.2 ps); outline DEF read back with 6 points and 1375 pins
