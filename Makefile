@@ -138,7 +138,7 @@ VIEW_SUPPLY_V    = 0.70
 VIEW_IR_DIR      = $(BUILD)/signoff/$(DESIGN)/ir
 VIEW_RUN         = $(PNR_EXE) -no_init -exit scripts/views.tcl
 
-VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc \
+VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _outline.def .v .spef _func.sdc _shift.sdc \
           $(foreach corner,slow fast typical,_$(corner).lib) \
           $(foreach run,workload quarter idle,_$(run)_power.rpt) _ir.png _ir.txt)
 
@@ -161,6 +161,23 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DEF) scripts/views.tcl
 	@mkdir -p $(dir $@)
 	VIEW_KIND=lef VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_DB=$(VIEW_DB) VIEW_FILE=$@ \
 	    $(VIEW_RUN) > $(@:.lef=_lef.log) 2>&1 || { tail -5 $(@:.lef=_lef.log); exit 1; }
+
+# The outline view carries the L that the abstract cannot, with the pins and
+# blockages over the notch. It is read back in a fresh session and held to
+# the frozen outline of the layout settings.
+VIEW_OUTLINE_BOX   = $(shell sed -n 's/^export OUTLINE_BOX *= *//p' $(PNR_CONFIG))
+VIEW_OUTLINE_NOTCH = $(shell sed -n 's/^export OUTLINE_NOTCH *= *//p' $(PNR_CONFIG))
+
+$(VIEWS_DIR)/$(DESIGN)_outline.def: $(FINAL_DEF) scripts/views.tcl scripts/outline_check.tcl flow/outline.tcl \
+                                    $(PNR_CONFIG)
+	@mkdir -p $(dir $@)
+	VIEW_KIND=outline VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_DB=$(VIEW_DB) VIEW_FILE=$@ \
+	    $(VIEW_RUN) > $(@:.def=_def.log) 2>&1 || { tail -5 $(@:.def=_def.log); exit 1; }
+	OUTLINE_LEFS="$(PNR_LEFS)" OUTLINE_DEF=$@ OUTLINE_BOX="$(VIEW_OUTLINE_BOX)" OUTLINE_NOTCH="$(VIEW_OUTLINE_NOTCH)" \
+	    OUTLINE_PINS=$$(grep -m 1 '^PINS ' $(FINAL_DEF) | cut -d ' ' -f 2) \
+	    $(PNR_EXE) -no_init -exit scripts/outline_check.tcl > $(@:.def=_check.log) 2>&1 \
+	    || { tail -5 $(@:.def=_check.log); exit 1; }
+	@tail -1 $(@:.def=_check.log)
 
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) scripts/views.tcl $(SDC_FUNC)
 	@mkdir -p $(dir $@)
@@ -189,3 +206,42 @@ $(VIEWS_DIR)/$(DESIGN)_ir.png $(VIEWS_DIR)/$(DESIGN)_ir.txt &: scripts/ir_map.py
 # The drop map in runs/, with fewer colours
 runs/$(DESIGN)_ir.png: $(VIEWS_DIR)/$(DESIGN)_ir.png
 	convert $< -colors 32 -strip $@
+
+# ----------------------------------------------------------------------------
+# Check of the timing models
+# ----------------------------------------------------------------------------
+
+# Each corner's model, in a top that holds one instance of the block, is
+# timed under the block's functional constraints and compared port by port
+# with flat timing of the routed netlist and SPEF. Every corner and side
+# runs in a session of its own.
+VIEWS_CHECK_DIR       = $(BUILD)/views_check
+VIEWS_CHECK_CORNERS   = slow fast typical
+VIEWS_CHECK_TOLERANCE = 25
+VIEWS_CHECK_RUN       = $(PNR_EXE) -no_init -exit scripts/views_check.tcl
+VIEWS_CHECK_SLACKS    = $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).tsv \
+                          $(VIEWS_CHECK_DIR)/model_$(corner).tsv)
+
+.PHONY: views-check
+views-check: $(VIEWS_CHECK_SLACKS) scripts/views_check.py
+	set -o pipefail; python3 scripts/views_check.py compare --dir $(VIEWS_CHECK_DIR) \
+	    --corners $(VIEWS_CHECK_CORNERS) --tolerance $(VIEWS_CHECK_TOLERANCE) | tee $(VIEWS_CHECK_DIR)/report.txt
+
+$(VIEWS_CHECK_DIR)/top.v: $(VIEWS_DIR)/$(DESIGN).v scripts/views_check.py
+	@mkdir -p $(dir $@)
+	python3 scripts/views_check.py top --netlist $< --module $(DESIGN) --out $@
+
+$(VIEWS_CHECK_DIR)/flat_%.tsv: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef scripts/views_check.tcl $(SDC_FUNC)
+	@mkdir -p $(dir $@)
+	@test -n "$(VIEW_LIBS_$*)" || { echo "no corner $*"; exit 1; }
+	CHECK_SIDE=flat CHECK_LIBS="$(VIEW_LIBS_$*)" CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHECK_TOP=$(DESIGN) \
+	    CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).spef CHECK_SDC=$(SDC_FUNC) CHECK_OUT=$@.run \
+	    $(VIEWS_CHECK_RUN) > $(@:.tsv=.log) 2>&1 || { rm -f $@.run; tail -5 $(@:.tsv=.log); exit 1; }
+	mv $@.run $@
+
+$(VIEWS_CHECK_DIR)/model_%.tsv: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_CHECK_DIR)/top.v scripts/views_check.tcl $(SDC_FUNC)
+	@mkdir -p $(dir $@)
+	CHECK_SIDE=model CHECK_LIBS=$< CHECK_NETLIST=$(VIEWS_CHECK_DIR)/top.v CHECK_TOP=$(DESIGN)_top \
+	    CHECK_SDC=$(SDC_FUNC) CHECK_OUT=$@.run \
+	    $(VIEWS_CHECK_RUN) > $(@:.tsv=.log) 2>&1 || { rm -f $@.run; tail -5 $(@:.tsv=.log); exit 1; }
+	mv $@.run $@
