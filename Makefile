@@ -113,12 +113,14 @@ ci:
 	[ -z "$$failed" ]
 
 # A whole sign-off run, after the flow has rebuilt every stage to GDS.
-# The project's own checks and the hand-off views follow, whatever the
-# command's verdict, and any one failing fails the target.
+# The project's own checks, the hand-off views and their timing check
+# follow, whatever the command's verdict, and any one failing fails the
+# target.
 signoff: $(SYN_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_EXTRAS)
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "flow/flow.mk sets no FINAL_DEF or FINAL_GDS"; exit 1; }
 	status=0; $(SIGNOFF) || status=1; $(MAKE) --no-print-directory checks || status=1; \
-	    $(MAKE) --no-print-directory views || status=1; exit $$status
+	    $(MAKE) --no-print-directory views || status=1; $(MAKE) --no-print-directory views-check || status=1; \
+	    exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views
