@@ -895,4 +895,17 @@ module amrum_ppf #(
     .clock_enable (lanes_enable)
   );
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Checks wait until the core reset is known and low, because a four-state
+  // run starts with every register unknown until the synchronizer fills.
+
+  // An idle block changes no register behind a root gate, so every root
+  // gate stays closed while it is idle
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0)
+    !(idle & (list_enable | lookahead_enable | (|bank_enable) | fetch_enable | window_enable | head_enable
+              | table_enable | lanes_enable)));
+
 endmodule
