@@ -144,3 +144,107 @@ The following cases were worked through each change and showed no fault.
     initialization, so a cycle with the gate closed is one in which every
     flag keeps its value. The gates take ``scan_mode`` as test enable, like
     the root gates. The bench runs and equivalence cover them.
+
+3. Root-gate enables
+====================
+
+The root-gate enables of the specification, section 5.1, change the RTL
+after its freeze, for the failing quarter-load power check. The change was
+described first and reviewed from that description, the specification and
+the RTL at commit ``8c27bf3``. Every ``always_ff`` block of the gated units
+was read against the listed terms. All twelve bench runs were then run on
+the frozen RTL and on a copy with the change, and a trace of the ports and
+of every unit's valid bits, queues, pointers, flags, sweep counters, credit
+count and head position was compared cycle by cycle. A unit bench of one
+slice against the frozen slice and a four-state run of the X check were
+added where the traces differed.
+
+3.1 Findings
+------------
+
+The findings are listed below with their failing case, severity, fix and
+the runs that show them and cover the fix. A finding of medium or high
+severity has a bench check or a timing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 25 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Shown and covered by
+   * - G1
+     - The sweep restart is a bank enable term but ignores idle. A slice
+       has covered all 64 sets, and its counter reaches 2047 at the edge
+       after the last triangle's ``tri_valid``. The block is idle from the
+       next cycle, the gate opens and the covered flags clear, while the
+       counter, which counts only when not idle, stays at 2047. After
+       wake-up every set is uncovered at the closing count, so scrubs are
+       forced over lookups (33 lookups refused in the first 200 cycles of
+       the unit bench, none in the frozen slice).
+     - medium
+     - ``sweep_restart`` is qualified by ``sweep_run`` (not idle), and the
+       enable term is the registered ``sweep_run`` and a count of 2047.
+     - Unit bench of the slice against the frozen slice. Covered by the
+       top module's assertion that every root gate is closed while the
+       block is idle, in every bench run.
+   * - G2
+     - Scrubs after a directory initialization start while the block is
+       idle. An initialization ends with the tile queue empty (after reset,
+       after BIST, or after a frame's closing flush). In the next cycle
+       ``scrub_wanted`` is 1 while ``idle`` is 1, and each slice starts its
+       64 scrubs in idle cycles, in which the frozen RTL stopped its clock.
+     - low
+     - ``scrub_ready`` is qualified by ``sweep_run``.
+     - ``+test=frames`` trace. The idle assertion fails in the frames run
+       on a copy of the RTL without the fix.
+   * - G3
+     - ``scrub_set`` loaded only on a lookup, scrub, restart or
+       initialization is stale after a core reset, so the scrub taken in
+       the second cycle after the reset reads a set of the previous traffic
+       (set 0x2A where the frozen RTL scrubs set 0), and in a four-state
+       run its address is unknown.
+     - low
+     - ``scrub_set`` loads with ``covered_write``, which includes reset.
+     - ``+test=core_reset`` trace and the X check.
+   * - G4
+     - The head's staging terms compare ``p_staged`` and ``i_staged``,
+       which have no reset, so the head gate's enable is unknown for 103
+       cycles after power-up in a four-state run.
+     - low
+     - The staging terms are the check requests, which include the stage
+       valid bits (G5).
+     - X check.
+   * - G5
+     - The head's staging terms ran from ``i_mode`` through the check
+       arbitration, the slice's pending multiplexer and back. That path has
+       -8.1 ps to a leaf register in the six-bank trial synthesis, and the
+       root gate takes its enable about 230 ps earlier.
+     - medium
+     - A wider term from registers: a check request of either stage, or an
+       allocation while a triangle is held.
+     - Setup slack of each root gate's enable at the slow corner in the run
+       record.
+
+3.2 Observations
+----------------
+
+The remarks below showed no failing case. Each was acted on as stated.
+
+- At quarter load the head's work for one triangle spans four cycles, so
+  its gate stays open in nearly every cycle, and one lookup holds a slice's
+  valid bits for about seven cycles. The power of each gate's domain is
+  therefore measured by ``make power-split`` before the change is judged.
+- Deep terms were replaced by wider ones from registers: the waiting corners
+  of each bank (``lookup_need``) for the lookahead's issue, a free fetch ID
+  and an empty select register (``request_free``) for the fetch's ID
+  search, any held lock for the head's unlock, and the registered head read
+  request and lanes' first delay stage, both moved to the free-running
+  clock, for the head's issue. The window and the table open on the
+  initialization becoming ready, ahead of the drain that starts it.
+- The head gate opens for an initialization only while held blocks remain.
+- Not reviewed: the timing of the enables, a gate-level run of the change,
+  and the open share of the lanes' gate. These come from the flow and from
+  the power runs.

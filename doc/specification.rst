@@ -521,21 +521,70 @@ section 3, and the rules for the GPU top in the integration notes, section 3.
 5. Clock gating and idle
 ========================
 
-Root gates at the centre of the core tree stop the clock of the list reader,
-lookahead, directory slices, fetch unit, window, head and lanes while the
-block is idle, which the idle power target needs. Each unit group has one
-``ppf_clock_gate``, and all have the enable ``~idle``. The following stay on
-the free-running ``core_clk``:
+5.1 Root gates
+--------------
+
+Each unit group behind a root gate (the list reader, the lookahead, each
+directory slice, the fetch unit, the window, the head with the
+evicted-in-use table, and the lanes) has one ``ppf_clock_gate`` in the top
+module. Its enable is the unit's ``clock_enable`` output, which is high in
+every cycle in which a register or macro behind the gate can change at the
+next edge, and low while the unit only waits for a credit, an ID, the L2,
+ring space or pacing. Each enable is formed from the unit's registers and
+from short handshakes with its neighbours, because the gate samples it at
+its clock pin early in the tree. Where a term would run through a long
+path, a wider term formed from registers stands in for it, as listed
+below. The test enable of every gate is ``scan_mode``.
+
+=================== =====================================================================
+Gate                Terms of ``clock_enable`` (OR)
+=================== =====================================================================
+List reader         reset, tile taken, burst issued, AR handshake, list beat, tile done,
+                    entry or flush emitted, error beat or discard, entry taken
+Lookahead           reset, BIST request change, initialization ready or running,
+                    ``flush_done``, entry accepted, stage A or B advance, lookup issued,
+                    result, commit, window write, link valid, waiting corner woken
+Directory slice     reset, initialization request or running, demand, a corner of the
+                    bank in the need state, scrub wanted (not idle), any L0 to update_2
+                    stage valid, head next-use write, first-use queue head, fetch head
+                    with a free ID, lock held, fill, head read request, result pulses,
+                    BIST, sweep at its end (not idle)
+Fetch unit          reset, request selected or select register emptied, AR handshake,
+                    an ID ageing, fetch beat, fill drain, fill-buffer order change,
+                    ``through_issued``
+Window              reset, initialization ready, tail write, head read, write buffer,
+                    link read, link valid, link queue not empty, BIST
+Head and table      reset, initialization with held blocks, window read or return,
+                    queue pop, P to I move, head triangle started or holding a credit,
+                    staging check needed, allocation while a triangle is held, mode
+                    change of a corner, next-use stage moves; table insert, refill or
+                    retire
+Lanes               reset, head buffer write, delay stage 1 or 2 valid, ``tri_valid``
+=================== =====================================================================
+
+The following stay on the free-running ``core_clk``:
 
 * the tile queue,
 * the read master, with its ID flags and AR register,
 * the BIST controller,
 * the credit counter and the ``tri_credit`` register (in the head, on a second
   clock input),
+* each slice's scrub sweep counter and ``scrub_wanted`` flag, which count
+  only in cycles that are not idle, and its head read request,
+* the lanes' first delay stage,
 * the reset synchronizers, the idle logic and the root gates.
 
-Credits returned while the block is idle are therefore counted. The block is
-idle only when all of the following hold:
+A lookup that fails farther than 64 positions ahead of the head found only
+ways in use, which a slice evicts only near the head (section 1.4). Its
+corner then waits in the reorder buffer until the triangle is within 64
+positions of the head, and is looked up again from there. Without the
+wait it would be looked up again in every round, which kept the slices'
+gates open without any work at quarter load.
+
+5.2 Idle
+--------
+
+The block is idle only when all of the following hold:
 
 * the tile queue is empty,
 * the list reader holds no tile, entry or outstanding list burst,
@@ -548,15 +597,16 @@ idle only when all of the following hold:
 * the core reset is not active.
 
 Each unit exports one busy output for this, and ``idle`` is formed from
-registers in each cycle on the free-running clock. A condition left out
-stops a clock with work remaining, for example the directory initialization
-after the last tile, and the block hangs.
+registers in each cycle on the free-running clock. It drives
+``STATUS.IDLE`` and the slices' sweep. An idle block changes no register
+behind a root gate, so every root enable is low while the block is idle,
+which an assertion in the top module checks in every bench run. Credits
+returned while the block is idle are counted on the free-running clock.
 
 Each macro wrapper gates its macro's clock with the access itself (one gate
 for a single-port SRAM, one each for the read and write clocks of a register
 file). A macro is therefore enabled exactly in the cycles that read or write
 it, and never while idle. Synthesis gates register banks that have enables.
-The test enable of each clock gate is ``scan_mode``.
 
 6. Power
 ========
@@ -784,6 +834,26 @@ Cell area with scan twins        14,955.4 um²
 Area left free                   24,142.8 um²
 Utilization of the free area     61.95% at the floorplan
 ================================ ===================================
+
+8.5 Changes since freeze
+------------------------
+
+The RTL changes since the freeze are listed below with the reason for each.
+Every change keeps the frozen outline.
+
+=========== ================================================ ================================================
+Commit      Change                                           Reason
+=========== ================================================ ================================================
+``59199e3`` Root-gate enables that follow each unit's        The quarter-load power check (``check-power``)
+            register updates, the sweep and a few stage      failed at 51.8% of full-load cell power and
+            registers on the free-running clock, and the     44.6% of total power against 40% (run
+            wait of a far failed lookup (section 5.1)        ``so_r8``), because every root gate took
+                                                             ``~idle`` and stayed open under load
+                                                             (``runs/power_r3.rst``)
+=========== ================================================ ================================================
+
+The change was reviewed before it was written, with the findings in
+``doc/design_review_changes.rst``, section 3.
 
 9. Units
 ========
