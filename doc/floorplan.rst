@@ -337,12 +337,13 @@ low. The swap connects it to ``scan_mode``, like that of the wrappers'
 gates, so that their registers shift whatever their functional enable.
 
 ``scan_en`` drives a tree built at the same time. Leaf buffers (BUFx4)
-drive runs of 48 scan flops along the curve, and each upper level (BUFx8)
+drive runs of 24 scan flops along the curve, and each upper level (BUFx8)
 drives runs of 8 buffers below, up to one root. The tree is kept from the
 repairs, which would rebuild it as chains, and only the port's net is left
 to them. The new buffers take their supply pins from the grid's rules at
-once. Run ``route_r4`` gave 572 buffers in 4 levels and 5 levels from the
-port.
+once. With runs of 48 flops, each leaf net spanned up to 40 um of the
+curve, and the router left single dead ends or opens on such nets in some
+placements (run ``route_r9``); runs of 24 halve that span.
 
 Each scan input drives its chain through a BUFx4 and two HB4xp67, kept from
 the repairs. The functional constraints hold ``scan_in`` constant, so the
@@ -379,10 +380,11 @@ path into a macro.
 Both clocks enter at the middle of the west edge. The root gates are the
 RTL's own clock gates in the top module whose clock input sits on the
 ``core_clk`` port's net (one per unit group and one per bank, nine at three
-banks). Before the tree is built they are moved in two rows to the centre
-of the bounding box (96 um, 125.3 to 125.6 um), which lies in the corridor
-above bank 1, and fixed there. The tree builder then runs a trunk from the
-pin to them and builds the gated branches below, so the wrappers' macro
+banks). Before the tree is built each is moved to the centre of the sinks
+that it clocks and fixed there, because its enable comes from the same
+group's registers and is sampled early in the tree (specification, section
+5.1). The tree builder then runs a trunk from the pin to them and builds
+the gated branches below, so the wrappers' macro
 gates and the synthesized gates are sinks of the register tree like the
 flops. Each SRAM and RF clock pin hangs on its wrapper's own gate on that
 tree, not on a separate macro tree. Gates are not copied.

@@ -432,8 +432,8 @@ Clock           Frequency Period    Source                               Setup  
 Between the two                                                          50 ps   28 ps
 =============== ========= ========= ==================================== ======= =====
 
-The core tree runs from a trunk to the centre of the outline, where the root
-gates sit (section 5). The ``reg_clk`` tree is balanced to the core tree's
+The core tree runs from a trunk to the root gates, each of which sits at the
+centre of the group that it clocks (section 5). The ``reg_clk`` tree is balanced to the core tree's
 insertion delay at the registers that cross between the two clocks.
 
 3.2 Crossings between the clocks

@@ -73,7 +73,7 @@ export PDN_TCL                    = $(FLOW_DIR)/pdn.tcl
 
 export SCAN_CHAINS                = 16
 export SCAN_SYNC_FIRST_STAGE      = *first_stage*
-export SCAN_ENABLE_LEAF_FANOUT    = 48
+export SCAN_ENABLE_LEAF_FANOUT    = 24
 export SCAN_ENABLE_BRANCH_FANOUT  = 8
 
 # ----------------------------------------------------------------------------
@@ -112,7 +112,6 @@ export POST_CTS_TCL               = $(FLOW_DIR)/post_cts.tcl
 
 export GLOBAL_ROUTE_ARGS          = -congestion_iterations 50 -verbose
 export POST_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/post_global_route.tcl
-export POST_DETAIL_ROUTE_TCL      = $(FLOW_DIR)/post_detail_route.tcl
 
 # The last slew repair on the global routes aims at 90% of the library's
 # limit, because extracted wires put one scan input 1% over a limit that

@@ -1,8 +1,6 @@
 # ============================================================================
-# pre_cts.tcl  Root clock gates at the centre, clock wire values
+# pre_cts.tcl  Root clock gates by their groups, clock wire values
 # ============================================================================
-
-source [file join [file dirname [info script]] outline.tcl]
 
 # The tree is routed on M5 and above, so its wires are estimated with M5's
 # values instead of the platform's mixed figure.
@@ -30,44 +28,30 @@ if {[llength $roots] == 0} {
     utl::error FLW 950 "No root clock gate sits on the core_clk net."
 }
 
-# Centre of the bounding box, moved up by rows until it clears every macro
-# and its halo
-lassign [outline_corners] die_w die_h notch_x notch_y
-set halo $::env(MACRO_HALO)
-set row_h 0.27
-set x [expr {$die_w / 2}]
-set y [expr {floor($die_h / 2 / $row_h) * $row_h}]
-set clear 0
-while {!$clear && $y < $die_h - $row_h} {
-    set clear 1
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
+# Each root gate goes to the centre of the registers, gates and macros that
+# it clocks, so that its enable, which comes from the same group's
+# registers, travels no farther than their data does. The gate then sits
+# in a legal place nearby and stays there while the tree is built.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $roots] {
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks 0
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} {
             continue
         }
-        set box [$inst getBBox]
-        if {$x > [$box xMin] / 1000.0 - $halo && $x < [$box xMax] / 1000.0 + $halo
-            && $y + 2 * $row_h > [$box yMin] / 1000.0 - $halo && $y < [$box yMax] / 1000.0 + $halo} {
-            set clear 0
-            set y [expr {$y + $row_h}]
-            break
-        }
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set sum_x [expr {$sum_x + $sink_x}]
+        set sum_y [expr {$sum_y + $sink_y}]
+        incr sinks
     }
-}
-
-# Two rows of gates side by side, then a legal place for each
-set dbu [$block getDbUnitsPerMicron]
-set column 0
-set row 0
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $roots] {
-    set gate_x [expr {$x + ($column - 2.5) * 1.2}]
-    set gate_y [expr {$y + $row * $row_h}]
-    $inst setLocation [expr {round($gate_x * $dbu)}] [expr {round($gate_y * $dbu)}]
+    if {$sinks == 0} {
+        utl::error FLW 951 "Root gate [$inst getName] clocks nothing."
+    }
+    $inst setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
     $inst setPlacementStatus PLACED
-    incr column
-    if {$column == 5} {
-        set column 0
-        incr row
-    }
 }
 detailed_placement
 foreach inst $roots {

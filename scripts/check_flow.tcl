@@ -67,7 +67,8 @@ foreach line $rows {
 # ----------------------------------------------------------------------------
 
 set expected {illegal_macros illegal_cells unconnected_supply_pins unconnected_grid_VDD unconnected_grid_VSS
-              unrouted_nets unconstrained_endpoints setup_slack_ps setup_tns_ps hold_slack_ps hold_tns_ps}
+              unrouted_nets unconstrained_endpoints setup_slack_ps setup_tns_ps hold_slack_ps hold_tns_ps
+              root_enable_slack_ps}
 set figure {}
 foreach line [read_lines $figures_file] {
     if {![regexp {^(\w+) (-?\d+(?:\.\d+)?)(?: (.*))?$} $line -> key value detail] || $key ni $expected} {
@@ -110,6 +111,8 @@ set setup [count_of setup_slack_ps]
 set hold [count_of hold_slack_ps]
 verdict flow_setup [expr {$setup >= 0}] "worst setup slack $setup ps, TNS [count_of setup_tns_ps] ps"
 verdict flow_hold [expr {$hold >= 0}] "worst hold slack $hold ps, TNS [count_of hold_tns_ps] ps"
+lassign [dict get $figure root_enable_slack_ps] root_slack root_detail
+verdict flow_root_enable [expr {$root_slack >= 0}] "worst root gate enable slack $root_slack ps, $root_detail"
 
 # ----------------------------------------------------------------------------
 # Constraints as read

@@ -204,4 +204,37 @@ figure setup_slack_ps [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
 figure setup_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 figure hold_slack_ps [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
 figure hold_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+
+# ----------------------------------------------------------------------------
+# Root gate enables
+# ----------------------------------------------------------------------------
+
+# Each root gate samples its unit's enable at a clock pin early in the
+# tree, so its setup slack at the slow corner is listed on its own
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]
+        && [regexp {^(gen_\w+\\?\[\d+\\?\]\.)?u_\w+_gate\.u_icg$|^gen_bank\\?\[\d+\\?\]\.u_gate\.u_icg$} [$inst getName]]} {
+        lappend gates [$inst getName]
+    }
+}
+set worst_gate ""
+set worst_gate_slack 1e9
+foreach name [lsort $gates] {
+    set path [lindex [find_timing_paths -to [get_pins $name/ENA] -path_delay max -corner slow] 0]
+    if {$path eq ""} {
+        utl::error FLW 960 "No setup path reaches the enable of root gate $name."
+    }
+    set slack [expr {[$path slack] * 1e12}]
+    puts [format "root gate  %-30s enable slack %7.1f ps at the slow corner" $name $slack]
+    if {$slack < $worst_gate_slack} {
+        set worst_gate_slack $slack
+        set worst_gate $name
+    }
+}
+if {[llength $gates] == 0} {
+    utl::error FLW 961 "No root clock gate found."
+}
+figure root_enable_slack_ps [format %.1f $worst_gate_slack] "[llength $gates] gates, worst $worst_gate"
+report_checks -path_delay max -corner slow -digits 1 -fields {slew cap}
 close $report
