@@ -61,7 +61,7 @@ set_keep_registers
 # above the default limit of 4,096 bits.
 set_memory_limit 65536
 
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4 -max_bits 256
 
 # The units run keeps each unit's hierarchy, only to count its cells.
 if {$hierarchy eq "units"} {
