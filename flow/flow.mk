@@ -127,13 +127,15 @@ $(GRT_DEF): $(PNR_DIR)/route.sha256 $(CTS_DEF)
 	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ $(PNR_EXE) -no_init -exit flow/write_def.tcl
 
 # Hold repair on the extracted wires of a first detailed route, with 5 ps
-# in hand and the slew margin of the global-route hook (10%). It writes
+# in hand and a slew margin of 20%, twice the global-route hook's, because
+# the second route's wires differ from the first's and a scan input ended
+# 0.8% over the slew limit with 10% (run so_r9). It writes
 # the stage's input of the second detailed route, which the routing stage
 # reads under its one name.
 HOLD_REPAIR = REPAIR_SLOW_LIBS="$(PNR_LIBS)" REPAIR_FAST_LIBS="$(PNR_FAST_LIBS)" \
               REPAIR_ROUTED_DB=$(PNR_RESULTS)/5_2_route_first.odb REPAIR_GRT_DB=$(PNR_RESULTS)/5_1_grt.odb \
               REPAIR_SDC=$(PNR_SDC) REPAIR_DONT_USE="$(PNR_DONT_USE)" \
-              REPAIR_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules REPAIR_HOLD_MARGIN=5 REPAIR_SLEW_MARGIN=10 \
+              REPAIR_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules REPAIR_HOLD_MARGIN=5 REPAIR_SLEW_MARGIN=20 \
               REPAIR_FASTROUTE_TCL=flow/fastroute.tcl REPAIR_GLOBAL_ROUTE_ARGS="-congestion_iterations 50" \
               $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/hold_repair.tcl
 
