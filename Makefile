@@ -216,10 +216,14 @@ runs/$(DESIGN)_ir.png: $(VIEWS_DIR)/$(DESIGN)_ir.png
 # Each corner's model, in a top that holds one instance of the block, is
 # timed under the block's functional constraints and compared port by port
 # with flat timing of the routed netlist and SPEF. Every corner and side
-# runs in a session of its own.
+# runs in a session of its own. A model may read at most 25 ps more slack
+# than flat timing, which the top would spend, and at most 50 ps less: it
+# keeps the clock reconvergence pessimism that flat timing removes and one
+# insertion delay for every register (integration notes, section 7.3).
 VIEWS_CHECK_DIR       = $(BUILD)/views_check
 VIEWS_CHECK_CORNERS   = slow fast typical
 VIEWS_CHECK_TOLERANCE = 25
+VIEWS_CHECK_PESSIMISM = 50
 VIEWS_CHECK_RUN       = $(PNR_EXE) -no_init -exit scripts/views_check.tcl
 VIEWS_CHECK_SLACKS    = $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).tsv \
                           $(VIEWS_CHECK_DIR)/model_$(corner).tsv)
@@ -227,7 +231,8 @@ VIEWS_CHECK_SLACKS    = $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DI
 .PHONY: views-check
 views-check: $(VIEWS_CHECK_SLACKS) scripts/views_check.py
 	set -o pipefail; python3 scripts/views_check.py compare --dir $(VIEWS_CHECK_DIR) \
-	    --corners $(VIEWS_CHECK_CORNERS) --tolerance $(VIEWS_CHECK_TOLERANCE) | tee $(VIEWS_CHECK_DIR)/report.txt
+	    --corners $(VIEWS_CHECK_CORNERS) --tolerance $(VIEWS_CHECK_TOLERANCE) --pessimism $(VIEWS_CHECK_PESSIMISM) \
+	    | tee $(VIEWS_CHECK_DIR)/report.txt
 
 $(VIEWS_CHECK_DIR)/top.v: $(VIEWS_DIR)/$(DESIGN).v scripts/views_check.py
 	@mkdir -p $(dir $@)

@@ -306,10 +306,16 @@ Fast        169.4 / 199.2               187.1 / 193.5
 Typical     214.7 / 242.9               235.4 / 243.8
 =========== =========================== ===========================
 
-The ports are grouped by interface. The check fails when the slack of any
-port differs by more than 25 ps between the model and flat timing, when a
-port is timed on one side only, or when a group has no timed path at a
-corner. Run ``views_r1`` (commit ``3bc57d5``, on the views of run
+The ports are grouped by interface. The check fails when a port's slack
+in the model is more than 25 ps above its flat slack, which the top would
+spend, or more than 50 ps below it, when a port is timed on one side only,
+or when a group has no timed path at a corner. A model reads less slack
+than flat timing where it keeps the clock reconvergence pessimism that flat
+timing removes, and where a register's clock arrives earlier or later than
+the model's one insertion delay. With the root gates placed by their groups
+(run ``so_r9``) those two effects reached 38.5 ps at the triangle port's
+outputs (hold at the fast corner), against 19.9 ps before, so the lower
+bound is wider than the upper one. Run ``views_r1`` (commit ``3bc57d5``, on the views of run
 ``so_r8``) passed. Its largest differences are listed below, in ps, as the
 model's slack minus the flat slack.
 

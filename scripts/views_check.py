@@ -110,7 +110,7 @@ def read_slacks(path):
     return insertion, rows
 
 
-def compare(folder, corners, tolerance):
+def compare(folder, corners, tolerance, pessimism):
     failures = []
     table = {}
     notes = []
@@ -133,7 +133,7 @@ def compare(folder, corners, tolerance):
             for check, column in CHECKS:
                 flat_slack = flat[port][1][column]
                 model_slack = model[port][1][column]
-                entry = table.setdefault((group, corner, check), {"paths": 0, "worst": None, "flat": None})
+                entry = table.setdefault((group, corner, check), {"paths": 0, "worst": None, "flat": None, "failed": []})
                 if flat_slack is None and model_slack is None:
                     continue
                 if flat_slack is None or model_slack is None:
@@ -142,6 +142,8 @@ def compare(folder, corners, tolerance):
                     continue
                 entry["paths"] += 1
                 difference = model_slack - flat_slack
+                if difference > tolerance or difference < -pessimism:
+                    entry["failed"].append(difference)
                 if entry["worst"] is None or abs(difference) > abs(entry["worst"][0]):
                     entry["worst"] = (difference, port, flat_slack, model_slack)
                 if entry["flat"] is None or flat_slack < entry["flat"]:
@@ -149,7 +151,8 @@ def compare(folder, corners, tolerance):
 
     # Largest difference by interface
     print()
-    print(f"Largest difference, model minus block, in ps (tolerance {tolerance:g} ps)")
+    print(f"Largest difference, model minus block, in ps (at most {tolerance:g} ps more slack, "
+          f"{pessimism:g} ps less)")
     header = f"{'interface':28}" + "".join(f"{corner + ' ' + check:>15}" for corner in corners for check, _ in CHECKS)
     print(header)
     for key, title, _ in GROUPS:
@@ -163,8 +166,9 @@ def compare(folder, corners, tolerance):
                     continue
                 difference, port, flat_slack, model_slack = entry["worst"]
                 cells.append(f"{difference:>15.1f}")
-                if abs(difference) > tolerance:
-                    failures.append(f"{corner} {check}: {port} differs by {difference:+.1f} ps "
+                if entry["failed"]:
+                    failures.append(f"{corner} {check}: {len(entry['failed'])} {title.lower()} ports outside "
+                                    f"the tolerance, the largest {port} by {difference:+.1f} ps "
                                     f"(block {flat_slack:.1f}, model {model_slack:.1f})")
         print(f"{title:28}" + "".join(cells))
 
@@ -197,7 +201,7 @@ def compare(folder, corners, tolerance):
     for failure in failures:
         print(f"FAIL {failure}")
     verdict = "FAIL" if failures else "PASS"
-    print(f"VIEWS CHECK {verdict} ({len(failures)} failures, tolerance {tolerance:g} ps)")
+    print(f"VIEWS CHECK {verdict} ({len(failures)} failures, tolerance +{tolerance:g} and -{pessimism:g} ps)")
     return not failures
 
 
@@ -211,13 +215,14 @@ def main():
     judge = commands.add_parser("compare")
     judge.add_argument("--dir", required=True)
     judge.add_argument("--corners", nargs="+", required=True)
-    judge.add_argument("--tolerance", type=float, required=True)
+    judge.add_argument("--tolerance", type=float, required=True, help="most slack the model may add")
+    judge.add_argument("--pessimism", type=float, required=True, help="most slack the model may take away")
     arguments = parser.parse_args()
 
     if arguments.command == "top":
         write_top(arguments.netlist, arguments.module, arguments.out)
         return 0
-    return 0 if compare(arguments.dir, arguments.corners, arguments.tolerance) else 1
+    return 0 if compare(arguments.dir, arguments.corners, arguments.tolerance, arguments.pessimism) else 1
 
 
 if __name__ == "__main__":
