@@ -36,3 +36,4 @@ ci_49fd273,49fd273,routing,45.9,0,9.8,0,0,,,CI dry run at 12 threads from a clea
 views_r1,3bc57d5,views,,,,,,,,timing models of so_r8 in a one-instance top against flat timing of the netlist and SPEF: largest difference 19.9 ps (typical; AXI4-Lite outputs) against a tolerance of 25 ps; slow setup at most 16.1 and fast hold at most 8.5; fails on a slow model without parasitics (130.0 ps) and on the fast model read as slow (254.2 ps); outline DEF read back with 6 points and 1375 pins
 route_r9,a4de36a,routing,9.7,0,8.8,0,0,,,router markers after the root-gate change: reroute hook removed (it turned markers into opens at port pins); scan-enable leaf runs 48 to 24; root gates by group; 0 markers in both routing stages at 12 threads; worst root gate enable slack +39.6 ps
 power_r4,a4de36a,power,,,,,,,,root-gate enables that follow register updates and the wait of far failed lookups: quarter-load cell power 12.89 of 34.64 mW (37.2%) on a trial route of a4de36a at 12 threads; 39.0% with the enables alone and 16-register synthesized gates; so_r8 51.8%
+so_r9,a4de36a,signoff,19.2,0,8.7,0,0,17529,,whole run with --record at 12 threads and the lock beside it: SIGNOFF FAIL on one scan input slew (0.3227 ns against 0.32); lock and die-area goal pass; own checks pass with quarter 37.2% cells and 33.7% total; views check failed on 38.5 ps of model pessimism
