@@ -670,13 +670,19 @@ module amrum_ppf_tb;
       wait_drained(5000, "idle tile");
       if (u_raster.held != 0) fail($sformatf("idle: %0d credits left after the tile", u_raster.held));
       wait_status(STATUS_IDLE, 1'b1, 2000, "idle after the tile");
-      if (round == 0) $display("FIGURE idle_start_ns %0d", now_ns());
+      if (round == 0) begin
+        $display("FIGURE idle_start_ns %0d", now_ns());
+        macro_idle_window = 1'b1;
+      end
       raster_stall = 1'b0;
       cycles(round == 0 ? 2000 : 300);
       read_status(status);
       if (status[STATUS_IDLE] !== 1'b1) fail($sformatf("idle: STATUS %h after credits were returned", status));
       if (u_raster.held != 8) fail($sformatf("idle: %0d credits counted while idle, 8 returned", u_raster.held));
-      if (round == 0) $display("FIGURE idle_end_ns %0d", now_ns());
+      if (round == 0) begin
+        macro_idle_window = 1'b0;
+        $display("FIGURE idle_end_ns %0d", now_ns());
+      end
       raster_stall = 1'b1;
     end
     raster_stall = 1'b0;
@@ -1284,6 +1290,11 @@ module amrum_ppf_tb;
   localparam longint unsigned BIST_READY_LOW_MIN = 4166;
   localparam longint unsigned BIST_READY_LOW_MAX = 4174;
 
+  // Macro clocks of a BIST from an idle block are judged up to 100 cycles
+  // before it can end, so that the directory initialization that follows,
+  // which writes every bank at once, stays outside the window.
+  localparam longint unsigned BIST_CLOCKS_JUDGED = 4000;
+
   longint unsigned ready_low_from = 0;
   longint unsigned ready_low_last = 0;
   logic            ready_seen     = 1'b0;
@@ -1301,6 +1312,7 @@ module amrum_ppf_tb;
     longint unsigned start;
     longint unsigned low_cycles;
     write_register(REG_BIST_CTRL, 32'h1);
+    if (check_length) macro_bist_window(cycle, BIST_CLOCKS_JUDGED);
     cycles(4);
     bist_hold = 1'b1;
     done_fell = 1'b0;
@@ -1712,6 +1724,7 @@ module amrum_ppf_tb;
 
     // Common end checks
     wait_drained(20000, "end of run");
+    if (macro_edges == 0) fail($sformatf("no macro clock edge reported by the %0d macro models", macro_names.size()));
     if (test_name != "csr") begin
       wait_reads_done(4000);
       cycles(20);

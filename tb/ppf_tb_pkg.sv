@@ -289,6 +289,82 @@ package ppf_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Macro clock edges
+  // ==========================================================================
+
+  // Every macro model reports each rising edge of its clock pins here. An
+  // edge must come with its port's request, none may come while the bench
+  // holds an idle window, and during BIST from an idle block only the four
+  // macros of the group under test may be clocked, each within 1,024 cycles.
+  localparam int unsigned MACROS_MAX        = 64;
+  localparam int unsigned BIST_GROUP_MACROS = 4;
+  localparam int unsigned BIST_GROUP_CYCLES = 1024;
+
+  string           macro_names [$];
+  bit              macro_idle_window = 1'b0;
+  longint unsigned macro_bist_from   = 0;
+  longint unsigned macro_bist_until  = 0;
+  longint unsigned macro_bist_first [MACROS_MAX];
+  bit              macro_bist_seen  [MACROS_MAX];
+  bit              macro_bist_late  [MACROS_MAX];
+  longint unsigned macro_cycle       = 0;
+  bit [MACROS_MAX-1:0] macro_clocked_now = '0;
+  bit              macro_group_failed = 1'b0;
+  longint unsigned macro_edges       = 0;
+
+  function automatic int unsigned macro_register(input string name);
+    macro_names.push_back(name);
+    return macro_names.size() - 1;
+  endfunction
+
+  function automatic void macro_bist_window(input longint unsigned first, input longint unsigned length);
+    macro_bist_from    = first;
+    macro_bist_until   = first + length;
+    macro_group_failed = 1'b0;
+    for (int macro = 0; macro < MACROS_MAX; macro++) begin
+      macro_bist_seen[macro] = 1'b0;
+      macro_bist_late[macro] = 1'b0;
+    end
+  endfunction
+
+  function automatic void macro_clocked(input int unsigned macro, input string pin, input logic request);
+    if (!bench_live) return;
+    macro_edges++;
+    if (request !== 1'b1) begin
+      fail($sformatf("%s %s rose without a request (%b)", macro_names[macro], pin, request));
+    end
+    if (macro_idle_window) begin
+      fail($sformatf("%s %s rose while the block is idle", macro_names[macro], pin));
+    end
+    if (cycle < macro_bist_from || cycle >= macro_bist_until) return;
+
+    // Macros of one BIST group only
+    if (cycle != macro_cycle) begin
+      macro_cycle       = cycle;
+      macro_clocked_now = '0;
+    end
+    macro_clocked_now[macro] = 1'b1;
+    if ($countones(macro_clocked_now) > BIST_GROUP_MACROS && !macro_group_failed) begin
+      string clocked;
+      clocked = "";
+      for (int other = 0; other < macro_names.size(); other++) begin
+        if (macro_clocked_now[other]) clocked = {clocked, " ", macro_names[other]};
+      end
+      macro_group_failed = 1'b1;
+      fail($sformatf("%0d macros clocked in one BIST cycle, a group has %0d:%s", $countones(macro_clocked_now),
+                     BIST_GROUP_MACROS, clocked));
+    end
+    if (!macro_bist_seen[macro]) begin
+      macro_bist_seen[macro]  = 1'b1;
+      macro_bist_first[macro] = cycle;
+    end else if (cycle - macro_bist_first[macro] >= BIST_GROUP_CYCLES && !macro_bist_late[macro]) begin
+      macro_bist_late[macro] = 1'b1;
+      fail($sformatf("%s %s clocked in BIST cycles %0d and %0d, beyond one group's %0d cycles",
+                     macro_names[macro], pin, macro_bist_first[macro], cycle, BIST_GROUP_CYCLES));
+    end
+  endfunction
+
+  // ==========================================================================
   // Acceptance of a tile
   // ==========================================================================
 

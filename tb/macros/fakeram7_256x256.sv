@@ -57,4 +57,14 @@ module fakeram7_256x256 (
     end
   end
 
+  // ==========================================================================
+  // Clock edges against requests
+  // ==========================================================================
+
+  int unsigned monitor_id;
+
+  initial monitor_id = ppf_tb_pkg::macro_register($sformatf("%m"));
+
+  always @(posedge clk) ppf_tb_pkg::macro_clocked(monitor_id, "clk", ce_in);
+
 endmodule

@@ -73,4 +73,15 @@ module fakeregfile_64x64 (
     end
   end
 
+  // ==========================================================================
+  // Clock edges against requests
+  // ==========================================================================
+
+  int unsigned monitor_id;
+
+  initial monitor_id = ppf_tb_pkg::macro_register($sformatf("%m"));
+
+  always @(posedge rclk) ppf_tb_pkg::macro_clocked(monitor_id, "rclk", ren_in);
+  always @(posedge wclk) ppf_tb_pkg::macro_clocked(monitor_id, "wclk", wen_in);
+
 endmodule
