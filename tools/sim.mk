@@ -7,9 +7,13 @@ POPPY     ?= poppy
 
 TB_DIR      := $(BUILD)/tb
 TB_TOP      := amrum_ppf_tb
-TB_FILES    := tb/ppf_tb_pkg.sv tb/ppf_tb_resets.sv tb/ppf_tb_tiles.sv tb/ppf_tb_l2.sv \
+TB_FILES    := tb/ppf_tb_resets.sv tb/ppf_tb_tiles.sv tb/ppf_tb_l2.sv \
                tb/ppf_tb_raster.sv tb/ppf_tb_scoreboard.sv tb/ppf_tb_csr.sv tb/amrum_ppf_tb.sv
-TB_MODELS   := tb/macros/fakeram7_256x256.sv tb/macros/fakeram_256x128.sv \
+
+# The macro models report their clock edges to the bench's package, so the
+# package is read ahead of them in every run that uses them.
+TB_MODELS   := tb/ppf_tb_pkg.sv \
+               tb/macros/fakeram7_256x256.sv tb/macros/fakeram_256x128.sv \
                tb/macros/fakeregfile_64x64.sv tb/macros/fakeregfile_128x64.sv \
                tb/cells/ICGx2_ASAP7_75t_L.v
 TB_DATA     := $(wildcard tests/cases/*.mem)
