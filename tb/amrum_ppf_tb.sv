@@ -853,6 +853,93 @@ module amrum_ppf_tb;
     step_tile("rereference", 2, 6, 1);
   endtask
 
+  // Link queue nearly full. The first tile stages 36 triangles in three
+  // banks. Set 20 of bank 1 holds A to D as corner 1 at slots 4, 8, 12 and
+  // 16, used again at 22 (A), 26 (B), 30 and 34 (C). Set 21 of bank 0 holds
+  // A' to D' as corner 0 at slots 5, 9, 1 and 12, used again at 23 (A'),
+  // 27 (B'), 31 and 33 (C') and 35 (D'). The second tile starts with three
+  // triangles whose nine links go to nine words of the even link file, all
+  // placed in three cycles while no credit is held. The queue then takes its
+  // last entry for the word of slots 16 and 17, after D's link has been
+  // written, and a fresh entry for the word of slots 12 and 13 from corner 1,
+  // after the link of D'. F and F', looked up with 20 triangles sent, must
+  // evict D and D', the farthest, at one read-through each. A stale field
+  // written into either word leaves D or D' ranked as used at the head, and
+  // C or C', with two references left, goes instead.
+  localparam int unsigned LINK_CASE_TRIANGLES = 36;
+  localparam int unsigned LINK_CASE_FETCHES   = 99;
+
+  function automatic logic [19:0] link_case_block(input int unsigned bank, input int unsigned slot);
+    return index_fixed(bank, 8 + slot / 4, slot % 4);
+  endfunction
+
+  task automatic case_link_queue();
+    logic [19:0]     block [5];
+    logic [19:0]     block_x [5];
+    logic [19:0]     corner [3];
+    longint unsigned fetches_before;
+    longint unsigned start;
+    logic [31:0]     demand_before;
+    logic [31:0]     demand_after;
+
+    for (int which = 0; which < 5; which++) begin
+      block[which]   = index_fixed(1, 20, which);
+      block_x[which] = index_fixed(0, 21, which);
+    end
+    pad_to_group();
+    set_lookahead(64);
+    fetches_before = fetches_since;
+    read_register(REG_DEMAND_COUNT, demand_before);
+
+    // Staged triangles, linked only through the case blocks
+    for (int slot = 0; slot < LINK_CASE_TRIANGLES; slot++) begin
+      for (int c = 0; c < 3; c++) corner[c] = link_case_block(c, slot);
+      case (slot)
+        5, 23:   corner[0] = block_x[0];
+        9, 27:   corner[0] = block_x[1];
+        1, 31,
+        33:      corner[0] = block_x[2];
+        12, 35:  corner[0] = block_x[3];
+        default: ;
+      endcase
+      case (slot)
+        4, 22:   corner[1] = block[0];
+        8, 26:   corner[1] = block[1];
+        12, 30,
+        34:      corner[1] = block[2];
+        16:      corner[1] = block[3];
+        default: ;
+      endcase
+      push_triangle(corner[0], corner[1], corner[2]);
+    end
+    add_tile(0, 7);
+    start = cycle;
+    while (fetches_since - fetches_before < LINK_CASE_FETCHES && cycle - start < 5000) @(negedge core_clk);
+    wait_reads_done(2000);
+    cycles(STEP_CYCLES);
+
+    // Links to words 2, 8, 10, 12, 16, 14, 4, 6 and 8 again of the even
+    // file, then F' and F at slot 83
+    push_triangle(link_case_block(0, 4), block[3], link_case_block(2, 20));
+    push_triangle(link_case_block(0, 24), link_case_block(1, 32), link_case_block(2, 28));
+    push_triangle(link_case_block(0, 8), link_case_block(1, 13), link_case_block(2, 16));
+    push_neutral(44);
+    push_triangle(block_x[4], block[4], neutral[2]);
+    add_tile(1, 7);
+    cycles(STEP_CYCLES);
+    step_credits(24, STEP_CYCLES);
+    raster_hold = 1'b0;
+    wait_drained(2000, "link_queue");
+    raster_hold = 1'b1;
+
+    read_register(REG_DEMAND_COUNT, demand_after);
+    $display("FIGURE evict_link_queue_fetches %0d", fetches_since - fetches_before);
+    if (fetches_since - fetches_before != 64'(LINK_CASE_FETCHES + 4) || demand_after - demand_before != 2) begin
+      fail($sformatf("evict link_queue: %0d fetches and DEMAND_COUNT up by %0d, expected %0d and 2",
+                     fetches_since - fetches_before, demand_after - demand_before, LINK_CASE_FETCHES + 4));
+    end
+  endtask
+
   task automatic run_evict();
     logic [31:0] demand;
     logic [31:0] fetched;
@@ -887,6 +974,7 @@ module amrum_ppf_tb;
       pad_to_group();
       case_next_use($sformatf("next_use_%0d", group), bank[group], set[group], position[group], group, 6);
     end
+    case_link_queue();
     raster_hold    = 1'b0;
     l2_latency_max = 200;
     set_lookahead(512);
