@@ -158,6 +158,8 @@ module ppf_unit_tb_slice_alias;
   int          evictions;
   int          first_uses;
   int          set_scrubs;
+  logic        init_was = 1'b0;
+  int          inits_checked = 0;
 
   always @(posedge clk) begin
     if (!reset) begin
@@ -181,6 +183,13 @@ module ppf_unit_tb_slice_alias;
       if (u_slice.is_scrub && (u_slice.c_set == SET)) begin
         set_scrubs++;
       end
+
+      // An initialization starts a new sweep, so it leaves no set covered
+      if (init_was && !u_slice.init_active) begin
+        inits_checked++;
+        check(u_slice.covered == '0, $sformatf("covered flags %h left by an initialization", u_slice.covered));
+      end
+      init_was = u_slice.init_active;
     end
   end
 
@@ -305,6 +314,7 @@ module ppf_unit_tb_slice_alias;
     scenario(7668, 500);
     scenario(7400, 20, 1'b1);
     check(cases == 9, "not every case ran");
+    check(inits_checked == 9, $sformatf("covered flags checked after %0d initializations, not 9", inits_checked));
     $display("%0d passed, %0d failed", errors == 0, errors != 0);
     if (errors != 0) $error("slice alias bench failed");
     $finish;

@@ -21,13 +21,15 @@ missed=""
 # Build and run steps
 # ============================================================================
 
-# compile NAME TOP FILES.. ; extra Verilator options in $DEFINES
+# compile NAME TOP FILES.. ; extra Verilator options in $DEFINES. The macro
+# models report their clock edges to the top-level bench's package, so it is
+# read first.
 compile() {
   local name=$1 top=$2
   shift 2
   rm -rf "$BUILD/$name"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-      --top-module "$top" ${DEFINES:-} -Mdir "$BUILD/$name" -j "$THREADS" "$@" \
+      --top-module "$top" ${DEFINES:-} -Mdir "$BUILD/$name" -j "$THREADS" "$ROOT/tb/ppf_tb_pkg.sv" "$@" \
       > "$BUILD/$name.build.log" 2>&1; then
     echo "FAIL $name: build, see $BUILD/$name.build.log"
     failed=$((failed + 1))
