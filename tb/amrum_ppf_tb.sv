@@ -928,15 +928,108 @@ module amrum_ppf_tb;
     add_tile(1, 7);
     cycles(STEP_CYCLES);
     step_credits(24, STEP_CYCLES);
-    raster_hold = 1'b0;
-    wait_drained(2000, "link_queue");
-    raster_hold = 1'b1;
+    step_credits(LINK_CASE_TRIANGLES + 48 - 24, 20);
+    wait_drained(1000, "link_queue");
 
     read_register(REG_DEMAND_COUNT, demand_after);
     $display("FIGURE evict_link_queue_fetches %0d", fetches_since - fetches_before);
     if (fetches_since - fetches_before != 64'(LINK_CASE_FETCHES + 4) || demand_after - demand_before != 2) begin
       fail($sformatf("evict link_queue: %0d fetches and DEMAND_COUNT up by %0d, expected %0d and 2",
                      fetches_since - fetches_before, demand_after - demand_before, LINK_CASE_FETCHES + 4));
+    end
+  endtask
+
+  // Has-next flags of a slot's previous use. A first pass puts a block Y
+  // at slot 8 of every group of 64 slots, linked 12 slots ahead. A second
+  // pass, 512 slots later, puts A, B, C and X of one set at slots 5 to 8 of
+  // the same group. A, C and B are linked to 13, 15 and 17, C used once more
+  // at 16, and X is used again at 23 and 24, linked only once the head holds
+  // X, which drops the link. F, looked up with the head at 11, must evict B
+  // at one read-through, since X has no trusted next use. A flag that the
+  // head did not clear in the first pass gives X the next use 20, and X,
+  // with two references left, goes instead.
+  //
+  // Where the case blocks are corner 1, a block W sits beside C at slot 7
+  // and returns as corner 1 at slot 20, with a new block as corner 0. Its
+  // link takes the first free queue entry alone, right after the entry that
+  // held slot 18, and writes the word of slots 6 and 7 after B's link. A mask
+  // kept from slot 18 there leaves B with a stale link, and C goes instead.
+  localparam int unsigned FLAG_CASE_SLOT = 8;
+
+  task automatic case_stale_flags();
+    logic [19:0]     block [5];
+    logic [19:0]     partner;
+    int unsigned     offset;
+    int unsigned     bank;
+    int unsigned     count;
+    longint unsigned fetches_before;
+    logic [31:0]     demand_before;
+    logic [31:0]     demand_after;
+
+    set_lookahead(16);
+    pad_to_group();
+    fetches_before = fetches_since;
+    read_register(REG_DEMAND_COUNT, demand_before);
+
+    // First pass, credits at once
+    for (int group = 0; group < 8; group++) begin
+      bank = group % 3;
+      push_neutral(FLAG_CASE_SLOT);
+      push_case(bank, bank, index_fixed(bank, 50 + group, 0));
+      push_neutral(11);
+      push_case(bank, bank, index_fixed(bank, 50 + group, 0));
+      push_neutral(64 - FLAG_CASE_SLOT - 13);
+    end
+    count = entries.size();
+    add_tile(2, 7);
+    step_credits(count, 2);
+    wait_drained(1000, "stale_flags first pass");
+
+    // Second pass, one credit at a time
+    for (int group = 0; group < 8; group++) begin
+      bank = group % 3;
+      for (int which = 0; which < 5; which++) block[which] = index_fixed(bank, 40 + group, which);
+      partner = index_fixed(2, 60 + group, 1);
+      for (int slot = 0; slot < 64; slot++) begin
+        case (int'(slot) - int'(FLAG_CASE_SLOT))
+          -3, 5:   push_case(bank, bank, block[0]);
+          -2, 9:   push_case(bank, bank, block[1]);
+          -1: begin
+            if (bank == 1) begin
+              push_triangle(partner, block[2], neutral[0]);
+            end else begin
+              push_case(bank, bank, block[2]);
+            end
+          end
+          7, 8:    push_case(bank, bank, block[2]);
+          0, 15,
+          16:      push_case(bank, bank, block[3]);
+          12: begin
+            if (bank == 1) begin
+              push_triangle(index_fixed(0, 60 + group, 0), partner, neutral[1]);
+            end else begin
+              push_neutral(1);
+            end
+          end
+          18:      push_case(bank, bank, block[4]);
+          default: push_neutral(1);
+        endcase
+      end
+    end
+    count = entries.size();
+    add_tile(3, 7);
+    cycles(STEP_CYCLES);
+    for (int sent = 0; sent < count; sent++) begin
+      offset = sent % 64;
+      step_credits(1, (offset >= FLAG_CASE_SLOT - 4 && offset <= FLAG_CASE_SLOT + 20) ? STEP_CYCLES : 20);
+    end
+    wait_drained(1000, "stale_flags");
+
+    read_register(REG_DEMAND_COUNT, demand_after);
+    $display("FIGURE evict_stale_flags_fetches %0d", fetches_since - fetches_before);
+    if (fetches_since - fetches_before != 62 || demand_after - demand_before != 8) begin
+      fail($sformatf("evict stale_flags: %0d fetches and DEMAND_COUNT up by %0d, expected 62 and 8",
+                     fetches_since - fetches_before, demand_after - demand_before));
     end
   endtask
 
@@ -954,7 +1047,7 @@ module amrum_ppf_tb;
     raster_depth    = 16;
     l2_latency_min  = 20;
     l2_latency_max  = 60;
-    watchdog_cycles = 250000;
+    watchdog_cycles = 350000;
     start_run(40'h00_3000_0000, 16);
     neutral[0] = index_fixed(0, 4, 0);
     neutral[1] = index_fixed(1, 4, 0);
@@ -975,6 +1068,7 @@ module amrum_ppf_tb;
       case_next_use($sformatf("next_use_%0d", group), bank[group], set[group], position[group], group, 6);
     end
     case_link_queue();
+    case_stale_flags();
     raster_hold    = 1'b0;
     l2_latency_max = 200;
     set_lookahead(512);
