@@ -989,7 +989,7 @@ module amrum_ppf_tb;
     for (int group = 0; group < 8; group++) begin
       bank = group % 3;
       for (int which = 0; which < 5; which++) block[which] = index_fixed(bank, 40 + group, which);
-      partner = index_fixed(2, 60 + group, 1);
+      partner = index_fixed(2, 24 + group, 1);
       for (int slot = 0; slot < 64; slot++) begin
         case (int'(slot) - int'(FLAG_CASE_SLOT))
           -3, 5:   push_case(bank, bank, block[0]);
@@ -1006,7 +1006,7 @@ module amrum_ppf_tb;
           16:      push_case(bank, bank, block[3]);
           12: begin
             if (bank == 1) begin
-              push_triangle(index_fixed(0, 60 + group, 0), partner, neutral[1]);
+              push_triangle(index_fixed(0, 24 + group, 0), partner, neutral[1]);
             end else begin
               push_neutral(1);
             end
@@ -1067,8 +1067,6 @@ module amrum_ppf_tb;
       pad_to_group();
       case_next_use($sformatf("next_use_%0d", group), bank[group], set[group], position[group], group, 6);
     end
-    case_link_queue();
-    case_stale_flags();
     raster_hold    = 1'b0;
     l2_latency_max = 200;
     set_lookahead(512);
@@ -1200,6 +1198,20 @@ module amrum_ppf_tb;
     $display("FIGURE evict_demand_reads %0d", demand);
     $display("FIGURE evict_fetches %0d", fetches_since);
     if (demand == 0) fail("evict: no block was read through to the head, so eviction in use was not reached");
+
+    // The link cases come last, so that the sections above keep their random
+    // draws and directory. A core reset takes back the credits that the
+    // design holds, and a group of neutral triangles stages G0, G1 and N.
+    l2_latency_max = 60;
+    raster_hold    = 1'b1;
+    wait_reads_done(2000);
+    core_reset(10);
+    push_neutral(64);
+    add_tile(7, 6);
+    step_credits(64, 20);
+    wait_drained(1000, "staging after the core reset");
+    case_link_queue();
+    case_stale_flags();
   endtask
 
   // ==========================================================================
