@@ -670,13 +670,19 @@ module amrum_ppf_tb;
       wait_drained(5000, "idle tile");
       if (u_raster.held != 0) fail($sformatf("idle: %0d credits left after the tile", u_raster.held));
       wait_status(STATUS_IDLE, 1'b1, 2000, "idle after the tile");
-      if (round == 0) $display("FIGURE idle_start_ns %0d", now_ns());
+      if (round == 0) begin
+        $display("FIGURE idle_start_ns %0d", now_ns());
+        macro_idle_window = 1'b1;
+      end
       raster_stall = 1'b0;
       cycles(round == 0 ? 2000 : 300);
       read_status(status);
       if (status[STATUS_IDLE] !== 1'b1) fail($sformatf("idle: STATUS %h after credits were returned", status));
       if (u_raster.held != 8) fail($sformatf("idle: %0d credits counted while idle, 8 returned", u_raster.held));
-      if (round == 0) $display("FIGURE idle_end_ns %0d", now_ns());
+      if (round == 0) begin
+        macro_idle_window = 1'b0;
+        $display("FIGURE idle_end_ns %0d", now_ns());
+      end
       raster_stall = 1'b1;
     end
     raster_stall = 1'b0;
@@ -847,6 +853,186 @@ module amrum_ppf_tb;
     step_tile("rereference", 2, 6, 1);
   endtask
 
+  // Link queue nearly full. The first tile stages 36 triangles in three
+  // banks. Set 20 of bank 1 holds A to D as corner 1 at slots 4, 8, 12 and
+  // 16, used again at 22 (A), 26 (B), 30 and 34 (C). Set 21 of bank 0 holds
+  // A' to D' as corner 0 at slots 5, 9, 1 and 12, used again at 23 (A'),
+  // 27 (B'), 31 and 33 (C') and 35 (D'). The second tile starts with three
+  // triangles whose nine links go to nine words of the even link file, all
+  // placed in three cycles while no credit is held. The queue then takes its
+  // last entry for the word of slots 16 and 17, after D's link has been
+  // written, and a fresh entry for the word of slots 12 and 13 from corner 1,
+  // after the link of D'. F and F', looked up with 20 triangles sent, must
+  // evict D and D', the farthest, at one read-through each. A stale field
+  // written into either word leaves D or D' ranked as used at the head, and
+  // C or C', with two references left, goes instead.
+  localparam int unsigned LINK_CASE_TRIANGLES = 36;
+  localparam int unsigned LINK_CASE_FETCHES   = 99;
+
+  function automatic logic [19:0] link_case_block(input int unsigned bank, input int unsigned slot);
+    return index_fixed(bank, 8 + slot / 4, slot % 4);
+  endfunction
+
+  task automatic case_link_queue();
+    logic [19:0]     block [5];
+    logic [19:0]     block_x [5];
+    logic [19:0]     corner [3];
+    longint unsigned fetches_before;
+    longint unsigned start;
+    logic [31:0]     demand_before;
+    logic [31:0]     demand_after;
+
+    for (int which = 0; which < 5; which++) begin
+      block[which]   = index_fixed(1, 20, which);
+      block_x[which] = index_fixed(0, 21, which);
+    end
+    pad_to_group();
+    set_lookahead(64);
+    fetches_before = fetches_since;
+    read_register(REG_DEMAND_COUNT, demand_before);
+
+    // Staged triangles, linked only through the case blocks
+    for (int slot = 0; slot < LINK_CASE_TRIANGLES; slot++) begin
+      for (int c = 0; c < 3; c++) corner[c] = link_case_block(c, slot);
+      case (slot)
+        5, 23:   corner[0] = block_x[0];
+        9, 27:   corner[0] = block_x[1];
+        1, 31,
+        33:      corner[0] = block_x[2];
+        12, 35:  corner[0] = block_x[3];
+        default: ;
+      endcase
+      case (slot)
+        4, 22:   corner[1] = block[0];
+        8, 26:   corner[1] = block[1];
+        12, 30,
+        34:      corner[1] = block[2];
+        16:      corner[1] = block[3];
+        default: ;
+      endcase
+      push_triangle(corner[0], corner[1], corner[2]);
+    end
+    add_tile(0, 7);
+    start = cycle;
+    while (fetches_since - fetches_before < LINK_CASE_FETCHES && cycle - start < 5000) @(negedge core_clk);
+    wait_reads_done(2000);
+    cycles(STEP_CYCLES);
+
+    // Links to words 2, 8, 10, 12, 16, 14, 4, 6 and 8 again of the even
+    // file, then F' and F at slot 83
+    push_triangle(link_case_block(0, 4), block[3], link_case_block(2, 20));
+    push_triangle(link_case_block(0, 24), link_case_block(1, 32), link_case_block(2, 28));
+    push_triangle(link_case_block(0, 8), link_case_block(1, 13), link_case_block(2, 16));
+    push_neutral(44);
+    push_triangle(block_x[4], block[4], neutral[2]);
+    add_tile(1, 7);
+    cycles(STEP_CYCLES);
+    step_credits(24, STEP_CYCLES);
+    step_credits(LINK_CASE_TRIANGLES + 48 - 24, 20);
+    wait_drained(1000, "link_queue");
+
+    read_register(REG_DEMAND_COUNT, demand_after);
+    $display("FIGURE evict_link_queue_fetches %0d", fetches_since - fetches_before);
+    if (fetches_since - fetches_before != 64'(LINK_CASE_FETCHES + 4) || demand_after - demand_before != 2) begin
+      fail($sformatf("evict link_queue: %0d fetches and DEMAND_COUNT up by %0d, expected %0d and 2",
+                     fetches_since - fetches_before, demand_after - demand_before, LINK_CASE_FETCHES + 4));
+    end
+  endtask
+
+  // Has-next flags of a slot's previous use. A first pass puts a block Y
+  // at slot 8 of every group of 64 slots, linked 12 slots ahead. A second
+  // pass, 512 slots later, puts A, B, C and X of one set at slots 5 to 8 of
+  // the same group. A, C and B are linked to 13, 15 and 17, C used once more
+  // at 16, and X is used again at 23 and 24, linked only once the head holds
+  // X, which drops the link. F, looked up with the head at 11, must evict B
+  // at one read-through, since X has no trusted next use. A flag that the
+  // head did not clear in the first pass gives X the next use 20, and X,
+  // with two references left, goes instead.
+  //
+  // Where the case blocks are corner 1, a block W sits beside C at slot 7
+  // and returns as corner 1 at slot 20, with a new block as corner 0. Its
+  // link takes the first free queue entry alone, right after the entry that
+  // held slot 18, and writes the word of slots 6 and 7 after B's link. A mask
+  // kept from slot 18 there leaves B with a stale link, and C goes instead.
+  localparam int unsigned FLAG_CASE_SLOT = 8;
+
+  task automatic case_stale_flags();
+    logic [19:0]     block [5];
+    logic [19:0]     partner;
+    int unsigned     offset;
+    int unsigned     bank;
+    int unsigned     count;
+    longint unsigned fetches_before;
+    logic [31:0]     demand_before;
+    logic [31:0]     demand_after;
+
+    set_lookahead(16);
+    pad_to_group();
+    fetches_before = fetches_since;
+    read_register(REG_DEMAND_COUNT, demand_before);
+
+    // First pass, credits at once
+    for (int group = 0; group < 8; group++) begin
+      bank = group % 3;
+      push_neutral(FLAG_CASE_SLOT);
+      push_case(bank, bank, index_fixed(bank, 50 + group, 0));
+      push_neutral(11);
+      push_case(bank, bank, index_fixed(bank, 50 + group, 0));
+      push_neutral(64 - FLAG_CASE_SLOT - 13);
+    end
+    count = entries.size();
+    add_tile(2, 7);
+    step_credits(count, 2);
+    wait_drained(1000, "stale_flags first pass");
+
+    // Second pass, one credit at a time
+    for (int group = 0; group < 8; group++) begin
+      bank = group % 3;
+      for (int which = 0; which < 5; which++) block[which] = index_fixed(bank, 40 + group, which);
+      partner = index_fixed(2, 24 + group, 1);
+      for (int slot = 0; slot < 64; slot++) begin
+        case (int'(slot) - int'(FLAG_CASE_SLOT))
+          -3, 5:   push_case(bank, bank, block[0]);
+          -2, 9:   push_case(bank, bank, block[1]);
+          -1: begin
+            if (bank == 1) begin
+              push_triangle(partner, block[2], neutral[0]);
+            end else begin
+              push_case(bank, bank, block[2]);
+            end
+          end
+          7, 8:    push_case(bank, bank, block[2]);
+          0, 15,
+          16:      push_case(bank, bank, block[3]);
+          12: begin
+            if (bank == 1) begin
+              push_triangle(index_fixed(0, 24 + group, 0), partner, neutral[1]);
+            end else begin
+              push_neutral(1);
+            end
+          end
+          18:      push_case(bank, bank, block[4]);
+          default: push_neutral(1);
+        endcase
+      end
+    end
+    count = entries.size();
+    add_tile(3, 7);
+    cycles(STEP_CYCLES);
+    for (int sent = 0; sent < count; sent++) begin
+      offset = sent % 64;
+      step_credits(1, (offset >= FLAG_CASE_SLOT - 4 && offset <= FLAG_CASE_SLOT + 20) ? STEP_CYCLES : 20);
+    end
+    wait_drained(1000, "stale_flags");
+
+    read_register(REG_DEMAND_COUNT, demand_after);
+    $display("FIGURE evict_stale_flags_fetches %0d", fetches_since - fetches_before);
+    if (fetches_since - fetches_before != 62 || demand_after - demand_before != 8) begin
+      fail($sformatf("evict stale_flags: %0d fetches and DEMAND_COUNT up by %0d, expected 62 and 8",
+                     fetches_since - fetches_before, demand_after - demand_before));
+    end
+  endtask
+
   task automatic run_evict();
     logic [31:0] demand;
     logic [31:0] fetched;
@@ -861,7 +1047,7 @@ module amrum_ppf_tb;
     raster_depth    = 16;
     l2_latency_min  = 20;
     l2_latency_max  = 60;
-    watchdog_cycles = 250000;
+    watchdog_cycles = 350000;
     start_run(40'h00_3000_0000, 16);
     neutral[0] = index_fixed(0, 4, 0);
     neutral[1] = index_fixed(1, 4, 0);
@@ -1012,6 +1198,20 @@ module amrum_ppf_tb;
     $display("FIGURE evict_demand_reads %0d", demand);
     $display("FIGURE evict_fetches %0d", fetches_since);
     if (demand == 0) fail("evict: no block was read through to the head, so eviction in use was not reached");
+
+    // The link cases come last, so that the sections above keep their random
+    // draws and directory. A core reset takes back the credits that the
+    // design holds, and a group of neutral triangles stages G0, G1 and N.
+    l2_latency_max = 60;
+    raster_hold    = 1'b1;
+    wait_reads_done(2000);
+    core_reset(10);
+    push_neutral(64);
+    add_tile(7, 6);
+    step_credits(64, 20);
+    wait_drained(1000, "staging after the core reset");
+    case_link_queue();
+    case_stale_flags();
   endtask
 
   // ==========================================================================
@@ -1284,6 +1484,11 @@ module amrum_ppf_tb;
   localparam longint unsigned BIST_READY_LOW_MIN = 4166;
   localparam longint unsigned BIST_READY_LOW_MAX = 4174;
 
+  // Macro clocks of a BIST from an idle block are judged up to 100 cycles
+  // before it can end, so that the directory initialization that follows,
+  // which writes every bank at once, stays outside the window.
+  localparam longint unsigned BIST_CLOCKS_JUDGED = 4000;
+
   longint unsigned ready_low_from = 0;
   longint unsigned ready_low_last = 0;
   logic            ready_seen     = 1'b0;
@@ -1301,6 +1506,7 @@ module amrum_ppf_tb;
     longint unsigned start;
     longint unsigned low_cycles;
     write_register(REG_BIST_CTRL, 32'h1);
+    if (check_length) macro_bist_window(cycle, BIST_CLOCKS_JUDGED);
     cycles(4);
     bist_hold = 1'b1;
     done_fell = 1'b0;
@@ -1712,6 +1918,7 @@ module amrum_ppf_tb;
 
     // Common end checks
     wait_drained(20000, "end of run");
+    if (macro_edges == 0) fail($sformatf("no macro clock edge reported by the %0d macro models", macro_names.size()));
     if (test_name != "csr") begin
       wait_reads_done(4000);
       cycles(20);
