@@ -545,4 +545,24 @@ module ppf_lookahead #(
                       | accept | a_advance | b_advance | (|lookup_valid) | (|result_valid) | rob_commit
                       | window_write | (|link_valid) | (|entry_wake);
 
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+  // Checks wait until the core reset is known and low, because a four-state
+  // run starts with every register unknown until the synchronizer fills.
+
+  // A slice returns a result only for a corner that is in flight
+  logic [NUM_BANKS-1:0] result_stray;
+
+  always_comb begin
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      result_stray[b] = result_valid[b] & ~(entry_valid[result_entry[b]]
+                        & (entry_state[result_entry[b]][result_corner[b]] == CORNER_INFLIGHT));
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) result_stray == '0);
+
 endmodule
