@@ -108,7 +108,21 @@ End of run                       Every offered tile accepted and every expected 
                                  ``ERROR`` equal to the errors delivered. ``TRIANGLE_COUNT``,
                                  ``TILE_COUNT`` and ``FETCH_COUNT`` equal to the counts at the
                                  pins since the last core reset.
+Macro clocks                     Every rising edge of a macro's clock pin in a cycle with its
+                                 port's request. No macro clocked in the idle run's idle
+                                 window. In a BIST from an idle block, at most one group of four
+                                 macros clocked in a cycle, and each macro port within 1,024
+                                 cycles. The macro models report their edges to the bench
+                                 package, because the bench may not reach into the design.
 ================================ ==============================================================
+
+Assertions in the RTL are active in every run too. Among them, the top
+module asserts that every root gate is closed while the block is idle, and
+the lookahead that a slice returns a result only for a corner in flight.
+The slice's unit bench (``tests/units/run.sh slice_alias``) checks that a
+directory initialization leaves no covered flag set, and a k-induction
+proof (``tests/formal/run.sh``) shows that a slice's first-use queue never
+holds four entries. Neither runs in the sign-off command.
 
 A reset is taken to act after the third edge of its clock once the pin is
 seen low, and to end at the earliest after the second edge once the pin is
@@ -328,6 +342,17 @@ The counts assume that no next-use write or link is dropped. At most one
 lookup per credit reaches a slice, so the first-use queue never holds 3
 entries and the link queue never fills.
 
+Two cases at the end of the run, behind a core reset so that the random
+sections before them keep their draws, reach the link queue's reuse of
+entries. In ``link_queue``, nine links placed in three cycles fill the
+queue, so that its last entry and a fresh entry taken by corner 1 each
+write a word that already holds a case block's link, and a stale mask bit
+in either changes a victim (103 fetches and two read-throughs expected). In
+``stale_flags``, a second pass over the window, 512 slots after a linked
+first pass, makes a victim choice in every group of has-next flags that a
+flag left set from the slot's previous use would change (62 fetches and
+eight read-throughs expected).
+
 2.3 Errors from the port register
 ---------------------------------
 
@@ -455,6 +480,27 @@ Run        Change                                              First message
 ``evict``  ``ppf_head``: bit 1 of corner 0's way inverted      ``evict next_use_4: 7 fetches and DEMAND_COUNT
            in the next-use write to bank 1                     up by 2, expected 6 and 1``
 ========== =================================================== ==============================================
+
+The checks added for the mutant survivors were seen to fail as listed
+below, on copies of the RTL in the build folder or on the sign-off
+command's mutated netlists.
+
+=================================================== ==============================================================
+Bad input                                           First message
+=================================================== ==============================================================
+``ppf_rf_64x64``: read gate enable tied high        ``rclk rose without a request``, in the ``idle`` run
+Bank root gate enable tied high                     ``rclk rose while the block is idle``, in the ``idle`` run
+Odd link file read in every BIST cycle (mutant)     ``5 macros clocked in one BIST cycle, a group has 4``
+Last link-queue entry's mask bit stuck (mutant)     ``evict link_queue: 104 fetches and DEMAND_COUNT up by 3,
+                                                    expected 103 and 2``
+One flag group's clock gate opened by another       ``evict stale_flags: 63 fetches and DEMAND_COUNT up by 9,
+group's link reads (mutant)                         expected 62 and 8``
+Slices scrubbing while idle (review finding G2)     root-gate assertion of the top module, in the ``frames`` run
+Slice result valid during an initialization         lookahead assertion, in the ``workload`` and ``core_reset``
+                                                    runs
+Covered flags kept through an initialization        ``covered flags bfffffffffffffff left by an initialization``,
+                                                    slice unit bench
+=================================================== ==============================================================
 
 The same stand-in also failed the ``evict`` run's reach check (it has no
 demand path) and the ``peak`` rate check. The mutant check of sign-off tests
