@@ -201,7 +201,8 @@ $(VIEWS_DIR)/$(DESIGN)_ir.png $(VIEWS_DIR)/$(DESIGN)_ir.txt &: scripts/ir_map.py
 	@test -f $(VIEW_IR_DIR)/VDD.voltage.csv -a -f $(VIEW_IR_DIR)/VSS.voltage.csv \
 	    || { echo "no voltage lists in $(VIEW_IR_DIR): the drop map needs a whole sign-off run"; exit 1; }
 	python3 scripts/ir_map.py --vdd $(VIEW_IR_DIR)/VDD.voltage.csv --vss $(VIEW_IR_DIR)/VSS.voltage.csv \
-	    --supply $(VIEW_SUPPLY_V) --ppm $(VIEWS_DIR)/$(DESIGN)_ir.ppm --summary $(VIEWS_DIR)/$(DESIGN)_ir.txt
+	    --supply $(VIEW_SUPPLY_V) --limit-pct 3 --load 1.25 \
+	    --ppm $(VIEWS_DIR)/$(DESIGN)_ir.ppm --summary $(VIEWS_DIR)/$(DESIGN)_ir.txt
 	convert $(VIEWS_DIR)/$(DESIGN)_ir.ppm $(VIEWS_DIR)/$(DESIGN)_ir.png
 	rm $(VIEWS_DIR)/$(DESIGN)_ir.ppm
 

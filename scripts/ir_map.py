@@ -71,6 +71,8 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="supply voltage in V")
     parser.add_argument("--ppm", required=True, help="picture to write")
     parser.add_argument("--summary", required=True, help="figures to write")
+    parser.add_argument("--limit-pct", type=float, required=True, help="drop limit per rail, in % of the supply")
+    parser.add_argument("--load", type=float, required=True, help="load of the limit, in full-load power")
     args = parser.parse_args()
 
     rails = {}
@@ -108,6 +110,15 @@ def main():
                          f"{100 * rail_worst / args.supply:9.2f} {mean * 1e3:8.2f}\n")
         handle.write(f"left panel VDD, right panel VSS, {BIN_UM:g} um a bin at the worst pin of the bin; "
                      f"colour from 0 (blue) to {worst * 1e3:.2f} mV (red)\n")
+        # Static drop scales with current, so the limit at its load is met at
+        # full load by the limit divided by that load.
+        bar = args.limit_pct / args.load
+        bar_mv = args.supply * bar * 10
+        handle.write(f"limit {args.limit_pct:g}% a rail at {args.load:g} times full-load power, "
+                     f"so {bar:.2f}% ({bar_mv:.1f} mV) at full-load power, for the block and the top together\n")
+        for rail in ("VDD", "VSS"):
+            rail_worst = rails[rail][1]
+            handle.write(f"{rail} share left to the top up to the bump pads: {bar_mv - rail_worst * 1e3:.1f} mV\n")
 
 
 if __name__ == "__main__":
