@@ -632,101 +632,77 @@ cycle give 88 cycles at 80).
 6.2 Mutants
 -----------
 
-The mutant check of sign-off (default draw) ran in the sign-off run
-``so_final2`` of section 6, at 4 threads, on the RTL of commit ``c8e0114``
-with the bench of this revision. It caught 29 of 30 mutants drawn over all
-modules (26 are required) and 17 of 20 in control logic (14 are required,
-three others were proved equivalent). The mutant check took 584 s, and the
-whole run, with the bench and coverage, 9 min 45 s. The same draw with the
-bench at earlier steps is compared below.
+The mutant check of sign-off (default draw) ran in the release run
+``so_r10`` at 12 threads, on the RTL of commit ``11a57e8`` (after the
+root-gate change) with the bench of this revision. It caught 30 of 30
+mutants drawn over all modules (26 are required) and 18 of 20 in control
+logic (14 are required, three others were proved equivalent). A second
+draw (``--seed 2``) on the same commit, in a run of the bench, coverage
+and mutant checks alone at 3 threads (``so_seed2c``, 758 s for the mutant
+check), caught 27 of 30 over all modules (one set aside by rule) and 19 of
+20 in control logic (one proved equivalent). Both pass their bars. The
+draws on the bench before this revision are listed below for comparison.
 
-================================== ============ ============ ======== ================================
-Bench                              All modules  Control      Time     Run
-================================== ============ ============ ======== ================================
-Before the directed cases          26 of 30     16 of 20     630 s    ``so_mut0``, ``--only mutants``
-Error case and three victim cases  28 of 30     17 of 20     477 s    ``so_mut1``, ``--only mutants``
-Next-use case in every flag group  29 of 30     17 of 20     525 s    ``so_all``
-Case blocks in every corner        29 of 30     17 of 20     584 s    ``so_final2``
-================================== ============ ============ ======== ================================
+=========================================== ======== ============ ============ ================
+Bench and RTL                               Draw     All modules  Control      Run
+=========================================== ======== ============ ============ ================
+Frozen RTL, bench of ``so_r8``              default  29 of 30     17 of 20     ``so_r8``
+Frozen RTL, with the tests below            default  30 of 30     18 of 20     ``mut_final``
+Frozen RTL, with the tests below            seed 2   29 of 30     20 of 20     ``mut_seed2``
+RTL after the root-gate change              default  30 of 30     18 of 20     ``so_r10``
+RTL after the root-gate change              seed 2   27 of 30     19 of 20     ``so_seed2c``
+=========================================== ======== ============ ============ ================
 
-The times vary with the load of the machine. Four survivors of the first
-run are now caught, as listed below.
+The survivors of the default draw on the frozen RTL each got a test, as
+listed below. A survivor called equivalent needs a proof that completes.
 
-================== =========== ============================================ ===================================
-Module             Caught by   Mutant                                       Case
-================== =========== ============================================ ===================================
-``ppf_lanes``      ``axi``     Corner 1 error flag stuck at 0 in its hold   Errors from the port register
-                               path                                         (section 2.3)
-``ppf_window``     ``evict``   Block reset inverted in the clear of one     ``next_use`` repeated in every
-                               group's has-next flags                       flag group (section 2.2)
-``ppf_dir_slice``  ``evict``   Bank 2, protection of the second triangle's  ``protect`` (section 2.2)
-                               corner 1 stuck at 0
-``ppf_dir_slice``  ``evict``   Bank 2, hit of way 3 inverted for            ``rereference`` (section 2.2)
-                               ``previous_in_use`` (control)
-================== =========== ============================================ ===================================
+================== ============================================ ==============================================
+Module             Survivor                                     Test
+================== ============================================ ==============================================
+``ppf_link_queue`` Mask bit of the last entry stuck at 1        ``evict`` case ``link_queue`` (section 2.2),
+                                                                caught
+``ppf_rf_128x64``  BIST read access of the odd link file stuck  Macro clock check of the BIST group (section
+                   at 1                                         1.4), caught in the ``bist`` run
+``ppf_dir_slice``  Covered flags kept through an initialization The slice unit bench's covered-flag check,
+                   (control)                                    which fails on it. The sign-off command does
+                                                                not run unit benches, so it still counts a
+                                                                survivor there. At the pins it changes only
+                                                                the cycles of scrubs, which the specification
+                                                                leaves open
+``ppf_dir_slice``  First-queue space check stuck at 1 (control) Proved equivalent by k-induction
+                                                                (``tests/formal/run.sh first_queue``, about
+                                                                8 s). The command's own proof is undecided,
+                                                                so it counts a survivor
+================== ============================================ ==============================================
 
-The has-next survivor stayed uncaught while ``next_use`` ran only with its
-links in the first group of 64 slots. The four survivors left, and why no
-run catches them, are listed below.
+On the RTL after the root-gate change the default draw left two survivors
+in control logic. The covered-flag survivor is the one above. The other is
+new: a slice's result valid set during a directory initialization
+(``ppf_dir_slice``, bank 2). The lookahead's assertion that a result comes
+only for a corner in flight fails on it in the first cycles of the
+``workload`` and ``core_reset`` runs, on a copy of the RTL in the build
+folder. The command draws its mutants from the RTL without assertions, so
+the assertion does not count there, and no check at the pins sees the
+change, because the initialization discards the results. It stays a
+survivor of the check and a listed miss.
 
-================== ================================ ==============================================================
-Module             Survivor                         Why no run catches it
-================== ================================ ==============================================================
-``ppf_link_queue`` Mask bit of corner 1, even slot, The last of the 8 entries is taken only while 7 words wait.
-                   stuck at 1 in the last entry     A probe on a copy of the RTL found it valid in 14 cycles of the
-                                                    ``peak`` run, with 4 writes, and in no other run. There every
-                                                    block stays staged and no victim is chosen, so the stale link
-                                                    it writes changes nothing at the pins
-``ppf_dir_slice``  Covered-flag gate opened by an   The covered flags then outlive a directory initialization, so
-                   inverted initialization term     the first sweep after it skips sets covered before it. The
-                   (control)                        initialization has cleared every live bit, so those sets hold
-                                                    no dead way, and only the cycles that scrubs take change. The
-                                                    specification leaves those cycles open
-``ppf_rf_128x64``  BIST read access stuck at 1 in   The odd link file is then read in every BIST cycle. The BIST
-                   the odd link file (control)      compare takes only the data of intended reads, and no output
-                                                    uses the link data during BIST, so neither ``BIST_RESULT`` nor
-                                                    any pin changes. A copy of the RTL with this change in both
-                                                    link files passed the ``bist`` run. Only the macro enables,
-                                                    which no pin shows, would see it
-``ppf_dir_slice``  First-queue space check stuck at The first-use queue never holds 4 entries. From 3 entries on
-                   1 (control)                      it takes the RF 2 port in every cycle, and a slice queues at
-                                                    most one first use per cycle, so the check never fails in a
-                                                    reachable state. The mutant is equivalent, which the check's
-                                                    proof did not decide in its time
-================== ================================ ==============================================================
+The second draw on the RTL after the change left the survivors listed
+below. None has a test yet.
 
-A second draw (``--seed 2``) on the same RTL judges the new cases beyond the
-mutants they were written for. With the bench before the corner moves (run
-``so_seed2``) it caught 25 of 30 over all modules, below the 26 required,
-and 20 of 20 in control logic (one other proved equivalent, one set aside).
-One of its survivors wrote the next use of corner 0 into the wrong way in
-bank 1, where no case block stood as corner 0. With the bench of this
-revision (run ``so_seed2b``, 443 s) it caught 26 of 30 and 20 of 20. Its four
-survivors are listed below.
-
-================== ================================ ==============================================================
-Module             Survivor                         Why no run catches it
-================== ================================ ==============================================================
-``ppf_window``     One group's flag clock gate      The flags of that group are then not cleared when the head
-                   opened by the head's link reads  reads their links. A stale flag only returns a stale link of
-                   of another group                 the slot's previous use, which gives a next use past the
-                                                    block's last-seen position, and that is not trusted, unless
-                                                    a new link of the same corner overwrites it
-``ppf_link_queue`` A fresh entry taken by input 1   The entry keeps mask bits of its previous word, so fields of
-                   keeps its old mask               the new word are written with stale distances and flagged.
-                                                    In the directed cases no such field changes a next use that
-                                                    decides a victim. Which entry an input takes is not visible
-                                                    at the pins, so no case places a case block's link behind
-                                                    such a field
-``ppf_clock_gate`` Read clock gate of RF 2 in bank  The clock runs while the macro's read enable stays low, so
-                   2 held open                      nothing is read. Only clock power changes
-``ppf_dir_slice``  Bit 0 of the way reported to the The report lets the head undo a staging check when a way of
-                   head at allocation stuck at 0,   its two triangles is allocated. Those ways are protected, so
-                   bank 2                           this happens only when an allocation decided in the two
-                                                    cycles before a triangle enters the head meets it, and a
-                                                    victim in use is then also found in the evicted-in-use
-                                                    table. No directed case reaches that race
-================== ================================ ==============================================================
+================== ============================================ ==============================================
+Module             Survivor                                     Why no run catches it
+================== ============================================ ==============================================
+``ppf_dir_slice``  Bit 3 of the sweep count stuck at 0 in the   It changes only the bank root gate's enable at
+                   root gate enable term                        the sweep's end, and the gate is open then for
+                                                                other terms in the bench runs
+``ppf_dir_slice``  Bit 0 of the way reported to the head at     Needs an allocation decided in the two cycles
+                   allocation stuck at 0, bank 2                before a triangle enters the head. No directed
+                                                                case reaches that race
+``ppf_head``       Started flag inverted in the mode-change     It changes only the head root gate's enable.
+                   term of the root gate enable                 A table match of the head triangle comes with
+                                                                other open terms in every run
+``ppf_dir_slice``  A scrub may follow a scrub (control)         Only the cycles of scrubs change
+================== ============================================ ==============================================
 
 Earlier revisions had other survivors in the same classes. On the RTL of
 commit ``82b240e`` the default draw left a link-queue write-mask bit, a
