@@ -37,3 +37,6 @@ views_r1,3bc57d5,views,,,,,,,,timing models of so_r8 in a one-instance top again
 route_r9,a4de36a,routing,9.7,0,8.8,0,0,,,router markers after the root-gate change: reroute hook removed (it turned markers into opens at port pins); scan-enable leaf runs 48 to 24; root gates by group; 0 markers in both routing stages at 12 threads; worst root gate enable slack +39.6 ps
 power_r4,a4de36a,power,,,,,,,,root-gate enables that follow register updates and the wait of far failed lookups: quarter-load cell power 12.89 of 34.64 mW (37.2%) on a trial route of a4de36a at 12 threads; 39.0% with the enables alone and 16-register synthesized gates; so_r8 51.8%
 so_r9,a4de36a,signoff,19.2,0,8.7,0,0,17529,,whole run with --record at 12 threads and the lock beside it: SIGNOFF FAIL on one scan input slew (0.3227 ns against 0.32); lock and die-area goal pass; own checks pass with quarter 37.2% cells and 33.7% total; views check failed on 38.5 ps of model pessimism
+mut_final,3f71519,mutants,,,,,,,,bench coverage and mutants only at 4 threads on the frozen RTL with the new bench: default draw 30 of 30 and 18 of 20 (3 equivalent); mutant check 477 s
+mut_seed2,3f71519,mutants,,,,,,,,the same with --seed 2: 29 of 30 (1 set aside) and 20 of 20 (1 equivalent); mutant check 431 s
+so_seed2c,11a57e8,mutants,,,,,,,,bench coverage and mutants only at 3 threads with --seed 2 on the RTL after the root-gate change: 27 of 30 (1 set aside) and 19 of 20 (1 equivalent); survivors listed in the verification document section 6.2
