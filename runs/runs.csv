@@ -40,3 +40,4 @@ so_r9,a4de36a,signoff,19.2,0,8.7,0,0,17529,,whole run with --record at 12 thread
 mut_final,3f71519,mutants,,,,,,,,bench coverage and mutants only at 4 threads on the frozen RTL with the new bench: default draw 30 of 30 and 18 of 20 (3 equivalent); mutant check 477 s
 mut_seed2,3f71519,mutants,,,,,,,,the same with --seed 2: 29 of 30 (1 set aside) and 20 of 20 (1 equivalent); mutant check 431 s
 so_seed2c,11a57e8,mutants,,,,,,,,bench coverage and mutants only at 3 threads with --seed 2 on the RTL after the root-gate change: 27 of 30 (1 set aside) and 19 of 20 (1 equivalent); survivors listed in the verification document section 6.2
+so_r10,11a57e8,signoff,19.2,0,5.6,0,0,17529,119530,release run: make signoff from a clean checkout with the lock beside it at 12 threads; SIGNOFF PASS 28 passed; every project check passes (quarter 37.2% cells and 33.7% total; idle 3.9%); views check passes; ir 1.79% VSS; mutants 30 of 30 and 18 of 20

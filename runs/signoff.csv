@@ -6,10 +6,11 @@ amrum_ppf,bench_bist_fault_ready_low_cycles,4169
 amrum_ppf,bench_bist_idle_cycles,4106
 amrum_ppf,bench_bist_idle_ready_low_cycles,4169
 amrum_ppf,bench_core_reset_ignored_credits,3
-amrum_ppf,bench_cycles,15167
-amrum_ppf,bench_evict_demand_reads,2038
-amrum_ppf,bench_evict_fetches,5639
+amrum_ppf,bench_cycles,15215
+amrum_ppf,bench_evict_demand_reads,2054
+amrum_ppf,bench_evict_fetches,5608
 amrum_ppf,bench_evict_first_use_fetches,11
+amrum_ppf,bench_evict_link_queue_fetches,103
 amrum_ppf,bench_evict_next_use_1_fetches,6
 amrum_ppf,bench_evict_next_use_2_fetches,6
 amrum_ppf,bench_evict_next_use_3_fetches,6
@@ -20,6 +21,7 @@ amrum_ppf,bench_evict_next_use_7_fetches,6
 amrum_ppf,bench_evict_next_use_fetches,9
 amrum_ppf,bench_evict_protect_fetches,5
 amrum_ppf,bench_evict_rereference_fetches,6
+amrum_ppf,bench_evict_stale_flags_fetches,62
 amrum_ppf,bench_frames_longest_gap_cycles,107
 amrum_ppf,bench_head_to_valid_cycles,5
 amrum_ppf,bench_idle_end_ns,2125
@@ -28,24 +30,24 @@ amrum_ppf,bench_lookahead_16_fetches_ahead,18
 amrum_ppf,bench_lookahead_512_fetches_ahead,514
 amrum_ppf,bench_peak_fetches,256
 amrum_ppf,bench_peak_triangles_per_kcycle,1000
-amrum_ppf,bench_quarter_fetches,8213
-amrum_ppf,bench_quarter_steady_end_ns,44933
+amrum_ppf,bench_quarter_fetches,8217
+amrum_ppf,bench_quarter_steady_end_ns,44982
 amrum_ppf,bench_quarter_triangles_per_kcycle,249
-amrum_ppf,bench_quarter_warm_end_ns,5482
-amrum_ppf,bench_steady_end_ns,14403
-amrum_ppf,bench_sustained_fetches,8215
-amrum_ppf,bench_sustained_triangles_per_kcycle,805
+amrum_ppf,bench_quarter_warm_end_ns,5711
+amrum_ppf,bench_steady_end_ns,14447
+amrum_ppf,bench_sustained_fetches,8214
+amrum_ppf,bench_sustained_triangles_per_kcycle,802
 amrum_ppf,bench_warm_end_ns,2702
-amrum_ppf,cell_area_um2,17003.2
+amrum_ppf,cell_area_um2,17529.4
 amrum_ppf,core_area_um2,48581.3
 amrum_ppf,die_area_um2,48581.3
-amrum_ppf,excepted_endpoints,1996
+amrum_ppf,excepted_endpoints,1924
 amrum_ppf,exceptions,11
-amrum_ppf,hold_slack_ns,0.008644
+amrum_ppf,hold_slack_ns,0.005608
 amrum_ppf,max_delays_ns,0.952
 amrum_ppf,period_ns,0.952
-amrum_ppf,power_mw,93.6806
-amrum_ppf,setup_slack_ns,0.046668
-amrum_ppf,synth_cells,81849
-amrum_ppf,timed_endpoints,104758
-amrum_ppf,wire_length_um,916798
+amrum_ppf,power_mw,89.5883
+amrum_ppf,setup_slack_ns,0.019246
+amrum_ppf,synth_cells,78660
+amrum_ppf,timed_endpoints,102480
+amrum_ppf,wire_length_um,987436
