@@ -191,33 +191,41 @@ measured from ideal sources on the M9 straps under each bump's 16 um landing
 pad. The top's drop up to those pads, in the bumps, the package and any grid
 of the top, adds to it.
 
-The block is signed off against the whole 2.4%, so the top's share is what
-the block's measured drop leaves. The sign-off run ``so_r8`` of the routed
-block gave 12.6 mV on VDD and 13.2 mV on VSS (``ir_drop_mv``), which leaves
-the top 3.6 mV of VSS drop and 4.2 mV of VDD drop up to the pads at
-full-load power. The drop map of the hand-off shows where it falls.
+Static drop scales with current, so the 3% at 1.25 times full-load power
+is met by 3% / 1.25 = 2.4% (16.8 mV) at full-load power, which the block
+and the top share. The block is signed off against the whole 2.4%, so the
+top's share is what the block's measured drop leaves. The release run
+``so_r10`` gave 12.27 mV on VDD and 12.53 mV on VSS at the worst pin, which
+leaves the top 4.5 mV of VDD drop and 4.3 mV of VSS drop up to the pads at
+full-load power. The drop map of the hand-off (``amrum_ppf_ir.png``) shows
+where the drop falls, and its summary (``amrum_ppf_ir.txt``) states the
+limit and both shares.
 
 6.3 Power figures
 -----------------
 
 Full-load, quarter-load and idle power are given in the power reports of the
-hand-off, at the typical corner on the routed netlist, with activity from
-the testbench's runs after their warm-up. Run ``so_r8`` gave the figures
-below, in mW. Macro power follows the specification's figures at the
-measured access rates and is an estimate.
+hand-off, at the typical corner on the final routed netlist, with activity
+from gate-level runs of the testbench after the warm-up that the
+specification, section 6.1, states. Transitions before the warm-up's end
+are not counted, as "Estimation of Sequential Circuit Activity Considering
+Spatio-Temporal Correlations", section 5.2 (Problem of Initial Transient),
+does. The release run ``so_r10`` gave the figures below, in mW. Macro power
+follows the specification's figures at the measured access rates and is an
+estimate.
 
 ============ ============== ============== ============== ===================
 Load         Standard cells Macros         Total          Share of full load
 ============ ============== ============== ============== ===================
-Full         37.75          41.24          78.99          100%
-Quarter      19.55          15.69          35.24          51.8% cells, 44.6%
-Idle         1.39           0.00           1.39           3.7% cells
+Full         34.65          41.13          75.79          100%
+Quarter      12.89          12.68          25.57          37.2% cells, 33.7%
+Idle         1.34           0.00           1.34           3.9% cells
 ============ ============== ============== ============== ===================
 
-The quarter-load figure misses the specification's 40% (design checks,
-section 4), so the top must budget 35.2 mW for a pipe at quarter load.
-The sign-off command's own power check gave 93.7 mW for the whole workload
-run, with the macros' kit views in place of the per-access figures.
+All three meet the specification's limits (design checks, section 4). The
+sign-off command's own power check gave 89.6 mW for the whole workload
+run, with the macros' kit views in place of the per-access figures. The
+macro enable check on the final netlist is part of the release run.
 
 7. Hand-off views
 =================
@@ -295,15 +303,15 @@ registers, which lies inside the model. The top therefore moves each port
 delay by the model's insertion delay of its clock: inputs by the late
 insertion for setup and the early one for hold, outputs by the other. A top
 that times the block from its models must apply the budgets in the same
-way. The insertion delays of the models are listed below, in ps (run
-``views_r1``).
+way. The insertion delays of the models are listed below, in ps (release
+run ``so_r10``).
 
 =========== =========================== ===========================
 Corner      ``core_clk``, early / late  ``reg_clk``, early / late
 =========== =========================== ===========================
-Slow        287.7 / 325.8               317.6 / 329.5
-Fast        169.4 / 199.2               187.1 / 193.5
-Typical     214.7 / 242.9               235.4 / 243.8
+Slow        341.2 / 387.5               363.1 / 378.5
+Fast        200.1 / 242.2               210.7 / 219.4
+Typical     253.1 / 293.8               267.1 / 278.1
 =========== =========================== ===========================
 
 The ports are grouped by interface. The check fails when a port's slack
@@ -315,38 +323,39 @@ timing removes, and where a register's clock arrives earlier or later than
 the model's one insertion delay. With the root gates placed by their groups
 (run ``so_r9``) those two effects reached 38.5 ps at the triangle port's
 outputs (hold at the fast corner), against 19.9 ps before, so the lower
-bound is wider than the upper one. Run ``views_r1`` (commit ``3bc57d5``, on the views of run
-``so_r8``) passed. Its largest differences are listed below, in ps, as the
-model's slack minus the flat slack.
+bound is wider than the upper one. The check passed in the release run
+``so_r10`` (commit ``11a57e8``). Its largest differences are listed below,
+in ps, as the model's slack minus the flat slack.
 
 =========================== ======= ======= ======= ======= ======= =======
 Interface                   Slow            Fast            Typical
 --------------------------- --------------- --------------- ---------------
 \                           Setup   Hold    Setup   Hold    Setup   Hold
 =========================== ======= ======= ======= ======= ======= =======
-Tile descriptors            -2.6    +5.7    -10.5   -6.3    -11.1   -10.3
-AXI4 AR channel             -2.5    +5.6    -10.8   -6.4    -11.3   -10.4
-AXI4 R channel              +2.4    +5.7    -10.5   -6.2    -11.0   -10.4
-Triangle port and credits   -2.6    +5.7    -10.8   -6.4    -11.2   -10.3
-AXI4-Lite registers         +16.1   +14.7   +8.9    +8.5    -19.9   -18.8
+Tile descriptors            -7.3    -8.4    -14.4   -19.6   -7.1    -12.4
+AXI4 AR channel             -14.7   -15.6   -9.7    -14.8   -7.4    -12.6
+AXI4 R channel              -7.7    -15.3   -14.7   -14.5   -7.2    -12.3
+Triangle port and credits   -7.7    -8.7    -14.7   -19.7   -7.5    -12.6
+AXI4-Lite registers         -32.6   -30.4   -15.2   -13.4   -17.5   -11.2
 =========================== ======= ======= ======= ======= ======= =======
 
-The models' own arcs agree with flat timing to within 1 ps. The
-differences come from the reference of the budgets. Flat timing counts each
-budget from one reference register, whose early and late arrivals lie up to
-16 ps from the model's insertion delays (``reg_clk`` at the slow corner).
-On output paths it also removes the clock reconvergence pessimism that the
-launching register shares with the reference register (29.8 ps at
-``csr_rdata[25]`` at the typical corner), which the model cannot. A positive
-figure means that the model reads more slack than the block has, so the top
-must keep that margin on those ports. The largest are 16.1 ps of setup and
-14.7 ps of hold on the register port's inputs, and 5.7 ps of hold on the
-``core_clk`` inputs, all at the slow corner.
+In run ``views_r1`` (on the views of run ``so_r8``) the models' own arcs
+agreed with flat timing to within 1 ps, and the differences came from the
+reference of the budgets. Flat timing counts each budget from one
+reference register, whose early and late arrivals lie some picoseconds
+from the model's insertion delays, and on output paths it removes the clock
+reconvergence pessimism that the launching register shares with the
+reference register, which the model cannot. A positive figure means that
+the model reads more slack than the block has, so the top must keep that
+margin on those ports. In run ``so_r10`` every figure is negative, so the
+models read less slack than the block has, by up to 32.6 ps of setup at
+the register port at the slow corner, which the top gives up as margin.
 
-The tolerance passes these two effects with 5 ps to spare and fails a bad
-model in every interface. In run ``views_r1`` the largest difference of
-each interface was 70.2 to 130.0 ps for a slow model written without the
-parasitics, and 134.4 to 254.2 ps for the fast model read as the slow one.
+The bounds fail a bad model in every interface. In run ``views_r1`` the
+largest difference of each interface was 70.2 to 130.0 ps for a slow model
+written without the parasitics, and 134.4 to 254.2 ps for the fast model
+read as the slow one. On the views of run ``so_r9`` the check failed with
+30 ps of pessimism allowed, at four ports.
 
 The reset pins are not judged. The block bounds them by a maximum delay of
 one ``core_clk`` period from the pin, without clock latency, while the
