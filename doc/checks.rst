@@ -281,24 +281,24 @@ database.
 4. Results
 ==========
 
-The figures below come from the pass of ``make checks`` in run ``so_r8``
-(``runs/so_r8.rst``), on the routed netlist and database of commit
-``49fd273`` (107,911 standard cells, 16 macros), with that run's scan report
-and clock report. The head-to-valid figure comes from the same run's bench.
-The pass took about 12 minutes with three threads for each run.
+The figures below come from the pass of ``make checks`` in the release run
+``so_r10`` (``runs/so_r10.rst``), on the routed netlist and database of
+commit ``11a57e8`` (119,530 standard cells, 16 macros), with that run's scan
+report and clock report. The head-to-valid figure comes from the same run's
+bench.
 
 ================================= ================================================ ========== =======
 Check                             Figure                                           Limit      Verdict
 ================================= ================================================ ========== =======
-``check-slvt``                    3.88% SLVT of 107,911 cells                      32%        pass
+``check-slvt``                    7.61% SLVT of 119,530 cells                      32%        pass
 ``check-scan``                    16 of 16 chains shift through, 24,138 flops      16 chains  pass
 ``check-enables``, no request     0 edges in ``workload``, ``quarter``, ``idle``   0          pass
 ``check-enables``, idle           0 edges from 218 to 2,125 ns                     0          pass
-``check-power``, idle             3.7% of full-load standard-cell power            15%        pass
-``check-power``, quarter          51.8% of full-load standard-cell power           40%        miss
-``check-power``, quarter total    44.6% of full-load total power                   40%        miss
+``check-power``, idle             3.9% of full-load standard-cell power            15%        pass
+``check-power``, quarter          37.2% of full-load standard-cell power           40%        pass
+``check-power``, quarter total    33.7% of full-load total power                   40%        pass
 ``check-head``                    5 cycles                                         8          pass
-``check-clocks``                  core_clk 336 ps mean, skew 22 ps, reg_clk 350 ps none       pass
+``check-clocks``                  core_clk 398 ps mean, skew 29 ps, reg_clk 402 ps none       pass
 ``check-xprop``                   80 triangles, 0 cycles with an unknown output    0 cycles   pass
 ================================= ================================================ ========== =======
 
@@ -309,21 +309,17 @@ last column is the timer's macro group from the kit's macro views.
 ========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
 Run        Window (ns)      Cycles  Seq.   Comb.  Clock  Cells  Macros  Total  Kit views
 ========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
-workload   2,705 to 14,371  12,254  13.018 12.496 12.234 37.748 41.240  78.989 53.138
-quarter    5,482 to 44,884  41,389  5.721  4.683  9.141  19.546 15.689  35.235 22.104
-idle       218 to 2,125     2,003   0.444  0.133  0.814  1.390  0.000   1.390  2.062
+workload   2,705 to 14,399  12,284  13.117 13.216 8.321  34.654 41.132  75.786 53.089
+quarter    5,707 to 45,001  41,275  4.731  4.482  3.676  12.889 12.681  25.571 17.856
+idle       218 to 2,125     2,003   0.488  0.180  0.666  1.335  0.000   1.335  2.062
 ========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
 
 The warm-up discarded was 2,705 ns (2,841 cycles) of the ``workload`` run,
-5,482 ns (5,758 cycles) of the ``quarter`` run and 218 ns (229 cycles) of the
-``idle`` run. The quarter-load ratios miss their limit. The clock group
-still takes 9.1 mW at quarter load against 12.2 mW at full load, because the
-tree to the synthesized clock gates and to the root-gated registers runs in
-every cycle that is not idle (``runs/power_r2.rst``). The split by clock
-domain (``make power-split``, ``runs/power_r3.rst``, on the netlist of run
-``so_r7``) puts 8.0 mW of the quarter-load cell power in the tree between the root gates and the 1,528
-synthesized gates, the gates themselves and the registers on the root
-gates. Both misses are listed as pending rows with their figures.
+5,707 ns (5,995 cycles) of the ``quarter`` run and 218 ns (229 cycles) of the
+``idle`` run. The clock group fell from 9.1 mW at quarter load in run
+``so_r8`` to 3.7 mW, because each root gate now closes while its unit only
+waits and one synthesized gate takes up to 256 registers
+(``runs/power_r4.rst``).
 
 The macro power at the measured access rates, from the ``workload`` window,
 is listed below for the busiest instance of each type.

@@ -716,6 +716,15 @@ five survivors that change only the replacement choice.
 
 The following is not checked, for the reasons given.
 
+- That each root gate's enable covers every register and macro update
+  behind its gate is not proved. The bench runs, the top module's idle
+  assertion and the review's cycle-by-cycle trace comparison against the
+  frozen RTL (design review of the changes, section 3) are the evidence.
+  A missing term that no run reaches would stop a clock with work left.
+- The lookahead's assertion on stray slice results and the slice unit
+  bench's covered-flag check do not count in the mutant check, which draws
+  from the RTL without assertions and runs only the bench.
+
 - The tile queue's depth of 4 is not checked exactly, because the pins do not
   show when the list reader takes a tile. The ``axi`` run checks a range.
 - Replacement quality is checked only by the directed cases of section
