@@ -49,7 +49,8 @@ At RTL freeze (specification, section 8.4) the outline of the frozen RTL
 was fixed in ``flow/config.mk`` as ``OUTLINE_BOX`` (193.266 x 251.370 um)
 and ``OUTLINE_NOTCH`` (corner at 125.604, 138.240 um). The floorplan script
 then only works out the halos and reports the utilization that the netlist
-gives in that outline, 61.95% for the frozen RTL (run ``so_r3``). With
+gives in that outline, 61.95% for the frozen RTL (run ``so_r3``) and
+59.99% for the RTL after the root-gate change (run ``so_r10``). With
 ``OUTLINE_BOX`` empty it sizes the outline from the cell area again.
 
 The aspect ratio H/W = 1.3 comes from the south side of the L. Its height
@@ -501,7 +502,8 @@ macros          3 to 6 bank tiles and 4 macros per bank plus 4, inside the L,
                 slice channel +/- 0.5 um from its SRAM
 rows            each row 0.65 to 1.0 of the width at its height
 halos           no standard cell within 2 um of a macro
-utilization     61 to 63% at the floorplan, 61 to 70% placed
+utilization     at most 63% at the floorplan and 70% placed in the frozen
+                outline (61.95% for the frozen RTL)
 pins            tri on the notch edges (up to 0.2 um inside), axi south, all
                 others west, clocks within 5 um of the middle of the west edge
 scan            16 chains from scan_in to scan_out, every scan flop in one,

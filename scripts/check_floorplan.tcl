@@ -327,8 +327,10 @@ result halos [expr {[llength $intruders] == 0}] \
 set placed_util [expr {100.0 * $placed_area / $free_area}]
 if {[info exists floorplan_area]} {
     set floorplan_util [expr {100.0 * $floorplan_area / $free_area}]
-    set ok [expr {abs($floorplan_util - $target_utilization) <= $outline_tolerance
-                  && $placed_util >= $target_utilization - $outline_tolerance
+    # The outline is frozen at the size that the frozen RTL gave at the
+    # target (specification, section 8.4). A later netlist must fit it at
+    # no more than the target, and may fill less of it.
+    set ok [expr {$floorplan_util <= $target_utilization + $outline_tolerance
                   && $placed_util <= $target_utilization + $placed_growth}]
     result utilization $ok [format "%.2f %% at the floorplan, %.2f %% placed, of %.1f um2 free (L %.1f um2)" \
         $floorplan_util $placed_util $free_area $l_area]
