@@ -42,3 +42,4 @@ mut_seed2,3f71519,mutants,,,,,,,,the same with --seed 2: 29 of 30 (1 set aside) 
 so_seed2c,11a57e8,mutants,,,,,,,,bench coverage and mutants only at 3 threads with --seed 2 on the RTL after the root-gate change: 27 of 30 (1 set aside) and 19 of 20 (1 equivalent); survivors listed in the verification document section 6.2
 so_r10,11a57e8,signoff,19.2,0,5.6,0,0,17529,119530,release run: make signoff from a clean checkout with the lock beside it at 12 threads; SIGNOFF PASS 28 passed; every project check passes (quarter 37.2% cells and 33.7% total; idle 3.9%); views check passes; ir 1.79% VSS; mutants 30 of 30 and 18 of 20
 release_1_0,11a57e8,signoff,19.2,0,5.6,0,0,17529,119530,release run: signoff run --release without --record on the build of so_r10: SIGNOFF PASS 29 passed (record 54 of 54 against runs/signoff.csv; lock; die-area goal); signoff/pending empty
+ci_2c056d2,2c056d2,routing,9.8,0,6.4,0,0,,,CI dry run at 12 threads from a clean clone: 6 of 6 steps passed in 16 min 2 s; worst root gate enable slack +38.9 ps
