@@ -5,7 +5,12 @@
 SHELL   := /bin/bash
 DESIGN  := amrum_ppf
 BUILD   := build
-THREADS ?= 4
+# The netlist and the layout are built at a fixed thread count, that of
+# the release runs, because the router's result depends on it: at other
+# counts the same netlist can leave a routing marker. THREADS sets only the
+# jobs of the sign-off command and of CI's checks.
+BUILD_THREADS := 12
+THREADS       ?= 12
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC  := constraints/amrum_ppf_func.sdc
