@@ -42,7 +42,7 @@ $(SYN_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(TOOL_VERSIONS))
 
 $(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
-	$(GATESYN) tools/synth.tcl $(SYN_DIR) $(THREADS) $(SDC_FUNC) flat -- $(RTL_FILES) > $(SYN_LOG) 2>&1 \
+	$(GATESYN) tools/synth.tcl $(SYN_DIR) $(BUILD_THREADS) $(SDC_FUNC) flat -- $(RTL_FILES) > $(SYN_LOG) 2>&1 \
 	    || { tail -20 $(SYN_LOG); exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYN_LOG)
 
@@ -51,7 +51,7 @@ $(SYN_UNITS_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(TOOL_VERSIONS))
 
 $(SYN_UNITS_DIR)/cells.txt: $(SYN_UNITS_DIR)/inputs.sha256
-	$(GATESYN) tools/synth.tcl $(SYN_UNITS_DIR) $(THREADS) $(SDC_FUNC) units -- $(RTL_FILES) \
+	$(GATESYN) tools/synth.tcl $(SYN_UNITS_DIR) $(BUILD_THREADS) $(SDC_FUNC) units -- $(RTL_FILES) \
 	    > $(SYN_UNITS_DIR)/synth.log 2>&1 || { tail -20 $(SYN_UNITS_DIR)/synth.log; exit 1; }
 
 # ----------------------------------------------------------------------------
