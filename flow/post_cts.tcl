@@ -2,6 +2,19 @@
 # post_cts.tcl  Tree balance, constraints on the tree, timing repair
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Scan order
+# ----------------------------------------------------------------------------
+
+# The chains are stitched again along the built tree, before any timing
+# is read (flow/scan.tcl, scan_reorder).
+source [file join [file dirname [info script]] scan.tcl]
+scan_reorder
+
+# ----------------------------------------------------------------------------
+# Constraints on the tree
+# ----------------------------------------------------------------------------
+
 # Port budgets count from the mean clock arrival at the registers, which
 # the constraints read only once the tree is there.
 set ::clock_tree_built 1
@@ -138,8 +151,10 @@ assign_ndr -ndr clock_double_space -all_clocks
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Setup and hold at both corners on the propagated tree, then legal places
+# Setup and hold at both corners on the propagated tree, then legal places.
+# The tree before the repair is kept for the stitch report.
 estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -210,8 +210,6 @@ proc hilbert_index {n x y} {
 
 proc scan_stitch {} {
     set block [ord::get_db_block]
-    set chain_count $::env(SCAN_CHAINS)
-    set first_stage $::env(SCAN_SYNC_FIRST_STAGE)
     set bbox [$block getDieArea]
     set grid 4096
 
@@ -234,74 +232,14 @@ proc scan_stitch {} {
         dict lappend domains $root [list [hilbert_index $grid $gx $gy] $inst]
     }
 
-    # Chains per domain in proportion to its flops, at least one each
-    set total 0
+    set ordered {}
     dict for {root flops} $domains {
-        incr total [llength $flops]
-    }
-    set shares {}
-    set assigned 0
-    dict for {root flops} $domains {
-        set exact [expr {double($chain_count) * [llength $flops] / $total}]
-        set count [expr {max(1, int($exact))}]
-        dict set shares $root $count
-        lappend remainders [list [expr {$exact - $count}] $root]
-        incr assigned $count
-    }
-    foreach item [lsort -real -decreasing -index 0 $remainders] {
-        if {$assigned >= $chain_count} {
-            break
-        }
-        set root [lindex $item 1]
-        dict incr shares $root
-        incr assigned
-    }
-    if {$assigned != $chain_count} {
-        utl::error FLW 933 "$assigned chains planned for $chain_count scan ports."
-    }
-
-    # Cut each domain's curve into chains of equal length
-    set chains {}
-    dict for {root flops} $domains {
-        set flops [lsort -integer -index 0 $flops]
-        set count [dict get $shares $root]
-        set size [llength $flops]
-        for {set c 0} {$c < $count} {incr c} {
-            set first [expr {$c * $size / $count}]
-            set last [expr {($c + 1) * $size / $count - 1}]
-            set chain {}
-            foreach item [lrange $flops $first $last] {
-                lappend chain [lindex $item 1]
-            }
-
-            # Start at the end nearer the west edge, where the ports are
-            if {[lindex [[lindex $chain end] getLocation] 0] < [lindex [[lindex $chain 0] getLocation] 0]} {
-                set chain [lreverse $chain]
-            }
-
-            # A synchronizer's first stage never drives a scan output
-            set end [expr {[llength $chain] - 1}]
-            for {set k $end} {$k >= 0} {incr k -1} {
-                if {![string match $first_stage [[lindex $chain $k] getName]]} {
-                    break
-                }
-            }
-            if {$k < 0} {
-                utl::error FLW 934 "A chain in $root holds only synchronizer first stages."
-            }
-            if {$k != $end} {
-                set keeper [lindex $chain $k]
-                set chain [concat [lreplace $chain $k $k] [list $keeper]]
-            }
-
-            set start_y [lindex [[lindex $chain 0] getLocation] 1]
-            lappend chains [list $start_y $root $chain]
-        }
+        dict set ordered $root [lmap item [lsort -integer -index 0 $flops] {lindex $item 1}]
     }
 
     # Ports in index order from south to north take the chains by start
     set index 0
-    foreach entry [lsort -integer -index 0 $chains] {
+    foreach entry [scan_plan $ordered] {
         lassign $entry start_y root chain
         set scan_in [$block findBTerm "scan_in\[$index\]"]
         set scan_out [$block findBTerm "scan_out\[$index\]"]
@@ -431,4 +369,302 @@ proc scan_enable_level {items pin fanout master prefix} {
         lappend buffers [list [lindex $run 0 0] $buffer]
     }
     return $buffers
+}
+
+# ----------------------------------------------------------------------------
+# Chain plan
+# ----------------------------------------------------------------------------
+
+# Takes a dict from each clock port to its scan flops in stitch order, and
+# returns the chains as {start_y clock_port flops} in the order of the scan
+# ports: each clock gets chains in proportion to its flops, at least one,
+# and its order is cut into chains whose lengths differ by one flop at most.
+proc scan_plan {ordered} {
+    set chain_count $::env(SCAN_CHAINS)
+    set first_stage $::env(SCAN_SYNC_FIRST_STAGE)
+
+    set total 0
+    dict for {root flops} $ordered {
+        incr total [llength $flops]
+    }
+    set shares {}
+    set remainders {}
+    set assigned 0
+    dict for {root flops} $ordered {
+        set exact [expr {double($chain_count) * [llength $flops] / $total}]
+        set count [expr {max(1, int($exact))}]
+        dict set shares $root $count
+        lappend remainders [list [expr {$exact - $count}] $root]
+        incr assigned $count
+    }
+    foreach item [lsort -real -decreasing -index 0 $remainders] {
+        if {$assigned >= $chain_count} {
+            break
+        }
+        set root [lindex $item 1]
+        dict incr shares $root
+        incr assigned
+    }
+    if {$assigned != $chain_count} {
+        utl::error FLW 933 "$assigned chains planned for $chain_count scan ports."
+    }
+
+    set chains {}
+    dict for {root flops} $ordered {
+        set count [dict get $shares $root]
+        set size [llength $flops]
+        for {set c 0} {$c < $count} {incr c} {
+            set first [expr {$c * $size / $count}]
+            set last [expr {($c + 1) * $size / $count - 1}]
+            set chain [lrange $flops $first $last]
+
+            # Start at the end nearer the west edge, where the ports are
+            if {[lindex [[lindex $chain end] getLocation] 0] < [lindex [[lindex $chain 0] getLocation] 0]} {
+                set chain [lreverse $chain]
+            }
+
+            # A synchronizer's first stage never drives a scan output
+            set end [expr {[llength $chain] - 1}]
+            for {set k $end} {$k >= 0} {incr k -1} {
+                if {![string match $first_stage [[lindex $chain $k] getName]]} {
+                    break
+                }
+            }
+            if {$k < 0} {
+                utl::error FLW 934 "A chain in $root holds only synchronizer first stages."
+            }
+            if {$k != $end} {
+                set keeper [lindex $chain $k]
+                set chain [concat [lreplace $chain $k $k] [list $keeper]]
+            }
+
+            set start_y [lindex [[lindex $chain 0] getLocation] 1]
+            lappend chains [list $start_y $root $chain]
+        }
+    }
+    return [lsort -integer -index 0 $chains]
+}
+
+# ----------------------------------------------------------------------------
+# Reorder, once the clock tree is built
+# ----------------------------------------------------------------------------
+
+# A stitch launches on one flop's clock and is captured on the next flop's.
+# The derates and the skew fall on the part of the two clock paths below
+# their last common cell, so a stitch between flops on one leaf net has
+# almost nothing uncommon, and one that crosses to another root gate has
+# most of the tree. The chains are therefore taken along a walk of the
+# built tree, so that consecutive flops share the longest clock path that
+# the tree allows and a chain leaves a gated group only at its end. At each
+# clock net the walk takes next whichever of the net's flops and subtrees
+# lies nearest to where it stands (a subtree at the centre of its flops),
+# which keeps the stitches short.
+
+# Loads of a clock net: {kind object} with kind flop or net
+proc scan_tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDF* $master] && $pin eq "CLK"} {
+            lappend loads [list flop $inst]
+        } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+            lappend loads [list net [[$inst findITerm GCLK] getNet]]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin eq "A"} {
+            lappend loads [list net [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $loads
+}
+
+proc scan_flop_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# {sum_x sum_y count} of the scan flops below a clock net, kept by net
+proc scan_tree_centroid {net} {
+    global scan_centroid
+    set name [$net getName]
+    if {[info exists scan_centroid($name)]} {
+        return $scan_centroid($name)
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach load [scan_tree_loads $net] {
+        lassign $load kind object
+        if {$kind eq "flop"} {
+            lassign [scan_flop_centre $object] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        } elseif {$object ne "NULL"} {
+            lassign [scan_tree_centroid $object] x y n
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count $n
+        }
+    }
+    set scan_centroid($name) [list $sum_x $sum_y $count]
+    return $scan_centroid($name)
+}
+
+# Walk below a clock net from a point: returns {flops exit_x exit_y}
+proc scan_tree_walk {net x y} {
+    set items {}
+    foreach load [scan_tree_loads $net] {
+        lassign $load kind object
+        if {$kind eq "flop"} {
+            lappend items [concat [list flop $object] [scan_flop_centre $object]]
+        } elseif {$object ne "NULL"} {
+            lassign [scan_tree_centroid $object] sum_x sum_y n
+            if {$n > 0} {
+                lappend items [list net $object [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
+            }
+        }
+    }
+    set order {}
+    while {[llength $items] > 0} {
+        set best 0
+        set best_distance ""
+        set k 0
+        foreach item $items {
+            set distance [expr {abs([lindex $item 2] - $x) + abs([lindex $item 3] - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $k
+                set best_distance $distance
+            }
+            incr k
+        }
+        lassign [lindex $items $best] kind object item_x item_y
+        set items [lreplace $items $best $best]
+        if {$kind eq "flop"} {
+            lappend order $object
+            set x $item_x
+            set y $item_y
+        } else {
+            lassign [scan_tree_walk $object $x $y] below x y
+            lappend order {*}$below
+        }
+    }
+    return [list $order $x $y]
+}
+
+# Sum of the stitch spans, in um of Manhattan distance between flops
+proc scan_span {chains} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span 0
+    foreach entry $chains {
+        set previous ""
+        foreach inst [lindex $entry 2] {
+            lassign [$inst getLocation] x y
+            if {$previous ne ""} {
+                lassign $previous px py
+                incr span [expr {abs($x - $px) + abs($y - $py)}]
+            }
+            set previous [list $x $y]
+        }
+    }
+    return [expr {$span / double($dbu)}]
+}
+
+# Scan flop whose scan input a net reaches, directly or through buffers
+proc scan_next {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [$iterm getInst]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set next [scan_next [[$inst findITerm Y] getNet]]
+            if {$next ne ""} {
+                return $next
+            }
+        }
+    }
+    return ""
+}
+
+# The chains as the stitch left them, from each scan input's last cell
+proc scan_current_chains {} {
+    set block [ord::get_db_block]
+    set chains {}
+    for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+        set net [$block findNet scan_in_${index}_2]
+        set chain {}
+        while {[set next [scan_next $net]] ne ""} {
+            lappend chain $next
+            set net [[$next findITerm QN] getNet]
+        }
+        lappend chains [list 0 "" $chain]
+    }
+    return $chains
+}
+
+proc scan_reorder {} {
+    set block [ord::get_db_block]
+    set bbox [$block getDieArea]
+
+    set before [scan_current_chains]
+    set flops 0
+    set roots {}
+    foreach inst [$block getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            incr flops
+            dict set roots [scan_clock_root [$inst findITerm CLK]] 1
+        }
+    }
+    set ordered {}
+    set walked 0
+    foreach root [lsort [dict keys $roots]] {
+        if {$root eq ""} {
+            utl::error FLW 936 "A scan flop has no clock port behind its tree."
+        }
+        set order [lindex [scan_tree_walk [[$block findBTerm $root] getNet] [$bbox xMin] [$bbox yMin]] 0]
+        dict set ordered $root $order
+        incr walked [llength $order]
+    }
+    if {$walked != $flops} {
+        utl::error FLW 937 "The walk of the clock trees reached $walked of $flops scan flops."
+    }
+
+    # Each chain starts on the last cell behind its scan input and ends on
+    # its scan output, as the stitch left them.
+    set chains [scan_plan $ordered]
+    set index 0
+    foreach entry $chains {
+        lassign $entry start_y root chain
+        set previous [$block findNet scan_in_${index}_2]
+        set scan_out [$block findBTerm "scan_out\[$index\]"]
+        if {$previous eq "NULL" || $scan_out eq "NULL"} {
+            utl::error FLW 938 "Scan input cells or port scan_out \[$index\] are missing."
+        }
+        foreach inst $chain {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+                [$inst findITerm QN] connect $previous
+            }
+        }
+        $scan_out disconnect
+        $scan_out connect $previous
+        puts [format "scan  chain %2d  %-9s %5d flops" $index $root [llength $chain]]
+        incr index
+    }
+
+    # Buffers that the placement's repair put on the old stitches may now
+    # drive nothing
+    eliminate_dead_logic
+    puts [format "scan  reordered along the clock trees: stitch spans %.0f um before, %.0f um after" \
+              [scan_span $before] [scan_span $chains]]
 }
