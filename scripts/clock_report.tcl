@@ -133,4 +133,115 @@ if {[llength [all_clocks]] > 1} {
         line "balance  no register pair crosses between the clocks"
     }
 }
+# ----------------------------------------------------------------------------
+# Cells of the tree
+# ----------------------------------------------------------------------------
+
+# Buffers and inverters on the clock nets, by master, with their area, and
+# the clock gates apart
+set block [ord::get_db_block]
+set tree_cells {}
+set tree_area {}
+set gates 0
+proc clock_driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+set clock_nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set net [[$block findBTerm [get_full_name $source]] getNet]
+        lappend clock_nets $net
+    }
+}
+# Walk down from the ports: a cell belongs to the tree when its input is on
+# a clock net of the walk
+set todo $clock_nets
+set seen {}
+# Levels: buffers and inverters between a root gate's output, or the port
+# where no root gate is, and each register clock pin
+set levels {}
+while {[llength $todo] > 0} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$master getName]
+        set pin [[$iterm getMTerm] getName]
+        set out ""
+        if {[string match ICG* $name] && $pin eq "CLK"} {
+            incr gates
+            set out [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name] && $pin eq "A"} {
+            dict incr tree_cells $name
+            dict set tree_area $name [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+            set out [[$inst findITerm Y] getNet]
+        }
+        if {$out ne "" && $out ne "NULL"} {
+            lappend todo $out
+        }
+    }
+}
+set total 0
+set total_area 0.0
+line ""
+line "tree  buffers and inverters on the clock nets, by master"
+foreach name [lsort [dict keys $tree_cells]] {
+    set count [dict get $tree_cells $name]
+    set area [expr {$count * [dict get $tree_area $name]}]
+    line [format "tree  %-26s %6d %9.2f um2" $name $count $area]
+    incr total $count
+    set total_area [expr {$total_area + $area}]
+}
+line [format "tree  %-26s %6d %9.2f um2, in %d masters, with %d clock gates" all $total $total_area \
+          [dict size $tree_cells] $gates]
+
+# Buffer levels from each root gate of the top module to its registers
+proc buffer_levels {net depth} {
+    set result {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match ICG* $name] && $pin eq "CLK"} {
+            lappend result {*}[buffer_levels [[$inst findITerm GCLK] getNet] $depth]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name] && $pin eq "A"} {
+            lappend result {*}[buffer_levels [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            lappend result $depth
+        }
+    }
+    return $result
+}
+line ""
+line [format "levels  %-30s %6s %5s %6s %5s" "root gate" sinks min mean max]
+set root_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^(gen_\w+\\?\[\d+\\?\]\.)?\w+\.u_icg$} [$inst getName]]} {
+        dict set root_gates [$inst getName] $inst
+    }
+}
+foreach name [lsort [dict keys $root_gates]] {
+    set inst [dict get $root_gates $name]
+    set depths [buffer_levels [[$inst findITerm GCLK] getNet] 0]
+    if {[llength $depths] == 0} {
+        continue
+    }
+    lassign [stats $depths] count low mean high
+    line [format "levels  %-30s %6d %5d %6.1f %5d" [$inst getName] $count $low $mean $high]
+}
 close $report
