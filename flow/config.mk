@@ -86,6 +86,17 @@ export GPL_ROUTABILITY_DRIVEN     = 1
 export NOTCH_CORNER_DENSITY       = 40
 export NOTCH_CORNER_REACH         = 40.0
 
+# Port buffers by direction. Left to choose, the placement takes the
+# smallest buffer of the kit, the hold cell HB1xp67, for every port. An
+# output needs that delay: its budget has no minimum delay at the mean
+# clock arrival, and with BUFx2 in its place the repairs put 2,946 hold
+# cells ahead of the output buffers (run hold_t3). An input buffer drives the
+# block's net into its logic and flops, where the plain BUFx2 gives a sharp
+# edge; the global placement hook swaps the input buffers to it
+# (post_global_place.tcl).
+export BUFFER_PORTS_ARGS          = -buffer_cell HB1xp67_ASAP7_75t_L
+export INPUT_PORT_BUFFER          = BUFx2_ASAP7_75t_L
+
 export PRE_GLOBAL_PLACE_TCL       = $(FLOW_DIR)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL      = $(FLOW_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL            = $(FLOW_DIR)/post_resize.tcl
@@ -99,9 +110,9 @@ export CTS_ARGS                   = -sink_clustering_enable -repair_clock_nets -
                                      -max_skew 25 -max_sink_slew 60 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING     = 1
 
-# Hold is repaired after the tree and again on global routes, with 10 ps in
-# hand at both corners.
-export HOLD_SLACK_MARGIN          = 10
+# Hold is repaired after the tree and again on global routes, with 6 ps in
+# hand at both corners, as on the extracted wires of the routing stage.
+export HOLD_SLACK_MARGIN          = 6
 
 export PRE_CTS_TCL                = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL               = $(FLOW_DIR)/post_cts.tcl
@@ -112,6 +123,7 @@ export POST_CTS_TCL               = $(FLOW_DIR)/post_cts.tcl
 
 export GLOBAL_ROUTE_ARGS          = -congestion_iterations 50 -verbose
 export POST_GLOBAL_ROUTE_TCL      = $(FLOW_DIR)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL      = $(FLOW_DIR)/post_detail_route.tcl
 
 # The last slew repair on the global routes aims at 90% of the library's
 # limit, because extracted wires put one scan input 1% over a limit that

@@ -76,7 +76,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins
 PLACE_INPUTS     = flow/scan.tcl flow/outline.tcl flow/pre_global_place.tcl flow/post_global_place.tcl \
                    flow/post_resize.tcl
 CTS_INPUTS       = flow/outline.tcl flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS     = flow/fastroute.tcl flow/post_global_route.tcl flow/hold_repair.tcl
+ROUTE_INPUTS     = flow/fastroute.tcl flow/post_global_route.tcl flow/hold_repair.tcl flow/post_detail_route.tcl
 FINISH_INPUTS    = flow/pre_final_report.tcl scripts/gds_pins.py
 
 # The netlist is a prerequisite too, so that a fresh build folder runs
@@ -126,7 +126,7 @@ $(GRT_DEF): $(PNR_DIR)/route.sha256 $(CTS_DEF)
 	cp $(@:.def=.odb) $(PNR_RESULTS)/5_1_grt_global.odb
 	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ $(PNR_EXE) -no_init -exit flow/write_def.tcl
 
-# Hold repair on the extracted wires of a first detailed route, with 5 ps
+# Hold repair on the extracted wires of a first detailed route, with 6 ps
 # in hand and a slew margin of 20%, twice the global-route hook's, because
 # the second route's wires differ from the first's and a scan input ended
 # 0.8% over the slew limit with 10% (run so_r9). It writes
@@ -135,7 +135,8 @@ $(GRT_DEF): $(PNR_DIR)/route.sha256 $(CTS_DEF)
 HOLD_REPAIR = REPAIR_SLOW_LIBS="$(PNR_LIBS)" REPAIR_FAST_LIBS="$(PNR_FAST_LIBS)" \
               REPAIR_ROUTED_DB=$(PNR_RESULTS)/5_2_route_first.odb REPAIR_GRT_DB=$(PNR_RESULTS)/5_1_grt.odb \
               REPAIR_SDC=$(PNR_SDC) REPAIR_DONT_USE="$(PNR_DONT_USE)" \
-              REPAIR_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules REPAIR_HOLD_MARGIN=5 REPAIR_SLEW_MARGIN=20 \
+              REPAIR_FIRST_DRC=$(PNR_REPORTS)/5_route_drc_first.rpt \
+              REPAIR_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules REPAIR_HOLD_MARGIN=6 REPAIR_SLEW_MARGIN=20 \
               REPAIR_FASTROUTE_TCL=flow/fastroute.tcl REPAIR_GLOBAL_ROUTE_ARGS="-congestion_iterations 50" \
               $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/hold_repair.tcl
 
@@ -143,9 +144,10 @@ HOLD_REPAIR = REPAIR_SLOW_LIBS="$(PNR_LIBS)" REPAIR_FAST_LIBS="$(PNR_FAST_LIBS)"
 # cells
 $(ROUTED_DEF): $(GRT_DEF)
 	cp $(PNR_RESULTS)/5_1_grt_global.odb $(PNR_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route
+	$(ORFS) do-5_2_route FIRST_DETAILED_ROUTE=1
 	mv $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_route_first.odb
 	cp $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_route.log $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_route_first.log
+	cp $(PNR_REPORTS)/5_route_drc.rpt $(PNR_REPORTS)/5_route_drc_first.rpt
 	$(HOLD_REPAIR) > $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_hold_repair.log 2>&1 \
 	    || { tail -20 $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_hold_repair.log; exit 1; }
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
