@@ -127,6 +127,19 @@ signoff: $(SYN_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_EXTRAS)
 	    $(MAKE) --no-print-directory views || status=1; $(MAKE) --no-print-directory views-check || status=1; \
 	    exit $$status
 
+# Short excerpt of a whole run's timing reports for its record, as
+# runs/RUN_timing.rst: the worst functional setup path at SS, the worst hold
+# path at FF in each mode, and the worst scan-stitch hold path
+SIGNOFF_TIMING = $(BUILD)/signoff/$(DESIGN)/timing
+.PHONY: timing-excerpt
+timing-excerpt: stitch-report
+	@test -n "$(RUN)" || { echo "name the run: make timing-excerpt RUN=name"; exit 1; }
+	python3 scripts/timing_excerpt.py $(RUN) runs/$(RUN)_timing.rst \
+	    "Worst setup path, functional mode at SS=$(SIGNOFF_TIMING)/func/SS/setup.rpt@ns" \
+	    "Worst hold path, functional mode at FF=$(SIGNOFF_TIMING)/func/FF/hold.rpt@ns" \
+	    "Worst hold path, shift mode at FF=$(SIGNOFF_TIMING)/shift/FF/hold.rpt@ns" \
+	    "Worst scan-stitch hold path, shift mode at FF=$(PNR_REPORTS)/stitch_shift.rpt@ps"
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------

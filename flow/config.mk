@@ -110,9 +110,13 @@ export CTS_ARGS                   = -sink_clustering_enable -repair_clock_nets -
                                      -max_skew 25 -max_sink_slew 60 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING     = 1
 
-# Hold is repaired after the tree and again on global routes, with 6 ps in
-# hand at both corners, as on the extracted wires of the routing stage.
-export HOLD_SLACK_MARGIN          = 6
+# Hold is repaired after the tree and again on global routes with no
+# margin of the flow's own; the repair still pads the ends that meet hold
+# narrowly. The 6 ps in hand are kept on the extracted wires of the routing
+# stage alone (flow.mk): with 6 ps here as well, run hold_t5 ended with the
+# same hold slack (+8.4 against +8.5 ps at the flow check) and 109 more hold
+# cells than run hold_t6.
+export HOLD_SLACK_MARGIN          = 0
 
 export PRE_CTS_TCL                = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL               = $(FLOW_DIR)/post_cts.tcl

@@ -225,3 +225,21 @@ clock-report: $(ROUTED_DEF)
 	    REPORT_FILE=$(PNR_REPORTS)/clock_route.rpt REPORT_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules \
 	    $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit scripts/clock_report.tcl > $(PNR_REPORTS)/clock_route.log
 	cat $(PNR_REPORTS)/clock_cts.rpt $(PNR_REPORTS)/clock_route.rpt
+
+# Hold cells by the pins that their chains drive, scan-stitch hold by the
+# last cell that the two clock paths share, and the functional D pins
+# behind hold cells by the start of their worst hold path. Fast corner, on
+# the whole sign-off run's parasitics: shift mode for the stitches,
+# functional mode for the D pins.
+STITCH_SPEF ?= $(BUILD)/signoff/$(DESIGN)/parasitics/FF.spef
+STITCH_MODES = shift func
+
+.PHONY: stitch-report
+stitch-report: $(FINAL_DEF)
+	@test -f $(STITCH_SPEF) || { echo "no parasitics $(STITCH_SPEF): run make signoff first"; exit 1; }
+	for mode in $(STITCH_MODES); do \
+	    REPORT_DB=$(FINAL_DEF:.def=.odb) REPORT_LIBS="$(PNR_FAST_LIBS)" REPORT_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	        REPORT_SPEF=$(STITCH_SPEF) REPORT_FILE=$(PNR_REPORTS)/stitch_$$mode.rpt REPORT_PATHS=3 \
+	        $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit scripts/stitch_report.tcl \
+	        > $(PNR_REPORTS)/stitch_$$mode.log 2>&1 || { tail -5 $(PNR_REPORTS)/stitch_$$mode.log; exit 1; }; \
+	done
