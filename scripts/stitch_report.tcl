@@ -228,7 +228,7 @@ proc common_point {launch capture} {
         return "same leaf net"
     }
     if {$common == 0} {
-        return "clock port"
+        return "none, between the two clocks"
     }
     set cell [lindex $launch [expr {$common - 1}]]
     set master [[$cell getMaster] getName]
@@ -336,9 +336,11 @@ dict for {class items} $classes {
         }
     }
     if {$worst eq ""} {
-        set worst NaN
+        set worst "   none"
+    } else {
+        set worst [format %7.1f $worst]
     }
-    puts $report [format "  %-34s %6d %7d %7d %7d %7.1f %9d" $class $count $below0 $below5 $below10 $worst $cells]
+    puts $report [format "  %-34s %6d %7d %7d %7d %7s %9d" $class $count $below0 $below5 $below10 $worst $cells]
 }
 puts $report "  scan inputs without a hold check: $untimed"
 puts $report ""
@@ -362,13 +364,25 @@ foreach item $d_chains {
         continue
     }
     set launch [sta::sta_to_db_inst $start_inst]
+    if {$launch eq "NULL"} {
+        dict lappend d_classes "from an input port" $hold_cells
+        continue
+    }
     set clock_pin [$launch findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
         dict lappend d_classes "from a macro or other start" $hold_cells
         continue
     }
-    dict lappend d_classes [common_point [clock_path [$clock_pin getNet]] \
-                                [clock_path [[$inst findITerm CLK] getNet]]] $hold_cells
+    set end_clock [$inst findITerm CLK]
+    if {$end_clock eq "NULL" || [$end_clock getNet] eq "NULL"} {
+        dict lappend d_classes "into [[$inst getMaster] getName]" $hold_cells
+        continue
+    }
+    if {[catch {common_point [clock_path [$clock_pin getNet]] [clock_path [$end_clock getNet]]} class]} {
+        puts "stitch report: [$inst getName] from [$launch getName]: $class"
+        set class "not classed (see the log)"
+    }
+    dict lappend d_classes $class $hold_cells
 }
 puts $report "Hold-cell chains into functional D pins, by the start of the worst hold path to the first D pin"
 puts $report [format "  %-34s %6s %9s" "start or common point" chains "hold cells"]
