@@ -76,7 +76,8 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins
 PLACE_INPUTS     = flow/scan.tcl flow/outline.tcl flow/pre_global_place.tcl flow/post_global_place.tcl \
                    flow/post_resize.tcl
 CTS_INPUTS       = flow/outline.tcl flow/pre_cts.tcl flow/post_cts.tcl
-ROUTE_INPUTS     = flow/fastroute.tcl flow/post_global_route.tcl flow/hold_repair.tcl flow/post_detail_route.tcl
+ROUTE_INPUTS     = flow/fastroute.tcl flow/post_global_route.tcl flow/hold_repair.tcl flow/post_detail_route.tcl \
+                   flow/markers.tcl flow/marker_repair.tcl
 FINISH_INPUTS    = flow/pre_final_report.tcl scripts/gds_pins.py
 
 # The netlist is a prerequisite too, so that a fresh build folder runs
@@ -140,17 +141,37 @@ HOLD_REPAIR = REPAIR_SLOW_LIBS="$(PNR_LIBS)" REPAIR_FAST_LIBS="$(PNR_FAST_LIBS)"
               REPAIR_FASTROUTE_TCL=flow/fastroute.tcl REPAIR_GLOBAL_ROUTE_ARGS="-congestion_iterations 50" \
               $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/hold_repair.tcl
 
-# Detailed routing, hold repair and detailed routing again, then filler
-# cells
+# Room around a route's markers and new global routes, for another detailed
+# route
+MARKER_REPAIR = REPAIR_SLOW_LIBS="$(PNR_LIBS)" REPAIR_ROUTED_DB=$(PNR_RESULTS)/5_2_route.odb \
+                REPAIR_GRT_DB=$(PNR_RESULTS)/5_1_grt.odb REPAIR_FASTROUTE_TCL=flow/fastroute.tcl \
+                REPAIR_GLOBAL_ROUTE_ARGS="-congestion_iterations 50" \
+                $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/marker_repair.tcl
+MARKER_ROUNDS = 2
+PNR_LOGS      = $(subst /results/,/logs/,$(PNR_RESULTS))
+
+# Detailed routing, hold repair and detailed routing again, then up to two
+# rounds of marker repair and detailed routing while the last route leaves
+# a marker, then filler cells. Each route's database is kept whatever it
+# left (post_detail_route.tcl), and the flow check judges the last one.
 $(ROUTED_DEF): $(GRT_DEF)
 	cp $(PNR_RESULTS)/5_1_grt_global.odb $(PNR_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route FIRST_DETAILED_ROUTE=1
+	rm -f $(PNR_REPORTS)/5_route_drc_round*.rpt $(PNR_LOGS)/5_2_route_round*.log $(PNR_LOGS)/5_2_marker_repair*.log
+	$(ORFS) do-5_2_route KEEP_MARKED_ROUTE=1
 	mv $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_route_first.odb
-	cp $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_route.log $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_route_first.log
+	cp $(PNR_LOGS)/5_2_route.log $(PNR_LOGS)/5_2_route_first.log
 	cp $(PNR_REPORTS)/5_route_drc.rpt $(PNR_REPORTS)/5_route_drc_first.rpt
-	$(HOLD_REPAIR) > $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_hold_repair.log 2>&1 \
-	    || { tail -20 $(subst /results/,/logs/,$(PNR_RESULTS))/5_2_hold_repair.log; exit 1; }
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(HOLD_REPAIR) > $(PNR_LOGS)/5_2_hold_repair.log 2>&1 || { tail -20 $(PNR_LOGS)/5_2_hold_repair.log; exit 1; }
+	$(ORFS) do-5_2_route KEEP_MARKED_ROUTE=1
+	for round in $$(seq 1 $(MARKER_ROUNDS)); do \
+	    grep -q '^violation type' $(PNR_REPORTS)/5_route_drc.rpt || break; \
+	    cp $(PNR_REPORTS)/5_route_drc.rpt $(PNR_REPORTS)/5_route_drc_round$$round.rpt; \
+	    cp $(PNR_LOGS)/5_2_route.log $(PNR_LOGS)/5_2_route_round$$round.log; \
+	    REPAIR_MARKERS=$(PNR_REPORTS)/5_route_drc_round$$round.rpt $(MARKER_REPAIR) \
+	        > $(PNR_LOGS)/5_2_marker_repair$$round.log 2>&1 || { tail -20 $(PNR_LOGS)/5_2_marker_repair$$round.log; exit 1; }; \
+	    $(ORFS) do-5_2_route KEEP_MARKED_ROUTE=1 || exit 1; \
+	done
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ STAGE_NETLIST=$(FINAL_NETLIST) \
 	    $(PNR_EXE) -no_init -exit flow/write_def.tcl
 

@@ -36,44 +36,17 @@ set_dont_use $::env(REPAIR_DONT_USE)
 # so the extraction accepts connection faults when the report names any
 # net; its log then names every net with a fault. One open on M1 (run
 # hold_t3) and one short (run hold_t4) stopped the extraction.
-set marked_nets {}
-set marker_boxes {}
-if {[file exists $::env(REPAIR_FIRST_DRC)]} {
-    set kind ""
-    set report [open $::env(REPAIR_FIRST_DRC)]
-    while {[gets $report line] >= 0} {
-        if {[regexp {^violation type: (\S+)} $line -> kind]} {
-            continue
-        }
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
-                dict set marked_nets $name 1
-            }
-        }
-        if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
-            lappend marker_boxes [list $x0 $y0 $x1 $y1]
-        }
-    }
-    close $report
-} else {
-    utl::error FLW 970 "The first route's report $::env(REPAIR_FIRST_DRC) is missing."
-}
-foreach name [dict keys $marked_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$net eq "NULL"} {
-        utl::error FLW 971 "The first route's report names net $name, which the database does not hold."
-    }
-    set wire [$net getWire]
+source [file join [file dirname [info script]] markers.tcl]
+lassign [route_markers $::env(REPAIR_FIRST_DRC)] marked_nets marker_boxes
+foreach name $marked_nets {
+    set wire [[marker_net $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
     puts "hold repair  net $name has a marker of the first route and is timed without its wires"
 }
 
-if {[dict size $marked_nets] > 0} {
+if {[llength $marked_nets] > 0} {
     extract_parasitics -ext_model_file $::env(REPAIR_RCX_RULES) -allow_connection_faults
 } else {
     extract_parasitics -ext_model_file $::env(REPAIR_RCX_RULES)
@@ -92,39 +65,30 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
-# The hold cells get the slew repair of the global-route hook after them,
-# because a weak one at the end of a long wire broke the slew limit by 23%
-# (run so_r6).
 # Where the first route left a marker, the router asks for room: the cells
 # within 1 um of each marker keep two free sites on either side in the
 # legalization below, so the second route finds more tracks to their pins.
 # An open on M1 at one cell of a high-fanout net came back in the second
 # route without it (run hold_t3).
-set dbu [$block getDbUnitsPerMicron]
-set padded {}
-foreach box $marker_boxes {
-    lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
-    set reach $dbu
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isFiller] || [$inst isFixed]} {
-            continue
-        }
-        set cell [$inst getBBox]
-        if {[$cell xMax] >= $x0 - $reach && [$cell xMin] <= $x1 + $reach &&
-            [$cell yMax] >= $y0 - $reach && [$cell yMin] <= $y1 + $reach} {
-            dict set padded [$inst getName] 1
-        }
-    }
-}
-if {[dict size $padded] > 0} {
-    set_placement_padding -instances [get_cells [dict keys $padded]] -left 2 -right 2
-    puts "hold repair  [dict size $padded] cells near [llength $marker_boxes] markers of the first route keep two sites free on either side"
+set padded [pad_near_markers $marker_boxes]
+if {$padded > 0} {
+    puts "hold repair  $padded cells near [llength $marker_boxes] markers of the first route keep two sites free on either side"
 }
 
+# The hold cells get the slew repair of the global-route hook after them,
+# because a weak one at the end of a long wire broke the slew limit by 23%
+# (run so_r6). The functional constraints hold scan_mode constant, so the
+# timer gives its nets no slew and the earlier repairs may size their
+# buffers down at no cost that they see: the global-route stage turned a
+# BUFx12f that drives 18 clock-gate test enables over 84 um into a BUFx2,
+# and sign-off, which judges slew on those nets as well, found them up to
+# 0.36 ns against 0.32 ns (run so_r11). The slew and load repair therefore
+# runs with scan_mode free.
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 check_placement -verbose
 puts "hold repair  [expr {[llength [$block getInsts]] - $cells_before}] cells added"
@@ -133,15 +97,7 @@ puts "hold repair  [expr {[llength [$block getInsts]] - $cells_before}] cells ad
 # Global routes for the second routing
 # ----------------------------------------------------------------------------
 
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+destroy_signal_wires
 global_connect
 source $::env(REPAIR_FASTROUTE_TCL)
 global_route {*}$::env(REPAIR_GLOBAL_ROUTE_ARGS)
