@@ -145,7 +145,55 @@ source $::env(CLOCK_TREE_SDC)
 # Clock wires keep twice the spacing on M5 to M7, which holds down the
 # crosstalk on the tree where its nets run beside long data buses.
 create_ndr -name clock_double_space -spacing {M5:M7 *2}
-assign_ndr -ndr clock_double_space -all_clocks
+
+# The rule goes to the trunk nets alone, those that drive only buffers,
+# inverters and clock gates of the tree. A leaf net reaches its registers'
+# pins on the lower layers, where the router can keep the rule only as
+# taper. With the rule on every clock net the router left dead ends on
+# leaf nets (clknet_leaf_*) in four of eight detailed routes (runs hold_t5
+# to hold_t7); with it on the trunk alone, both routes of run hold_t8 and
+# both of run hold_t9, without any rule, closed.
+set block [ord::get_db_block]
+set todo {}
+foreach port {core_clk reg_clk} {
+    lappend todo [[$block findBTerm $port] getNet]
+}
+set seen {}
+set trunk 0
+while {[llength $todo] > 0} {
+    set todo [lassign $todo net]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    set leaf 0
+    set below {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match ICG* $master] && $pin eq "CLK"} {
+            lappend below [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && $pin eq "A"} {
+            lappend below [[$inst findITerm Y] getNet]
+        } else {
+            set leaf 1
+        }
+    }
+    if {!$leaf && [llength [$net getBTerms]] == 0} {
+        assign_ndr -ndr clock_double_space -net [$net getName]
+        incr trunk
+    }
+    foreach next $below {
+        if {$next ne "NULL"} {
+            lappend todo $next
+        }
+    }
+}
+puts "cts  rule clock_double_space on $trunk trunk nets of [dict size $seen] clock nets"
 
 # ----------------------------------------------------------------------------
 # Timing repair
