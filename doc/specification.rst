@@ -695,8 +695,9 @@ to M7, and M8 and M9 carry only power.
 --------
 
 Scan is full, with 16 chains balanced in length. The chains are inserted
-after synthesis and ordered by placement, so the RTL leaves ``scan_in``
-unread and drives ``scan_out`` low. No chain crosses between ``core_clk``
+after synthesis and ordered along the built clock tree, so that
+consecutive flops share as much clock path as the tree allows, and the RTL
+leaves ``scan_in`` unread and drives ``scan_out`` low. No chain crosses between ``core_clk``
 and ``reg_clk``, and none ends on the first stage of a synchronizer. In
 ``shift`` both clock ports run at 100 MHz, ``scan_mode`` and ``scan_en`` are
 1, and ``scan_mode`` holds all clock gates open. A simulation of the final
@@ -854,6 +855,12 @@ Commit      Change                                           Reason
 
 The change was reviewed before it was written, with the findings in
 ``doc/design_review_changes.rst``, section 3.
+
+Release 1.1 (commit ``d4d854b``) changes no RTL. It changes the layout flow
+only, to recover the hold cells of the scan chains: the chains are
+stitched again along the built clock tree, the hold margin is kept on the
+routed wires alone, and the input port buffers are plain buffers
+(floorplan document, sections 5 to 8, and ``runs/stitch_r1.rst``).
 
 9. Units
 ========

@@ -43,3 +43,10 @@ so_seed2c,11a57e8,mutants,,,,,,,,bench coverage and mutants only at 3 threads wi
 so_r10,11a57e8,signoff,19.2,0,5.6,0,0,17529,119530,release run: make signoff from a clean checkout with the lock beside it at 12 threads; SIGNOFF PASS 28 passed; every project check passes (quarter 37.2% cells and 33.7% total; idle 3.9%); views check passes; ir 1.79% VSS; mutants 30 of 30 and 18 of 20
 release_1_0,11a57e8,signoff,19.2,0,5.6,0,0,17529,119530,release run: signoff run --release without --record on the build of so_r10: SIGNOFF PASS 29 passed (record 54 of 54 against runs/signoff.csv; lock; die-area goal); signoff/pending empty
 ci_2c056d2,2c056d2,routing,9.8,0,6.4,0,0,,,CI dry run at 12 threads from a clean clone: 6 of 6 steps passed in 16 min 2 s; worst root gate enable slack +38.9 ps
+hold_t3,c51982c,routing,30.0,0,8.4,0,0,,,flow check of a scratch build with the chains stitched along the tree (flow uncommitted); 6 ps hold margin at every stage; every port buffer BUFx2; 8218 hold cells of which 349 on stitches and 2946 ahead of output buffers (runs/stitch_r1.rst)
+hold_t5,0093cf6,routing,31.4,0,8.4,0,0,16055,95841,flow check of a scratch build; output port buffers HB1xp67 and input port buffers BUFx2; 6419 hold cells of which 377 on stitches (runs/stitch_r1.rst)
+hold_t6,6bc55d0,routing,33.4,0,8.5,0,0,16029,95618,flow check of a scratch build; no flow hold margin at the tree and global routes and 6 ps at routing; 6310 hold cells of which 386 on stitches (runs/stitch_r1.rst)
+hold_t7,1025803,routing,,,,,3,,,scratch build with the scan_mode slew repair on routed wires: second route left a dead end on a clock leaf net and two marker repair rounds moved the markers (last route 2 shorts and 1 dead end); flow check failed on drc
+hold_t8,d4d854b,routing,34.6,0,7.8,0,0,16027,95555,scratch build with the clock routing rule on the 1301 trunk nets alone; both routes clean; 6235 hold cells of which 382 on stitches; sign-off electrical item 13 of 13
+hold_t9,d4d854b,routing,28.7,0,8.5,0,0,15954,94428,the same with no clock routing rule (trial not kept); both routes clean; 5174 hold cells of which 364 on stitches
+so_r11,6bc55d0,signoff,,,,0,0,16029,95618,whole run from a clean checkout with the lock beside it stopped during the constraint audit: electrical failed (18 pins of the scan_mode tree over the slew limit at SS in both modes); lock and the items up to rtl passed; flow check setup 33.4 ps hold 8.5 ps; no figures recorded (runs/so_r11.rst)

@@ -34,6 +34,22 @@ other logic. The 899 cells on output ports are the output port buffers
 themselves, which the placement had taken as the smallest buffer of the
 kit; 382 input port buffers were hold cells too.
 
+The same report in functional mode classes each D-pin chain by the worst
+hold path to its first D pin. Where the logic runs flop to flop the cause is that of the stitches,
+and behind the input ports it is their budgets; the logic fixes the order
+of both:
+
+=================================== ====== ==========
+Worst hold path to the D pin        Chains Hold cells
+=================================== ====== ==========
+from an input port                  389    1,517
+clock paths part above root gates   484    721
+clock paths part below a root gate  899    1,029
+between the two clocks              82     195
+on one leaf net                     3      4
+no hold path                        2      2
+=================================== ====== ==========
+
 The stitches were taken again before any hold repair, on the tree of the
 same flow rebuilt from the same placement (``4_1_cts_tree.odb``, placement
 estimates, fast corner, shift mode):
@@ -99,9 +115,25 @@ hold_t5 Every port buffered with HB1xp67 by the           Routed clean; 6,419 ho
 hold_t6 ``hold_t5`` with no flow margin at the tree and   6,310 hold cells (386 on stitch chains), 95,618
         global routes, 6 ps at routing                    standard cells (16,029 um2); setup +33.4 ps, hold
                                                           +8.5 ps; the routing stage added 310 cells
+hold_t7 ``hold_t6`` with the slew repair of the           The first route left three spacing markers; the
+        ``scan_mode`` nets on routed wires, after run     second a dead end on a clock leaf net; two rounds of
+        ``so_r11`` failed on them; marker repair rounds   marker repair moved it (another leaf dead end, then
+                                                          two M6 shorts and a leaf dead end); flow check failed
+                                                          on the router's report. The slew item passed in
+                                                          ``hold_t8``
+hold_t8 ``hold_t7`` with the clock routing rule on the    Both routes closed with no marker; 6,235 hold cells
+        1,301 trunk nets alone                            (382 on stitch chains), 95,555 standard cells
+                                                          (16,027 um2); setup +34.6 ps, hold +7.8 ps; the
+                                                          command's electrical item passed 13 of 13
+hold_t9 ``hold_t7`` with no clock routing rule            Both routes closed; 5,174 hold cells (364 on stitch
+                                                          chains), 94,428 standard cells; setup +28.7 ps, hold
+                                                          +8.5 ps. Not kept: the rule guards the trunk against
+                                                          crosstalk beside the long buses
 ======= ================================================ ======================================================
 
-``hold_t6`` is the flow of commit ``6bc55d0``. With the chains along the
+``hold_t6`` is the flow of commit ``6bc55d0`` (run ``so_r11``), and
+``hold_t8`` that of commit ``d4d854b``, release 1.1 (run ``so_r12``), which
+repeated it exactly. With the chains along the
 tree the repair after the tree found 1,718 (``hold_t3``), 1,794
 (``hold_t5``) and 1,397 (``hold_t6``, no margin) endpoints with hold
 misses, against 15,966, and on the routed database of ``hold_t6`` the
