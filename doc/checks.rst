@@ -273,10 +273,15 @@ the netlist (27, one on each of the 5 SRAMs and two on each of the 11
 register files).
 The specification sets no limit on insertion delay or skew, so the figures
 are reported. The sign-off command judges the skew at the port registers.
+The report's sections on the tree's buffers by master and on the buffer
+levels behind each root gate are read to their known forms and printed,
+not judged.
 
 It was seen to fail on copies of the report without the macro rows (0 of 27
 macro clock pins), with one row garbled, and with a time stamp older than the
-database.
+database. It failed on the whole run ``so_r12`` with the report's tree
+sections new and not yet read (``unread line``), and after it learnt them,
+on a copy of that report with one more line that begins as a tree line.
 
 4. Results
 ==========

@@ -12,6 +12,13 @@ import netlist
 
 CLOCKS = ("core_clk", "reg_clk")
 ROW = re.compile(r"^(\w+)\s+(.+?)\s+(\d+)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+(-?\d+\.\d)$")
+# The report's sections on the tree's cells and on the buffer levels behind
+# each root gate, which the check reads and prints but does not judge
+TREE_TITLE = "tree  buffers and inverters on the clock nets, by master"
+TREE_ROW = re.compile(r"^tree  (\w+)\s+(\d+)\s+(\d+\.\d\d) um2$")
+TREE_ALL = re.compile(r"^tree  all\s+(\d+)\s+(\d+\.\d\d) um2, in (\d+) masters, with (\d+) clock gates$")
+LEVELS_TITLE = re.compile(r"^levels  root gate\s+sinks\s+min\s+mean\s+max$")
+LEVELS_ROW = re.compile(r"^levels  (\S+)\s+(\d+)\s+(\d+)\s+(\d+\.\d)\s+(\d+)$")
 MACRO_CLOCK_PINS = {"fakeram": ("clk",), "fakeregfile": ("rclk", "wclk")}
 
 
@@ -36,10 +43,22 @@ def main():
 
     rows = []
     title = None
+    tree = None
+    levels = []
     with open(args.report) as handle:
         for line in handle:
             line = line.rstrip()
             if not line:
+                continue
+            if line == TREE_TITLE or TREE_ROW.match(line) or LEVELS_TITLE.match(line):
+                continue
+            match = TREE_ALL.match(line)
+            if match:
+                tree = line[len("tree  all"):].strip()
+                continue
+            match = LEVELS_ROW.match(line)
+            if match:
+                levels.append(f"{match.group(1)} {match.group(3)} to {match.group(5)}")
                 continue
             if line.startswith("clock "):
                 title = title or line
@@ -83,6 +102,9 @@ def main():
     for clock, line, values in rows:
         if clock == "balance":
             print(line)
+    print(f"tree     {tree if tree else 'no tree section in the report'}")
+    for entry in levels:
+        print(f"levels   {entry} buffers")
 
     verdict = "PASS" if not problems else "FAIL"
     for problem in problems:
