@@ -287,23 +287,23 @@ on a copy of that report with one more line that begins as a tree line.
 ==========
 
 The figures below come from the pass of ``make checks`` in the release run
-``so_r10`` (``runs/so_r10.rst``), on the routed netlist and database of
-commit ``11a57e8`` (119,530 standard cells, 16 macros), with that run's scan
-report and clock report. The head-to-valid figure comes from the same run's
-bench.
+``so_r13`` (``runs/so_r13.rst``, release 1.1), on the routed netlist and
+database of commit ``6f8ce2a`` (95,555 standard cells, 16 macros), with that
+run's scan report and clock report. The head-to-valid figure comes from the
+same run's bench.
 
 ================================= ================================================ ========== =======
 Check                             Figure                                           Limit      Verdict
 ================================= ================================================ ========== =======
-``check-slvt``                    7.61% SLVT of 119,530 cells                      32%        pass
+``check-slvt``                    9.90% SLVT of 95,555 cells                       32%        pass
 ``check-scan``                    16 of 16 chains shift through, 24,138 flops      16 chains  pass
 ``check-enables``, no request     0 edges in ``workload``, ``quarter``, ``idle``   0          pass
 ``check-enables``, idle           0 edges from 218 to 2,125 ns                     0          pass
 ``check-power``, idle             3.9% of full-load standard-cell power            15%        pass
-``check-power``, quarter          37.2% of full-load standard-cell power           40%        pass
-``check-power``, quarter total    33.7% of full-load total power                   40%        pass
+``check-power``, quarter          37.3% of full-load standard-cell power           40%        pass
+``check-power``, quarter total    33.8% of full-load total power                   40%        pass
 ``check-head``                    5 cycles                                         8          pass
-``check-clocks``                  core_clk 398 ps mean, skew 29 ps, reg_clk 402 ps none       pass
+``check-clocks``                  core_clk 371 ps mean, skew 34 ps, reg_clk 382 ps none       pass
 ``check-xprop``                   80 triangles, 0 cycles with an unknown output    0 cycles   pass
 ================================= ================================================ ========== =======
 
@@ -314,20 +314,27 @@ last column is the timer's macro group from the kit's macro views.
 ========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
 Run        Window (ns)      Cycles  Seq.   Comb.  Clock  Cells  Macros  Total  Kit views
 ========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
-workload   2,705 to 14,399  12,284  13.117 13.216 8.321  34.654 41.132  75.786 53.089
-quarter    5,707 to 45,001  41,275  4.731  4.482  3.676  12.889 12.681  25.571 17.856
-idle       218 to 2,125     2,003   0.488  0.180  0.666  1.335  0.000   1.335  2.062
+workload   2,705 to 14,399  12,284  13.225 12.735 8.386  34.347 41.132  75.479 53.108
+quarter    5,707 to 45,001  41,275  4.767  4.333  3.711  12.811 12.681  25.492 17.863
+idle       218 to 2,125     2,003   0.489  0.177  0.659  1.325  0.000   1.325  2.062
 ========== ================ ======= ====== ====== ====== ====== ======= ====== ==========
 
 The warm-up discarded was 2,705 ns (2,841 cycles) of the ``workload`` run,
 5,707 ns (5,995 cycles) of the ``quarter`` run and 218 ns (229 cycles) of the
-``idle`` run. The clock group fell from 9.1 mW at quarter load in run
-``so_r8`` to 3.7 mW, because each root gate now closes while its unit only
-waits and one synthesized gate takes up to 256 registers
-(``runs/power_r4.rst``).
+``idle`` run. The windows are those of release 1.0 (run ``so_r10``), whose
+cells drew 34.654 mW at full load (13.117 sequential, 13.216 combinational,
+8.321 clock) and 12.889 mW at quarter load. The 24,000 fewer hold cells of
+release 1.1 took 0.48 mW off the combinational group at full load, and the
+longer scan stitches, which each flop's output drives in functional mode
+too, added 0.11 mW to the sequential group. Cell leakage is 0.242 mW at
+the typical corner in both releases. The clock group fell from 9.1 mW at
+quarter load in run ``so_r8`` to 3.7 mW, because each root gate now closes
+while its unit only waits and one synthesized gate takes up to 256
+registers (``runs/power_r4.rst``).
 
-The macro power at the measured access rates, from the ``workload`` window,
-is listed below for the busiest instance of each type.
+The macro power at the measured access rates, from the ``workload`` window
+of run ``so_r10`` (release 1.0), is listed below for the busiest instance of
+each type. Release 1.1 did not enter this table again.
 
 =========================== ======================== ============= ==========
 Macro type                  Busiest instance         Access rate   Power (mW)

@@ -7,9 +7,11 @@ Amrum-PPF is laid out as an L. The bounding box loses its north-east corner,
 sits. The bank tiles form two macro rows, one along the south edge and one
 in the west arm, and the triangle port leaves from the two inner edges of
 the notch. The outline, rows, pins, power grid, scan chains, clock tree and
-routing are made by the scripts in ``flow/`` from the synthesized netlist,
-and every figure below is taken from run ``route_r4``
-(``runs/route_r4.rst``, ``NUM_BANKS = 3``) unless another run is named.
+routing are made by the scripts in ``flow/`` from the synthesized netlist.
+The figures of the layout below are those of release 1.1, the whole run
+``so_r13`` (``runs/so_r13.rst``, ``NUM_BANKS = 3``), unless another run is
+named. The terms of section 1.1 are those of run ``route_r4``, which led to
+the frozen outline.
 
 1. Outline
 ==========
@@ -52,6 +54,22 @@ then only works out the halos and reports the utilization that the netlist
 gives in that outline, 61.95% for the frozen RTL (run ``so_r3``) and
 59.99% for the RTL after the root-gate change (run ``so_r10``). With
 ``OUTLINE_BOX`` empty it sizes the outline from the cell area again.
+
+The standard cells of the layout, taps and fillers left out, fill the area
+left free in the frozen outline (24,142.8 um², specification, section 8.4)
+as listed below.
+
+======================== ======================== ========================
+Stage                    Release 1.0 (``so_r10``) Release 1.1 (``so_r13``)
+======================== ======================== ========================
+Placed                   15,296.0 um², 63.4%      15,270.7 um², 63.3%
+Routed                   17,529.4 um², 72.6%      16,026.8 um², 66.4%
+======================== ======================== ========================
+
+The outline is the top's contract and stays frozen in release 1.1. At
+release 1.0's routed 72.6%, the routed cells of release 1.1 would need
+about 22,070 um² of free area, so a later derivative could give up some
+2,070 um², 5% of the L area of 40,926.7 um², at the same density.
 
 The aspect ratio H/W = 1.3 comes from the south side of the L. Its height
 below the notch, 0.55 H = 137.7 um, holds the south band (35.04 um), a bank
@@ -322,16 +340,33 @@ flop outside the chains, because a chain through it gives the next scan
 input a path with no clocked start in every mode (run ``place_r4``). The
 netlist of run ``route_r4`` has no such flop.
 
-After global placement the 16 chains are stitched by location. The scan
-flops of each clock are sorted along a Hilbert curve over the die, and each
-clock gets chains in proportion to its flops, at least one. No chain
-crosses between ``core_clk`` and ``reg_clk``. Each clock's curve is cut
-into chains whose lengths differ by at most one flop, each chain starts at
-its end nearer the west edge, and a synchronizer's first stage is moved
-from a chain's end. The chain ends replace the ties on ``scan_out``. The
-139 flops of ``reg_clk`` form one chain and the 23,816 of ``core_clk`` form
-15 chains of 1,587 or 1,588. Every SDFH stage inverts, so a pattern comes
-out inverted after an odd number of flops.
+The chains are stitched twice. After global placement the scan flops of
+each clock are sorted along a Hilbert curve over the die, which gives the
+scan-enable tree its order (below) and the placement's repairs a first
+chain. Once the clock tree is built (section 7), ``scan_reorder`` in
+``flow/scan.tcl`` stitches them again along a walk of each clock's tree:
+at every clock net the walk takes next whichever of the net's flops and
+subtrees lies nearest to where it stands, a subtree at the centre of its
+flops. Consecutive flops then share the longest clock path that the tree
+allows, and a chain leaves a gated group only at the group's end. A
+stitch between flops on one leaf net has almost no clock path of its own,
+so the derates and the skew of the uncommon part, which made one
+hold cell for nearly every stitch in release 1.0, fall away
+(``runs/stitch_r1.rst``).
+
+In both stitches each clock gets chains in proportion to its flops, at
+least one, and no chain crosses between ``core_clk`` and ``reg_clk``. Each
+clock's order is cut into chains whose lengths differ by at most one flop,
+each chain starts at its end nearer the west edge, a synchronizer's first
+stage is moved from a chain's end, and the scan ports take the chains in
+index order from south to north by their first flop. The chain ends
+replace the ties on ``scan_out``. The 139 flops of ``reg_clk`` form one
+chain and the 23,999 of ``core_clk`` form 15 chains of 1,599 or 1,600.
+Every SDFH stage inverts, so a pattern comes out inverted after an odd
+number of flops. The second stitch prints the chains again in the tree
+stage's log, where the scan check reads them, with the stitch wire before
+and after (about 24 mm and 92 mm of Manhattan distance between
+consecutive flops in run ``hold_t6``).
 
 The 1,450 clock gates that synthesis added have their test enable tied
 low. The swap connects it to ``scan_mode``, like that of the wrappers'
@@ -372,6 +407,15 @@ The flow bars the platform's weak cells (``*xp*``) except the hold buffers
 HB1xp67 to HB4xp67, one of which stands in for several BUFx2 on a hold
 path into a macro.
 
+Placement buffers every port with HB1xp67, and the global placement hook
+then turns each input port's buffer into a BUFx2 where it stands. An
+output needs the hold cell's delay: its budget has no minimum delay against
+the mean clock arrival, and with BUFx2 on the outputs the repairs put 2,946
+hold cells ahead of the 899 output buffers (run ``hold_t3``). An input
+buffer drives the block's net into its logic and flops, where the BUFx2
+gives a sharper edge, and the input chains into D pins then held 1,111
+hold cells against 1,498 with HB1xp67 (runs ``hold_t5`` and ``hold_t0``).
+
 7. Clock tree
 =============
 
@@ -390,10 +434,15 @@ gates and the synthesized gates are sinks of the register tree like the
 flops. Each SRAM and RF clock pin hangs on its wrapper's own gate on that
 tree, not on a separate macro tree. Gates are not copied.
 
-The tree aims at 25 ps of skew and 60 ps of slew at the registers. Clock
-nets are routed on M5 to M7 with a non-default rule of twice the spacing
-there, and their wires are estimated with M5's values
-(``set_wire_rc -clock -layer M5``) until they are routed.
+The tree aims at 25 ps of skew and 60 ps of slew at the registers. The
+trunk nets of the tree, which drive only its buffers and gates (1,301 of
+3,411 clock nets in run ``so_r13``), are routed on M5 to M7 with a
+non-default rule of twice the spacing there. The leaf nets reach their
+registers' pins on the lower layers, where the router keeps the rule only
+as taper, and with the rule on every clock net it left dead ends on leaf
+nets in four of eight detailed routes (runs ``hold_t5`` to ``hold_t7``).
+Clock wires are estimated with M5's values (``set_wire_rc -clock -layer
+M5``) until they are routed.
 
 7.2 reg_clk
 -----------
@@ -404,37 +453,59 @@ directly, so a chain of BUFx4 at the ``reg_clk`` root delays it to the core
 tree's mean arrival at the registers that cross between the two clocks
 (290 core and 80 register flops). A first chain of four gives the delay of
 one buffer, and the chain is then sized to end within half a buffer of the
-core tree. Run ``route_r4`` took 9 buffers.
+core tree. Run ``so_r13`` took 10 buffers.
 
 7.3 Constraints and repair
 --------------------------
 
 The flow skips the tree step's own timing repair. After the tree it sets
-``clock_tree_built``, reads the committed constraints again so that the
-port budgets count from the built tree, and repairs setup and hold at the
-slow and fast corners with 10 ps of hold in hand, then legalizes. With
-5 ps the hold slack on extracted wires missed by 3.6 ps at one SRAM write
-input (run ``route_r1``). The macros have a typical
-view only, which both corners read.
+``clock_tree_built``, stitches the scan chains again along the tree
+(section 5), reads the committed constraints again so that the port budgets
+count from the built tree, and repairs setup and hold at the slow and fast
+corners, then legalizes. This repair and the one on the global routes keep
+no hold margin of the flow's own; the repair still pads the ends that meet
+hold narrowly. The routing stage repairs hold on extracted wires with 6 ps
+in hand (section 8). With 6 ps at every stage, run ``hold_t5`` ended with
+the same hold slack and 109 more hold cells than run ``hold_t6``; release
+1.0 kept 10 ps here and 5 ps at routing. The macros have a typical view
+only, which both corners read. The tree before the repair is written as
+``4_1_cts_tree.odb`` for the stitch report.
+
+The tree builder chooses its buffers from the kit's buffers. Lists of five,
+seven or twelve plain buffer masters without the hold cells gave trees of
+3,205 to 3,270 buffers against 2,950, with up to 21% more area and 13 to
+20% more clock power at the estimate of the tree stage (runs ``tree_t0`` to
+``tree_t3`` in ``runs/stitch_r1.rst``), so the builder keeps its own choice,
+which puts a few hold cells on its lightest nets.
 
 7.4 Insertion delay and skew
 ----------------------------
 
 ``scripts/clock_report.tcl`` (``make clock-report``) records the rising
 arrival at every register and macro clock pin by clock and unit, and at
-the registers that cross between the clocks. The timer's own skew report
-counts one level's registers only. The figures of run ``route_r4`` at the
-slow corner are listed below.
+the registers that cross between the clocks, the tree's buffers by master,
+and the buffer levels behind each root gate. The timer's own skew report
+counts one level's registers only. The figures at the slow corner of run
+``so_r13`` (release 1.1) and of run ``so_r10`` (release 1.0) are listed
+below.
 
-============================================ ================== ==================
-Figure                                       After the tree     Routed, extracted
-============================================ ================== ==================
-core_clk insertion, min to max               347.3 to 359.7 ps  337.3 to 358.1 ps
-core_clk spread over all register pins       12.4 ps            20.8 ps
-Macro clock pins against their unit's flops  -6.6 to +2.3 ps    -6.8 to +2.6 ps
-reg_clk insertion, min to max                353.0 to 354.7 ps  351.1 to 353.5 ps
-reg_clk minus core_clk, crossing registers   +1.0 ps            +7.3 ps
-============================================ ================== ==================
+============================================ ================== ================== ==================
+Figure                                       ``so_r13``, tree   ``so_r13``, routed ``so_r10``, routed
+============================================ ================== ================== ==================
+core_clk insertion, min to max               365.9 to 383.2 ps  356.4 to 390.7 ps  385.0 to 414.0 ps
+core_clk mean insertion                      373.7 ps           371.1 ps           397.9 ps
+core_clk spread over all register pins       17.2 ps            34.4 ps            29.0 ps
+reg_clk insertion, min to max                382.1 to 383.9 ps  381.0 to 383.0 ps  399.7 to 403.2 ps
+reg_clk minus core_clk, crossing registers   +9.7 ps            +16.3 ps           +6.4 ps
+Tree buffers, of them hold cells             3,011, 103         3,011, 103         3,063, 117
+Buffer levels behind the list reader's gate  6 to 8             6 to 8             8 to 10
+============================================ ================== ================== ==================
+
+The tree buffers of ``so_r10`` are counted on its tree stage. The tree of
+release 1.1 is that of the same builder on a placement with the plain
+input buffers; its list reader's branch is two levels shallower and its
+mean insertion 26 ps lower, and it holds 103 hold cells (82 HB1xp67, 21
+HB2xp67) on its lightest nets, in 14 masters.
 
 8. Routing and finishing
 ========================
@@ -455,17 +526,38 @@ Detailed routing uses M2 to M7 for signals (M1 for pin access), and
 antennas are checked after global and detailed routing. The platform gives
 ASAP7 no antenna rules, and both checks found no violation.
 
-Nets that the router marks at the end are routed again, for at most two
-rounds. Extraction makes the long wires into the SRAM inputs faster than
-the estimate of global routing, and after one routing an SRAM data pin
-missed hold by 1.8 ps (run ``route_r5``). The routing stage therefore runs
-twice. ``flow/hold_repair.tcl`` takes the first route, repairs hold on its
-extracted wires at both corners with 5 ps in hand, repairs slew and load
-after it with the 10% margin, legalizes the new cells and routes the nets
-globally again without their detailed wires. The second routing stage
-starts from that database in a session of its own. A second routing in
-the same session as the repair left an open at a pin that the repair had
-moved (run ``route_r6``).
+Extraction makes the long wires into the SRAM inputs faster than the
+estimate of global routing, and after one routing an SRAM data pin missed
+hold by 1.8 ps (run ``route_r5``). The routing stage therefore runs twice.
+``flow/hold_repair.tcl`` takes the first route, repairs hold on its
+extracted wires at both corners with 6 ps in hand, repairs slew and load
+after it with a 20% margin (one scan input ended 0.8% over the limit with
+10%, run ``so_r9``), legalizes the new cells and routes the nets globally
+again without their detailed wires. That slew repair runs with
+``scan_mode`` free: the functional constraints hold it at 0, so the timer
+gives its nets no slew, and an earlier repair had shrunk a buffer on its
+tree until 18 clock-gate test enables broke the slew limit at sign-off
+(run ``so_r11``). The second routing stage starts from
+that database in a session of its own. A second routing in the same
+session as the repair left an open at a pin that the repair had moved (run
+``route_r6``), and a reroute of marked nets in the routing session turned
+markers into opens (run ``route_r9``), so the flow reroutes nothing in a
+routing session.
+
+The first route serves only the hold repair's extraction, so a marker that
+it leaves does not stop the flow (``flow/post_detail_route.tcl``). The
+nets that its markers name are timed without their wires, which errs
+toward more hold repair, and the cells within 1 um of each marker keep two
+free sites on either side in the repair's legalization, because the
+router asks for room there. In run ``hold_t3`` one M1 open on a
+high-fanout net came back in the second route until that padding was
+added. Where the second route still leaves a marker,
+``flow/marker_repair.tcl`` pads the cells around it in the same way,
+legalizes and routes the nets globally again, and the route runs once more
+in a session of its own, for at most two rounds. The last route must end
+with no marker; the flow check reads its report. In run ``hold_t7`` the
+rounds moved a marker rather than removing it, before the clock rule left
+the leaf nets; in run ``so_r13`` both routes closed and no round ran.
 Filler and decap cells then fill the rows.
 
 The final report extracts the wires, writes ``6_final.def``, its netlist
@@ -566,32 +658,34 @@ pending item.
 10. Results
 ===========
 
-Run ``route_r4`` gave the figures below. Timing is at the slow corner for
-setup and at both corners for hold, with 5% derates and the constraints'
-uncertainty.
+Run ``so_r13`` (release 1.1) gave the figures below, beside those of run
+``so_r10`` (release 1.0). Timing is at the slow corner for setup and at
+the fast corner for hold, with 5% derates and the constraints'
+uncertainty; the flow check's figures are on the flow's own extraction and
+the sign-off figures on the command's.
 
-=================================== ==============================
-Figure                              Value
-=================================== ==============================
-Setup, placed, ideal clocks         +61.1 ps
-Global route overflow, placed       1 track in 1 gcell
-Global route overflow after the     0 in every round
-tree, as detailed routing takes it
-Setup, extracted, propagated        +34.1 ps, TNS 0
-Hold, extracted, both corners       +5.8 ps, TNS 0
-Router violations                   0
-Standard cells, routed              104,545 (16,740.7 um2)
-Instances with taps and fill        190,736
-Hold buffers, tree and routes       8,732 and 4,716
-Clock buffers                       2,969
-SLVT share of the cells             5.4%
-=================================== ==============================
+=================================== ================== ==================
+Figure                              ``so_r10``         ``so_r13``
+=================================== ================== ==================
+Setup, flow check                   +9.8 ps (CI run)   +34.6 ps
+Hold, flow check                    +6.4 ps (CI run)   +7.8 ps
+Setup, sign-off                     +19.2 ps           +39.3 ps
+Hold, sign-off                      +5.6 ps            +8.3 ps
+Router markers, first and last      0 and 0            0 and 0
+route
+Standard cells, routed              119,530            95,555
+Standard-cell area, routed          17,529.4 um²       16,026.8 um²
+Hold cells (HB1xp67 to HB4xp67)     30,291             6,235
+Hold cells on scan-stitch chains    24,153             382
+Hold buffers added: tree, global    16,066, 8,949,     1,918, 2,078, 300
+routes, routed wires                3,230
+Tree buffers                        3,063              3,011
+Signal wire, second route           987,436 um         1,024,388 um
+=================================== ================== ==================
 
-The routed standard cells take 70.1% of the free area, against 64.8%
-placed. On the same layout sign-off's slack and clocks groups passed in
-both modes at all corners, with +41.8 ps of setup at SS, +7.6 ps of hold at
-FF, 23.7 ps of clock skew and port registers at most 8.2 ps off the mean
-arrival, and its slew, capacitance and port buffer items passed
-(``runs/route_r4.rst``).
-Its layout group passed on run ``route_r3``, whose placement and tree are
-those of this run.
+The scan-stitch chains are the hold-cell chains that end at scan inputs
+alone or at scan inputs and logic (``make stitch-report``). The signal
+wire grew by 3.7%, most of it the longer stitches: a walk of the tree
+keeps consecutive flops on one leaf net, whose flops lie further apart
+than neighbours on the placement's curve. The figures of each trial on the
+way are in ``runs/stitch_r1.rst``.

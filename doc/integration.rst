@@ -52,7 +52,12 @@ block is idle. The block gates its internal clocks and counts credits on the
 free-running clock.
 
 In scan shift both clock pins run at 100 MHz in phase, with ``scan_mode``
-and ``scan_en`` at 1. In functional operation both must be 0.
+and ``scan_en`` at 1. In functional operation both must be 0. Each chain
+runs from ``scan_in[i]`` to ``scan_out[i]``: one of the 139 ``reg_clk``
+flops and fifteen of 1,599 or 1,600 ``core_clk`` flops. The order of the
+flops in each chain is the layout's, taken along the clock tree, and it
+changed from release 1.0 to 1.1 (floorplan document, section 5), so test
+patterns take it from the final netlist of the release at hand.
 
 2.2 Skew between the clock pins
 -------------------------------
@@ -195,9 +200,9 @@ Static drop scales with current, so the 3% at 1.25 times full-load power
 is met by 3% / 1.25 = 2.4% (16.8 mV) at full-load power, which the block
 and the top share. The block is signed off against the whole 2.4%, so the
 top's share is what the block's measured drop leaves. The release run
-``so_r10`` gave 12.27 mV on VDD and 12.53 mV on VSS at the worst pin, which
-leaves the top 4.5 mV of VDD drop and 4.3 mV of VSS drop up to the pads at
-full-load power. The drop map of the hand-off (``amrum_ppf_ir.png``) shows
+``so_r13`` (release 1.1) gave 12.27 mV on VDD and 12.54 mV on VSS at the
+worst pin, which leaves the top 4.5 mV of VDD drop and 4.3 mV of VSS drop
+up to the pads at full-load power. The drop map of the hand-off (``amrum_ppf_ir.png``) shows
 where the drop falls, and its summary (``amrum_ppf_ir.txt``) states the
 limit and both shares.
 
@@ -210,21 +215,23 @@ from gate-level runs of the testbench after the warm-up that the
 specification, section 6.1, states. Transitions before the warm-up's end
 are not counted, as "Estimation of Sequential Circuit Activity Considering
 Spatio-Temporal Correlations", section 5.2 (Problem of Initial Transient),
-does. The release run ``so_r10`` gave the figures below, in mW. Macro power
-follows the specification's figures at the measured access rates and is an
-estimate.
+does. The release run ``so_r13`` (release 1.1) gave the figures below, in
+mW. Macro power follows the specification's figures at the measured access
+rates and is an estimate.
 
 ============ ============== ============== ============== ===================
 Load         Standard cells Macros         Total          Share of full load
 ============ ============== ============== ============== ===================
-Full         34.65          41.13          75.79          100%
-Quarter      12.89          12.68          25.57          37.2% cells, 33.7%
-Idle         1.34           0.00           1.34           3.9% cells
+Full         34.35          41.13          75.48          100%
+Quarter      12.81          12.68          25.49          37.3% cells, 33.8%
+Idle         1.33           0.00           1.33           3.9% cells
 ============ ============== ============== ============== ===================
 
 All three meet the specification's limits (design checks, section 4). The
-sign-off command's own power check gave 89.6 mW for the whole workload
-run, with the macros' kit views in place of the per-access figures. The
+sign-off command's own power check gave 89.3 mW for the whole workload
+run, with the macros' kit views in place of the per-access figures.
+Release 1.0 (run ``so_r10``) gave 34.65 mW of cell power at full load and
+12.89 mW at quarter load. The
 macro enable check on the final netlist is part of the release run.
 
 7. Hand-off views
@@ -304,14 +311,14 @@ delay by the model's insertion delay of its clock: inputs by the late
 insertion for setup and the early one for hold, outputs by the other. A top
 that times the block from its models must apply the budgets in the same
 way. The insertion delays of the models are listed below, in ps (release
-run ``so_r10``).
+run ``so_r13``).
 
 =========== =========================== ===========================
 Corner      ``core_clk``, early / late  ``reg_clk``, early / late
 =========== =========================== ===========================
-Slow        341.2 / 387.5               363.1 / 378.5
-Fast        200.1 / 242.2               210.7 / 219.4
-Typical     253.1 / 293.8               267.1 / 278.1
+Slow        310.5 / 362.0               346.0 / 359.4
+Fast        182.9 / 220.5               199.9 / 208.4
+Typical     229.5 / 270.4               253.8 / 264.2
 =========== =========================== ===========================
 
 The ports are grouped by interface. The check fails when a port's slack
@@ -324,19 +331,19 @@ the model's one insertion delay. With the root gates placed by their groups
 (run ``so_r9``) those two effects reached 38.5 ps at the triangle port's
 outputs (hold at the fast corner), against 19.9 ps before, so the lower
 bound is wider than the upper one. The check passed in the release run
-``so_r10`` (commit ``11a57e8``). Its largest differences are listed below,
-in ps, as the model's slack minus the flat slack.
+``so_r13`` (commit ``6f8ce2a``, release 1.1). Its largest differences are
+listed below, in ps, as the model's slack minus the flat slack.
 
 =========================== ======= ======= ======= ======= ======= =======
 Interface                   Slow            Fast            Typical
 --------------------------- --------------- --------------- ---------------
 \                           Setup   Hold    Setup   Hold    Setup   Hold
 =========================== ======= ======= ======= ======= ======= =======
-Tile descriptors            -7.3    -8.4    -14.4   -19.6   -7.1    -12.4
-AXI4 AR channel             -14.7   -15.6   -9.7    -14.8   -7.4    -12.6
-AXI4 R channel              -7.7    -15.3   -14.7   -14.5   -7.2    -12.3
-Triangle port and credits   -7.7    -8.7    -14.7   -19.7   -7.5    -12.6
-AXI4-Lite registers         -32.6   -30.4   -15.2   -13.4   -17.5   -11.2
+Tile descriptors            -8.4    -10.2   -13.8   -14.3   -8.5    -9.1
+AXI4 AR channel             -8.7    -10.5   -9.4    -9.8    -8.7    -9.3
+AXI4 R channel              -8.5    -9.9    -14.0   -9.7    -8.8    -8.9
+Triangle port and credits   -8.7    -10.6   -32.6   -33.4   -8.7    -9.6
+AXI4-Lite registers         -31.0   -28.7   -18.1   -16.0   -23.1   -20.6
 =========================== ======= ======= ======= ======= ======= =======
 
 In run ``views_r1`` (on the views of run ``so_r8``) the models' own arcs
@@ -347,9 +354,9 @@ from the model's insertion delays, and on output paths it removes the clock
 reconvergence pessimism that the launching register shares with the
 reference register, which the model cannot. A positive figure means that
 the model reads more slack than the block has, so the top must keep that
-margin on those ports. In run ``so_r10`` every figure is negative, so the
-models read less slack than the block has, by up to 32.6 ps of setup at
-the register port at the slow corner, which the top gives up as margin.
+margin on those ports. In run ``so_r13`` every figure is negative, so the
+models read less slack than the block has, by up to 33.4 ps of hold at the
+triangle port at the fast corner, which the top gives up as margin.
 
 The bounds fail a bad model in every interface. In run ``views_r1`` the
 largest difference of each interface was 70.2 to 130.0 ps for a slow model

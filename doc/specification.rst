@@ -856,7 +856,7 @@ Commit      Change                                           Reason
 The change was reviewed before it was written, with the findings in
 ``doc/design_review_changes.rst``, section 3.
 
-Release 1.1 (commit ``d4d854b``) changes no RTL. It changes the layout flow
+Release 1.1 (commit ``6f8ce2a``) changes no RTL. It changes the layout flow
 only, to recover the hold cells of the scan chains: the chains are
 stitched again along the built clock tree, the hold margin is kept on the
 routed wires alone, and the input port buffers are plain buffers

@@ -642,6 +642,9 @@ and mutant checks alone at 3 threads (``so_seed2c``, 758 s for the mutant
 check), caught 27 of 30 over all modules (one set aside by rule) and 19 of
 20 in control logic (one proved equivalent). Both pass their bars. The
 draws on the bench before this revision are listed below for comparison.
+Release 1.1 keeps the RTL and the bench (the lock holds ``tb/``), and its
+release run ``so_r13`` drew the same default mutants with the same result
+and the same two survivors.
 
 =========================================== ======== ============ ============ ================
 Bench and RTL                               Draw     All modules  Control      Run
@@ -651,6 +654,7 @@ Frozen RTL, with the tests below            default  30 of 30     18 of 20     `
 Frozen RTL, with the tests below            seed 2   29 of 30     20 of 20     ``mut_seed2``
 RTL after the root-gate change              default  30 of 30     18 of 20     ``so_r10``
 RTL after the root-gate change              seed 2   27 of 30     19 of 20     ``so_seed2c``
+The same, release 1.1 layout                default  30 of 30     18 of 20     ``so_r13``
 =========================================== ======== ============ ============ ================
 
 The survivors of the default draw on the frozen RTL each got a test, as

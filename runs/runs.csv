@@ -50,3 +50,5 @@ hold_t7,1025803,routing,,,,,3,,,scratch build with the scan_mode slew repair on 
 hold_t8,d4d854b,routing,34.6,0,7.8,0,0,16027,95555,scratch build with the clock routing rule on the 1301 trunk nets alone; both routes clean; 6235 hold cells of which 382 on stitches; sign-off electrical item 13 of 13
 hold_t9,d4d854b,routing,28.7,0,8.5,0,0,15954,94428,the same with no clock routing rule (trial not kept); both routes clean; 5174 hold cells of which 364 on stitches
 so_r11,6bc55d0,signoff,,,,0,0,16029,95618,whole run from a clean checkout with the lock beside it stopped during the constraint audit: electrical failed (18 pins of the scan_mode tree over the slew limit at SS in both modes); lock and the items up to rtl passed; flow check setup 33.4 ps hold 8.5 ps; no figures recorded (runs/so_r11.rst)
+so_r12,d4d854b,signoff,39.3,0,8.3,0,0,16027,95555,whole run from a clean checkout with the lock beside it: SIGNOFF PASS 28 passed but make signoff non-zero as check-clocks could not read the clock report's new tree section; csv not committed (runs/so_r12.rst)
+so_r13,6f8ce2a,signoff,39.3,0,8.3,0,0,16027,95555,release 1.1 run: make signoff from a clean checkout with the lock beside it at 12 threads in 34 min; SIGNOFF PASS 28 passed; every project check passes (quarter 37.3% cells and 33.8% total; idle 3.9%); views check passes; ir 1.79% VSS; 6235 hold cells of which 382 on stitches; mutants 30 of 30 and 18 of 20

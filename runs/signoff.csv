@@ -38,16 +38,16 @@ amrum_ppf,bench_steady_end_ns,14447
 amrum_ppf,bench_sustained_fetches,8214
 amrum_ppf,bench_sustained_triangles_per_kcycle,802
 amrum_ppf,bench_warm_end_ns,2702
-amrum_ppf,cell_area_um2,17529.4
+amrum_ppf,cell_area_um2,16026.8
 amrum_ppf,core_area_um2,48581.3
 amrum_ppf,die_area_um2,48581.3
 amrum_ppf,excepted_endpoints,1924
 amrum_ppf,exceptions,11
-amrum_ppf,hold_slack_ns,0.005608
+amrum_ppf,hold_slack_ns,0.008276
 amrum_ppf,max_delays_ns,0.952
 amrum_ppf,period_ns,0.952
-amrum_ppf,power_mw,89.5883
-amrum_ppf,setup_slack_ns,0.019246
+amrum_ppf,power_mw,89.2943
+amrum_ppf,setup_slack_ns,0.039255
 amrum_ppf,synth_cells,78660
 amrum_ppf,timed_endpoints,102480
-amrum_ppf,wire_length_um,987436
+amrum_ppf,wire_length_um,1.02439e+06
