@@ -52,3 +52,5 @@ hold_t9,d4d854b,routing,28.7,0,8.5,0,0,15954,94428,the same with no clock routin
 so_r11,6bc55d0,signoff,,,,0,0,16029,95618,whole run from a clean checkout with the lock beside it stopped during the constraint audit: electrical failed (18 pins of the scan_mode tree over the slew limit at SS in both modes); lock and the items up to rtl passed; flow check setup 33.4 ps hold 8.5 ps; no figures recorded (runs/so_r11.rst)
 so_r12,d4d854b,signoff,39.3,0,8.3,0,0,16027,95555,whole run from a clean checkout with the lock beside it: SIGNOFF PASS 28 passed but make signoff non-zero as check-clocks could not read the clock report's new tree section; csv not committed (runs/so_r12.rst)
 so_r13,6f8ce2a,signoff,39.3,0,8.3,0,0,16027,95555,release 1.1 run: make signoff from a clean checkout with the lock beside it at 12 threads in 34 min; SIGNOFF PASS 28 passed; every project check passes (quarter 37.3% cells and 33.8% total; idle 3.9%); views check passes; ir 1.79% VSS; 6235 hold cells of which 382 on stitches; mutants 30 of 30 and 18 of 20
+release_1_1,6f8ce2a,signoff,39.3,0,8.3,0,0,16027,95555,release run: signoff run --release without --record on the build of so_r13 in 27 min: SIGNOFF PASS 29 passed (record 54 of 54 against runs/signoff.csv; lock 3 of 3; die-area goal); signoff/pending empty
+ci_c0b30a7,c0b30a7,routing,34.6,0,7.8,0,0,16027,95555,CI dry run at 12 threads from a clean clone beside the release run: 6 of 6 steps passed in 19 min 19 s; worst root gate enable slack +34.6 ps
