@@ -12,7 +12,7 @@ CHECKS_DB      ?= $(ROUTED_DEF:.def=.odb)
 CHECKS_LOGS    ?= $(subst /results/,/logs/,$(PNR_RESULTS))
 CHECKS_CLOCKS  ?= $(PNR_REPORTS)/clock_route.rpt
 CHECKS_BUILD   ?= $(BUILD)
-CHECKS_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+CHECKS_SIGNOFF ?= $(SIGNOFF_DIR)
 CHECKS_FIGURES  = $(CHECKS_DIR)/figures
 
 CHECKS := check-slvt check-scan check-enables check-power check-head check-clocks check-xprop
@@ -27,7 +27,7 @@ CHECKS := check-slvt check-scan check-enables check-power check-head check-clock
 
 # Kit cell models as tools/sim.mk prepares them for the X check, then the
 # project's macro and clock-gate models, with no delays.
-CHECKS_SIM = $(POPPY) sim -nospecify --seed 1 --threads $(CHECKS_THREADS) --timescale 1ns/1ps \
+CHECKS_SIM = $(POPPY) sim -nospecify $(SIM_DEFINES) --seed 1 --threads $(CHECKS_THREADS) --timescale 1ns/1ps \
              $(TB_DIR)/cells/primitives.v $(TB_DIR)/cells/*.asap7sc7p5t_*.v $(TB_MODELS)
 CHECKS_HARNESS = $(CHECKS_DIR)/harness/check_harness.sv
 
@@ -67,7 +67,7 @@ $(CHECKS_DIR)/power/%.saif: $(CHECKS_DIR)/power/%.log $(CHECKS_SCRIPTS)/saif_pin
 CHECKS_MACRO_LIBS = $(filter %/fakeram7_256x256.lib %/fakeram_256x128.lib %/fakeregfile_64x64.lib \
                       %/fakeregfile_128x64.lib,$(PNR_LIBS))
 CHECKS_TT_LIBS    = $(subst _SS_,_TT_,$(filter-out $(CHECKS_MACRO_LIBS),$(PNR_LIBS))) $(CHECKS_MACRO_LIBS)
-CHECKS_SPEF       = $(CHECKS_DIR)/power/amrum_ppf.spef
+CHECKS_SPEF       = $(CHECKS_DIR)/power/$(TOP).spef
 
 $(CHECKS_SPEF): $(CHECKS_NETLIST) $(CHECKS_SCRIPTS)/spef.tcl
 	@mkdir -p $(dir $@)

@@ -21,6 +21,9 @@ TB_TESTS    := workload quarter peak idle evict axi core_reset reg_reset bist lo
 TB_PERIOD   := 0.952
 TB_THREADS  ?= 2
 
+# The level's defines, for the RTL and the bench alike
+SIM_DEFINES := $(addprefix -D,$(RTL_DEFINES) $(TB_DEFINES))
+
 # The bist run ends with a pass on faulty macro models
 TB_BIST_ARGS := +macro_fault_ns=20000 +macro_fault_bit=93
 
@@ -35,7 +38,7 @@ TEST ?= $(TB_TESTS)
 
 $(TB_DIR)/verilator/sim: $(TB_MODELS) $(RTL_FILES) $(TB_FILES)
 	@mkdir -p $(TB_DIR)/verilator
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP) \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP) $(SIM_DEFINES) \
 	    -j $(TB_THREADS) -Mdir $(TB_DIR)/verilator -o sim $^ > $(TB_DIR)/verilator/build.log 2>&1 \
 	    || { grep -m 20 '%Error' $(TB_DIR)/verilator/build.log; exit 1; }
 
@@ -64,7 +67,7 @@ sim-4state: $(TB_MODELS) $(RTL_FILES) $(TB_FILES) $(TB_DATA)
 	for test in $(TEST); do \
 	    start=$$(date +%s.%N); \
 	    extra=""; [ $$test = bist ] && extra="$(TB_BIST_ARGS)"; \
-	    $(POPPY) sim $(TB_MODELS) $(RTL_FILES) $(TB_FILES) --top $(TB_TOP) --seed 1 \
+	    $(POPPY) sim $(SIM_DEFINES) $(TB_MODELS) $(RTL_FILES) $(TB_FILES) --top $(TB_TOP) --seed 1 \
 	        +test=$$test $$extra +period_ns=$(TB_PERIOD) > $(TB_DIR)/poppy/$$test.log 2>&1; \
 	    status=$$?; \
 	    last=$$(tail -1 $(TB_DIR)/poppy/$$test.log); \
@@ -81,7 +84,7 @@ XCHECK_RTL ?= $(RTL_FILES)
 
 xcheck: $(TB_MODELS) $(XCHECK_RTL) tb/xcheck_tb.sv
 	@mkdir -p $(TB_DIR)
-	$(POPPY) sim $(TB_MODELS) $(XCHECK_RTL) tb/xcheck_tb.sv --top xcheck_tb --seed 1 \
+	$(POPPY) sim $(SIM_DEFINES) $(TB_MODELS) $(XCHECK_RTL) tb/xcheck_tb.sv --top xcheck_tb --seed 1 \
 	    +period_ns=$(TB_PERIOD) > $(TB_DIR)/xcheck.log 2>&1; \
 	    status=$$?; tail -3 $(TB_DIR)/xcheck.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(TB_DIR)/xcheck.log)" = "XCHECK PASS" ]
@@ -109,7 +112,7 @@ $(TB_DIR)/cells/stamp: $(KIT_CELL_MODELS)
 # The project's clock-gate model comes after the kit's copies, so it stands.
 xcheck-netlist: $(TB_DIR)/cells/stamp $(TB_MODELS) tb/xcheck_tb.sv
 	@test -n "$(XCHECK_NETLIST)" || { echo "xcheck-netlist: no netlist given (XCHECK_NETLIST)"; exit 1; }
-	$(POPPY) sim -nospecify $(TB_DIR)/cells/primitives.v $(TB_DIR)/cells/*.asap7sc7p5t_*.v $(TB_MODELS) \
+	$(POPPY) sim -nospecify $(SIM_DEFINES) $(TB_DIR)/cells/primitives.v $(TB_DIR)/cells/*.asap7sc7p5t_*.v $(TB_MODELS) \
 	    $(XCHECK_NETLIST) tb/xcheck_tb.sv \
 	    --top xcheck_tb --seed 1 +period_ns=$(TB_PERIOD) > $(TB_DIR)/xcheck_netlist.log 2>&1; \
 	    status=$$?; tail -3 $(TB_DIR)/xcheck_netlist.log; \

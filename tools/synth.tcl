@@ -2,9 +2,11 @@
 # synth.tcl  gatesyn script for amrum_ppf
 # ============================================================================
 
-# gatesyn tools/synth.tcl OUT THREADS SDC flat|units -- RTL...
+# gatesyn tools/synth.tcl OUT THREADS SDC flat|units [NAME=VALUE...] -- RTL...
+# The NAME=VALUE words are the design description's defines.
 set split [lsearch -exact $argv --]
 lassign [lrange $argv 0 [expr {$split - 1}]] out_dir threads sdc_file hierarchy
+set defines [lrange $argv 4 [expr {$split - 1}]]
 set rtl_files [lrange $argv [expr {$split + 1}] end]
 set lib_dir $env(PLATFORM_DIR)/lib/NLDM
 file mkdir $out_dir
@@ -68,7 +70,11 @@ if {$hierarchy eq "units"} {
     set_keep_hierarchy -ports ppf_*
 }
 
-read_rtl -top amrum_ppf -ignore_assertions $rtl_files
+set define_args {}
+foreach define $defines {
+    lappend define_args -define $define
+}
+read_rtl -top amrum_ppf -ignore_assertions {*}$define_args $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # ----------------------------------------------------------------------------

@@ -39,19 +39,19 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version; $(EQCHECK) --version)
 SYN_LOG := $(SYN_DIR)/synth.log
 
 $(SYN_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(TOOL_VERSIONS) $(RTL_DEFINES))
 
 $(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
-	$(GATESYN) tools/synth.tcl $(SYN_DIR) $(BUILD_THREADS) $(SDC_FUNC) flat -- $(RTL_FILES) > $(SYN_LOG) 2>&1 \
+	$(GATESYN) tools/synth.tcl $(SYN_DIR) $(BUILD_THREADS) $(SDC_FUNC) flat $(RTL_DEFINES) -- $(RTL_FILES) > $(SYN_LOG) 2>&1 \
 	    || { tail -20 $(SYN_LOG); exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYN_LOG)
 
 # Cell count by unit, from a run that keeps the units' hierarchy
 $(SYN_UNITS_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(TOOL_VERSIONS) $(RTL_DEFINES))
 
 $(SYN_UNITS_DIR)/cells.txt: $(SYN_UNITS_DIR)/inputs.sha256
-	$(GATESYN) tools/synth.tcl $(SYN_UNITS_DIR) $(BUILD_THREADS) $(SDC_FUNC) units -- $(RTL_FILES) \
+	$(GATESYN) tools/synth.tcl $(SYN_UNITS_DIR) $(BUILD_THREADS) $(SDC_FUNC) units $(RTL_DEFINES) -- $(RTL_FILES) \
 	    > $(SYN_UNITS_DIR)/synth.log 2>&1 || { tail -20 $(SYN_UNITS_DIR)/synth.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -64,14 +64,15 @@ $(SYN_UNITS_DIR)/cells.txt: $(SYN_UNITS_DIR)/inputs.sha256
 .PRECIOUS: $(BUILD)/equiv/%/inputs.sha256
 
 $(BUILD)/equiv/%/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(EQUIV_NETLIST_$*) $(SYN_NETLIST) tools/equiv_job.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(RTL_FILES) $(EQUIV_NETLIST_$*) $(SYN_NETLIST) tools/equiv_job.tcl,$(TOOL_VERSIONS) $(RTL_DEFINES))
 
 $(BUILD)/equiv/%/pass: $(BUILD)/equiv/%/inputs.sha256 $(SYN_NETLIST)
 	@test -n "$(EQUIV_NETLIST_$*)" || { echo "equivalence run $* has no netlist"; exit 1; }
 	rm -f $@
 	$(eval work := $(realpath $(BUILD))/equiv/$*)
 	rm -rf $(work)/in && mkdir -p $(work)/in
-	$(GATESYN) ref --top amrum_ppf $(addprefix --lib ,$(KIT_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	$(GATESYN) ref --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(KIT_LIBS) $(MACRO_LIBS)) \
+	    --remove-port scan_out \
 	    --ignore-assertions -o $(work)/in/reference.v --findings $(work)/in/reference.findings \
 	    $(RTL_FILES) > $(work)/reference.log 2>&1 || { tail -20 $(work)/reference.log; exit 1; }
 	tclsh tools/equiv_job.tcl $(work) $(EQUIV_NETLIST_$*) $(SYN_DIR)/hints $(KIT_LIBS) $(MACRO_LIBS)
