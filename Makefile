@@ -3,8 +3,31 @@
 # ============================================================================
 
 SHELL   := /bin/bash
-DESIGN  := amrum_ppf
-BUILD   := build
+TOP     := amrum_ppf
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# The released three-bank block and the six-bank derivative share the RTL,
+# constraints and flow scripts. Each level has its own design description,
+# layout settings, sign-off configuration and build folder.
+LEVELS := amrum_ppf amrum_ppf6
+LEVEL  ?= amrum_ppf
+DESIGN := $(LEVEL)
+
+ifeq ($(LEVEL),amrum_ppf)
+BUILD       := build
+DESIGN_JSON := design.json
+PNR_CONFIG  := flow/config.mk
+else ifeq ($(LEVEL),amrum_ppf6)
+BUILD       := build/amrum_ppf6
+DESIGN_JSON := designs/amrum_ppf6.json
+PNR_CONFIG  := flow/amrum_ppf6.mk
+else
+$(error LEVEL is one of $(LEVELS))
+endif
+
 # The netlist and the layout are built at a fixed thread count, that of
 # the release runs, because the router's result depends on it: at other
 # counts the same netlist can leave a routing marker. THREADS sets only the
@@ -12,13 +35,21 @@ BUILD   := build
 BUILD_THREADS := 12
 THREADS       ?= 12
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FUNC  := constraints/amrum_ppf_func.sdc
-SDC_SHIFT := constraints/amrum_ppf_shift.sdc
-SIGNOFF   := signoff run signoff/$(DESIGN).toml -j $(THREADS)
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
+                 print(" ".join(f"{k}={v}" for k, v in (d.get("defines") or {}).items()))')
+TB_DEFINES  := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
+                 print(" ".join(f"{k}={v}" for k, v in (d["bench"].get("defines") or {}).items()))')
+SDC_FUNC    := constraints/$(TOP)_func.sdc
+SDC_SHIFT   := constraints/$(TOP)_shift.sdc
+
+# The sign-off command writes each level's whole run to build/signoff/LEVEL.
+SIGNOFF_ARGS ?=
+SIGNOFF      := signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS)
+SIGNOFF_DIR  := build/signoff/$(DESIGN)
 
 SYN_DIR       := $(BUILD)/syn
-SYN_NETLIST   := $(SYN_DIR)/$(DESIGN).v
+SYN_NETLIST   := $(SYN_DIR)/$(TOP).v
 SYN_UNITS_DIR := $(SYN_DIR)/units
 
 # Checks that CI runs on the sources
@@ -26,7 +57,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-units floorplan place route early bench check-floorplan \
-        flow-check equiv equiv-flow ci signoff FORCE
+        flow-check equiv equiv-flow signoff FORCE
 FORCE:
 
 all: synth
@@ -101,27 +132,44 @@ equiv-flow: $(BUILD)/equiv/flow/pass
 # CI and sign-off
 # ----------------------------------------------------------------------------
 
-# CI runs the bench on the sources, the flow as far as it goes, the flow's own
-# judgement of its reports, the constraints and floorplan checks on the
-# placed design, and equivalence on the flow's last netlist. Every step runs
-# even when an earlier one fails.
-CI_STEPS        = bench $(FLOW_LAST_STAGE) flow-check early check-floorplan equiv-flow
+# CI runs, at each level, the bench on the sources, the flow as far as it
+# goes, the flow's own judgement of its reports, the constraints and
+# floorplan checks on the placed design, and equivalence on the flow's last
+# netlist. Every step runs even when an earlier one fails.
+CI_STEPS = bench $(FLOW_LAST_STAGE) flow-check early check-floorplan equiv-flow
 
+.PHONY: ci ci-level signoff-level
 ci:
-	@passed=0; failed=; \
-	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	@failed=; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory ci-level LEVEL=$$level || failed="$$failed $$level"; \
 	done; \
-	[ -z "$$failed" ] || echo "failed:$$failed"; \
-	echo "$$passed passed, $$(echo $$failed | wc -w) failed"; \
+	[ -z "$$failed" ] || echo "failed levels:$$failed"; \
 	[ -z "$$failed" ]
 
-# A whole sign-off run, after the flow has rebuilt every stage to GDS.
-# The project's own checks, the hand-off views and their timing check
-# follow, whatever the command's verdict, and any one failing fails the
-# target.
-signoff: $(SYN_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_EXTRAS)
+ci-level:
+	@passed=0; failed=; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $(LEVEL) $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	[ -z "$$failed" ] || echo "$(LEVEL) failed:$$failed"; \
+	echo "$(LEVEL): $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	[ -z "$$failed" ]
+
+# A whole sign-off run of each level, after the flow has rebuilt every stage
+# to GDS. The project's own checks, the hand-off views and their timing
+# check follow, whatever the command's verdict, and any one failing fails
+# the target. SIGNOFF_ARGS adds options of the command, such as --record.
+signoff:
+	@failed=; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory signoff-level LEVEL=$$level || failed="$$failed $$level"; \
+	done; \
+	[ -z "$$failed" ] || echo "failed levels:$$failed"; \
+	[ -z "$$failed" ]
+
+signoff-level: $(SYN_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_EXTRAS)
 	@test -n "$(FINAL_DEF)" -a -n "$(FINAL_GDS)" || { echo "flow/flow.mk sets no FINAL_DEF or FINAL_GDS"; exit 1; }
 	status=0; $(SIGNOFF) || status=1; $(MAKE) --no-print-directory checks || status=1; \
 	    $(MAKE) --no-print-directory views || status=1; $(MAKE) --no-print-directory views-check || status=1; \
@@ -130,7 +178,7 @@ signoff: $(SYN_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIGNOFF_EXTRAS)
 # Short excerpt of a whole run's timing reports for its record, as
 # runs/RUN_timing.rst: the worst functional setup path at SS, the worst hold
 # path at FF in each mode, and the worst scan-stitch hold path
-SIGNOFF_TIMING = $(BUILD)/signoff/$(DESIGN)/timing
+SIGNOFF_TIMING = $(SIGNOFF_DIR)/timing
 .PHONY: timing-excerpt
 timing-excerpt: stitch-report
 	@test -n "$(RUN)" || { echo "name the run: make timing-excerpt RUN=name"; exit 1; }
@@ -155,7 +203,7 @@ VIEW_LIBS_slow    = $(PNR_LIBS)
 VIEW_LIBS_fast    = $(PNR_FAST_LIBS)
 VIEW_LIBS_typical = $(subst _SS_,_TT_,$(PNR_LIBS))
 VIEW_SUPPLY_V    = 0.70
-VIEW_IR_DIR      = $(BUILD)/signoff/$(DESIGN)/ir
+VIEW_IR_DIR      = $(SIGNOFF_DIR)/ir
 VIEW_RUN         = $(PNR_EXE) -no_init -exit scripts/views.tcl
 
 VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _outline.def .v .spef _func.sdc _shift.sdc \
@@ -205,9 +253,9 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) scripts/views.tcl $(SDC_FUNC)
 	VIEW_KIND=model VIEW_LIBS="$(VIEW_LIBS_$*)" VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(SDC_FUNC) \
 	    VIEW_FILE=$@ $(VIEW_RUN) > $(@:.lib=_lib.log) 2>&1 || { tail -5 $(@:.lib=_lib.log); exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DEF) scripts/views.tcl constraints/$(DESIGN)_%.sdc
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DEF) scripts/views.tcl constraints/$(TOP)_%.sdc
 	@mkdir -p $(dir $@)
-	VIEW_KIND=sdc VIEW_MODE=$* VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_DB=$(VIEW_DB) VIEW_SDC=constraints/$(DESIGN)_$*.sdc \
+	VIEW_KIND=sdc VIEW_MODE=$* VIEW_LIBS="$(VIEW_LIBS_slow)" VIEW_DB=$(VIEW_DB) VIEW_SDC=constraints/$(TOP)_$*.sdc \
 	    VIEW_FILE=$@ $(VIEW_RUN) > $(@:.sdc=_sdc.log) 2>&1 || { tail -5 $(@:.sdc=_sdc.log); exit 1; }
 
 $(VIEWS_DIR)/$(DESIGN)_%_power.rpt: $(CHECKS_DIR)/power/%.rpt
@@ -255,19 +303,19 @@ views-check: $(VIEWS_CHECK_SLACKS) scripts/views_check.py
 
 $(VIEWS_CHECK_DIR)/top.v: $(VIEWS_DIR)/$(DESIGN).v scripts/views_check.py
 	@mkdir -p $(dir $@)
-	python3 scripts/views_check.py top --netlist $< --module $(DESIGN) --out $@
+	python3 scripts/views_check.py top --netlist $< --module $(TOP) --out $@
 
 $(VIEWS_CHECK_DIR)/flat_%.tsv: $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef scripts/views_check.tcl $(SDC_FUNC)
 	@mkdir -p $(dir $@)
 	@test -n "$(VIEW_LIBS_$*)" || { echo "no corner $*"; exit 1; }
-	CHECK_SIDE=flat CHECK_LIBS="$(VIEW_LIBS_$*)" CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHECK_TOP=$(DESIGN) \
+	CHECK_SIDE=flat CHECK_LIBS="$(VIEW_LIBS_$*)" CHECK_NETLIST=$(VIEWS_DIR)/$(DESIGN).v CHECK_TOP=$(TOP) \
 	    CHECK_SPEF=$(VIEWS_DIR)/$(DESIGN).spef CHECK_SDC=$(SDC_FUNC) CHECK_OUT=$@.run \
 	    $(VIEWS_CHECK_RUN) > $(@:.tsv=.log) 2>&1 || { rm -f $@.run; tail -5 $(@:.tsv=.log); exit 1; }
 	mv $@.run $@
 
 $(VIEWS_CHECK_DIR)/model_%.tsv: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_CHECK_DIR)/top.v scripts/views_check.tcl $(SDC_FUNC)
 	@mkdir -p $(dir $@)
-	CHECK_SIDE=model CHECK_LIBS=$< CHECK_NETLIST=$(VIEWS_CHECK_DIR)/top.v CHECK_TOP=$(DESIGN)_top \
+	CHECK_SIDE=model CHECK_LIBS=$< CHECK_NETLIST=$(VIEWS_CHECK_DIR)/top.v CHECK_TOP=$(TOP)_top \
 	    CHECK_SDC=$(SDC_FUNC) CHECK_OUT=$@.run \
 	    $(VIEWS_CHECK_RUN) > $(@:.tsv=.log) 2>&1 || { rm -f $@.run; tail -5 $(@:.tsv=.log); exit 1; }
 	mv $@.run $@

@@ -206,7 +206,7 @@ gds: $(FINAL_GDS)
 # points of the sign-off configuration must match the bumps of the grid.
 ROUTE_CHECKS = $(PNR_REPORTS)/route_checks.rpt
 CHECK_FLOW   = $(MAKE) --no-print-directory $(ROUTE_CHECKS) && \
-               tclsh scripts/power_sources.tcl $(PNR_RESULTS)/bumps.tsv signoff/amrum_ppf.sources.toml --check && \
+               tclsh scripts/power_sources.tcl $(PNR_RESULTS)/bumps.tsv signoff/$(DESIGN).sources.toml --check && \
                tclsh scripts/check_flow.tcl $(ROUTE_CHECKS) $(ROUTE_CHECKS:.rpt=.log) \
                $(PNR_REPORTS)/5_route_drc.rpt signoff/pending
 
@@ -223,15 +223,15 @@ $(ROUTE_CHECKS): $(ROUTED_DEF) scripts/route_checks.tcl $(PNR_SDC)
 .PHONY: place-report
 place-report: $(PLACED_DEF)
 	REPORT_DB=$(PLACED_DEF:.def=.odb) REPORT_SDC=$(PNR_RESULTS)/3_place.sdc REPORT_LIBS="$(PNR_LIBS)" \
-	    REPORT_DIR=$(PNR_REPORTS) $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit scripts/place_report.tcl \
+	    REPORT_DIR=$(PNR_REPORTS) REPORT_NOTCH_REACH=40 $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit scripts/place_report.tcl \
 	    | tee $(PNR_REPORTS)/place_summary.log
 
-runs/amrum_ppf_place.png: $(PLACED_DEF) scripts/layout_image.tcl
+runs/$(DESIGN)_place.png: $(PLACED_DEF) scripts/layout_image.tcl
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_LEFS="$(PNR_LEFS)" IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=400 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_image.tcl
 	convert $@ -colors 24 -strip $@
 
-runs/amrum_ppf_route.png: $(ROUTED_DEF) scripts/layout_image.tcl
+runs/$(DESIGN)_route.png: $(ROUTED_DEF) scripts/layout_image.tcl
 	IMAGE_DEF=$(ROUTED_DEF) IMAGE_LEFS="$(PNR_LEFS)" IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=400 IMAGE_CLOCK=1 \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_image.tcl
 	convert $@ -colors 32 -strip $@
@@ -252,14 +252,14 @@ clock-report: $(ROUTED_DEF)
 # behind hold cells by the start of their worst hold path. Fast corner, on
 # the whole sign-off run's parasitics: shift mode for the stitches,
 # functional mode for the D pins.
-STITCH_SPEF ?= $(BUILD)/signoff/$(DESIGN)/parasitics/FF.spef
+STITCH_SPEF ?= $(SIGNOFF_DIR)/parasitics/FF.spef
 STITCH_MODES = shift func
 
 .PHONY: stitch-report
 stitch-report: $(FINAL_DEF)
 	@test -f $(STITCH_SPEF) || { echo "no parasitics $(STITCH_SPEF): run make signoff first"; exit 1; }
 	for mode in $(STITCH_MODES); do \
-	    REPORT_DB=$(FINAL_DEF:.def=.odb) REPORT_LIBS="$(PNR_FAST_LIBS)" REPORT_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    REPORT_DB=$(FINAL_DEF:.def=.odb) REPORT_LIBS="$(PNR_FAST_LIBS)" REPORT_SDC=constraints/$(TOP)_$$mode.sdc \
 	        REPORT_SPEF=$(STITCH_SPEF) REPORT_FILE=$(PNR_REPORTS)/stitch_$$mode.rpt REPORT_PATHS=3 \
 	        $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit scripts/stitch_report.tcl \
 	        > $(PNR_REPORTS)/stitch_$$mode.log 2>&1 || { tail -5 $(PNR_REPORTS)/stitch_$$mode.log; exit 1; }; \

@@ -2,8 +2,14 @@
 // amrum_ppf.sv  Primitive-list parameter prefetcher, top level
 // ============================================================================
 
+// The bank count is 3 for the released block. A derivative sets it by the
+// define PPF_NUM_BANKS in its design description (specification, section 2.1).
+`ifndef PPF_NUM_BANKS
+`define PPF_NUM_BANKS 3
+`endif
+
 module amrum_ppf #(
-  parameter int NUM_BANKS = 3
+  parameter int NUM_BANKS = `PPF_NUM_BANKS
 ) (
   input  logic         core_clk,
   input  logic         reg_clk,

@@ -78,19 +78,40 @@ puts [format "cells  standard cell area %.1f um2, SLVT %.1f %% of the cells" $ar
 source [file join [file dirname [info script]] .. flow fastroute.tcl]
 global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt
 
-# Overflow summed over the gcells whose usage exceeds their capacity. The
-# report lists gcells that are only full as well.
+# Overflow summed over the gcells whose usage exceeds their capacity, on
+# the whole die and within the reach of the notch corner where the lanes
+# meet the bank data. The report lists gcells that are only full as well.
+source [file join [file dirname [info script]] .. flow outline.tcl]
+lassign [outline_corners] die_w die_h notch_x notch_y
+set reach $::env(REPORT_NOTCH_REACH)
 set overflow 0
 set crowded 0
+set corner_overflow 0
+set capacity -1
 set congestion [open $report_dir/place_congestion.rpt]
 while {[gets $congestion line] >= 0} {
-    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
-        incr overflow [expr {$usage - $capacity}]
-        incr crowded
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+        continue
+    }
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x0 y0 x1 y1]} {
+        if {$capacity < 0} {
+            puts stderr "place_report: bounding box without capacity in the congestion report"
+            exit 1
+        }
+        if {$usage > $capacity} {
+            incr overflow [expr {$usage - $capacity}]
+            incr crowded
+            set x [expr {($x0 + $x1) / 2}]
+            set y [expr {($y0 + $y1) / 2}]
+            if {abs($x - $notch_x) <= $reach && abs($y - $notch_y) <= $reach} {
+                incr corner_overflow [expr {$usage - $capacity}]
+            }
+        }
+        set capacity -1
     }
 }
 close $congestion
-puts "congestion  $crowded crowded gcells, overflow $overflow tracks"
+puts "congestion  $crowded crowded gcells, overflow $overflow tracks, $corner_overflow within $reach um of the notch corner"
 
-puts [format "summary  wns_ps %.1f tns_ps %.1f hold_ps %.1f overflow %d cells %d instances %d std_cell_area_um2 %.1f" \
-    $wns $tns $hold $overflow $cells $instances $area]
+puts [format "summary  wns_ps %.1f tns_ps %.1f hold_ps %.1f overflow %d corner_overflow %d cells %d instances %d std_cell_area_um2 %.1f" \
+    $wns $tns $hold $overflow $corner_overflow $cells $instances $area]
