@@ -170,8 +170,15 @@ set horizontal_to [expr {$die_w - $corner}]
 set vertical_length [expr {$vertical_to - $vertical_from}]
 set horizontal_length [expr {$horizontal_to - $horizontal_from}]
 
+# NOTCH_VERTICAL_SHARE, where set, fixes the share of the vertical edge
+# instead, because every net to the horizontal edge that starts west of the
+# corner crosses the corridor under the notch.
 set pin_count [expr {3 * [llength $slices] + [llength $header] + [llength $control]}]
-set vertical_pins [expr {round($pin_count * $vertical_length / ($vertical_length + $horizontal_length))}]
+set vertical_share [expr {$vertical_length / ($vertical_length + $horizontal_length)}]
+if {[info exists ::env(NOTCH_VERTICAL_SHARE)] && $::env(NOTCH_VERTICAL_SHARE) ne ""} {
+    set vertical_share $::env(NOTCH_VERTICAL_SHARE)
+}
+set vertical_pins [expr {round($pin_count * $vertical_share)}]
 set vertical_slices [expr {($vertical_pins - [llength $header] - [llength $control]) / 3}]
 
 set vertical_names [concat {*}[lrange $slices 0 [expr {$vertical_slices - 1}]] $header $control]
