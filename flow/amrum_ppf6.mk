@@ -141,6 +141,9 @@ export POST_DETAIL_ROUTE_TCL      = $(FLOW_DIR)/post_detail_route.tcl
 # limit, because extracted wires put one scan input 1% over a limit that
 # the estimate had met (run route_r3).
 export ROUTE_SLEW_MARGIN          = 10
+# Setup is repaired again on the extracted wires of the first detailed
+# route, ahead of the hold repair there, with 10 ps in hand (run route_r10).
+export ROUTE_SETUP_MARGIN         = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

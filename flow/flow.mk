@@ -127,6 +127,10 @@ $(GRT_DEF): $(PNR_DIR)/route.sha256 $(CTS_DEF)
 	cp $(@:.def=.odb) $(PNR_RESULTS)/5_1_grt_global.odb
 	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ $(PNR_EXE) -no_init -exit flow/write_def.tcl
 
+# Setup margin of the repair on the first route's wires, where the level's
+# settings give one
+ROUTE_SETUP_MARGIN = $(shell sed -n 's/^export ROUTE_SETUP_MARGIN *= *//p' $(PNR_CONFIG))
+
 # Hold repair on the extracted wires of a first detailed route, with 6 ps
 # in hand and a slew margin of 20%, twice the global-route hook's, because
 # the second route's wires differ from the first's and a scan input ended
@@ -138,6 +142,7 @@ HOLD_REPAIR = REPAIR_SLOW_LIBS="$(PNR_LIBS)" REPAIR_FAST_LIBS="$(PNR_FAST_LIBS)"
               REPAIR_SDC=$(PNR_SDC) REPAIR_DONT_USE="$(PNR_DONT_USE)" \
               REPAIR_FIRST_DRC=$(PNR_REPORTS)/5_route_drc_first.rpt \
               REPAIR_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules REPAIR_HOLD_MARGIN=6 REPAIR_SLEW_MARGIN=20 \
+              REPAIR_SETUP_MARGIN="$(ROUTE_SETUP_MARGIN)" \
               REPAIR_FASTROUTE_TCL=flow/fastroute.tcl REPAIR_GLOBAL_ROUTE_ARGS="-congestion_iterations 50" \
               $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/hold_repair.tcl
 

@@ -85,6 +85,13 @@ if {$padded > 0} {
 # 0.36 ns against 0.32 ns (run so_r11). The slew and load repair therefore
 # runs with scan_mode free.
 set cells_before [llength [$block getInsts]]
+
+# A level whose settings give ROUTE_SETUP_MARGIN repairs setup on the same
+# wires first. At six banks the paths from the head to the bank slices
+# lost 15 ps from global to detailed routing (run route_r10).
+if {$::env(REPAIR_SETUP_MARGIN) ne ""} {
+    repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -verbose
+}
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
