@@ -241,6 +241,11 @@ runs/$(DESIGN)_route.png: $(ROUTED_DEF) scripts/layout_image.tcl
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/layout_image.tcl
 	convert $@ -colors 32 -strip $@
 
+# Port positions by group and edge, for the floorplan document
+.PHONY: pin-table
+pin-table: $(FINAL_DEF)
+	python3 scripts/pin_table.py $(FINAL_DEF)
+
 # Insertion delay and skew of the built tree, and again on the routed wires
 .PHONY: clock-report
 clock-report: $(ROUTED_DEF)

@@ -96,6 +96,43 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_mode]
+
+# An output port whose net also feeds logic gets a port buffer again. The
+# chains are stitched anew after the tree, and a chain end joins its port
+# to a register output that drives logic, which the later repairs buffered
+# on every chain but one at six banks: scan_out[8] stayed on the net of an
+# inverter's input, which sign-off fails (run route_r10).
+set db [ord::get_db]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads == 0 || $driver eq ""} {
+        continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster HB1xp67_ASAP7_75t_L] "port_buffer_$name"]
+    set port_net [odb::dbNet_create $block "port_net_$name"]
+    $bterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $bterm connect $port_net
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    global_connect
+    puts "hold repair  port [$bterm getName] shared its net with $loads loads and gets [$buffer getName]"
+}
 detailed_placement
 check_placement -verbose
 puts "hold repair  [expr {[llength [$block getInsts]] - $cells_before}] cells added"
