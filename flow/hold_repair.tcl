@@ -97,10 +97,11 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_mode]
 
-# An output port whose net also feeds logic gets a port buffer again. The
-# chains are stitched anew after the tree, and a chain end joins its port
-# to a register output that drives logic, which the later repairs buffered
-# on every chain but one at six banks: scan_out[8] stayed on the net of an
+# An output port that a register or gate drives, on a net that also feeds
+# logic, gets a port buffer again. The chains are stitched anew after the
+# tree, so a chain end joins its port to a register output that drives
+# logic, and the later repairs put a buffer there on every chain but one
+# at six banks: scan_out[8] stayed on a register output beside an
 # inverter's input, which sign-off fails (run route_r10).
 set db [ord::get_db]
 foreach bterm [$block getBTerms] {
@@ -117,7 +118,7 @@ foreach bterm [$block getBTerms] {
             incr loads
         }
     }
-    if {$loads == 0 || $driver eq ""} {
+    if {$loads == 0 || $driver eq "" || [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
         continue
     }
     set name [string map {[ _ ] _} [$bterm getName]]
