@@ -529,8 +529,11 @@ module amrum_ppf_tb;
   // Sustained workload and quarter load
   // ==========================================================================
 
-  // Steady state is taken after 1,536 fetches (twice the staging of three
-  // banks) and once the window has been filled (512 triangles).
+  // Steady state is taken after 512 fetches per bank, twice what staging
+  // holds, so that replacement has run, and once the window has been filled
+  // (512 triangles).
+  localparam int unsigned WARM_FETCHES = 512 * NUM_BANKS;
+
   task automatic run_stream(input string prefix, input int unsigned interval, input int unsigned tile_limit);
     int unsigned     triangles;
     longint unsigned warm_cycle;
@@ -550,10 +553,12 @@ module amrum_ppf_tb;
     load_case("sustained", tile_limit, triangles);
     watchdog_cycles = cycle + 64'(triangles) * 64'(interval + 3) + 20000;
 
-    while (!(fetches_since >= 1536 && triangles_since >= 512) && !drained()) @(negedge core_clk);
+    while (!(fetches_since >= WARM_FETCHES && triangles_since >= 512) && !drained()) @(negedge core_clk);
     warm_cycle     = cycle;
     warm_triangles = triangles_total;
     warm_ns        = now_ns();
+    note($sformatf("%s: warm-up discarded at %0d banks, %0d fetches, %0d triangles, %0d cycles, %0d ns", test_name,
+                   NUM_BANKS, fetches_since, warm_triangles, warm_cycle, warm_ns));
 
     wait_drained(triangles * (interval + 3) + 20000, prefix);
     if (last_triangle_cycle <= warm_cycle) begin
@@ -1047,7 +1052,7 @@ module amrum_ppf_tb;
     raster_depth    = 16;
     l2_latency_min  = 20;
     l2_latency_max  = 60;
-    watchdog_cycles = 350000;
+    watchdog_cycles = 350000 * NUM_BANKS / 3;
     start_run(40'h00_3000_0000, 16);
     neutral[0] = index_fixed(0, 4, 0);
     neutral[1] = index_fixed(1, 4, 0);
@@ -1093,11 +1098,12 @@ module amrum_ppf_tb;
     // bank, and credits come in bursts, so the head waits on found ways while
     // fills land.
     // Nearly every corner here is read through, one L2 round trip per
-    // triangle, so the tiles stay short and the L2 fast.
+    // triangle, so the tiles stay short and the L2 fast. Every bank takes
+    // hot sets in half of the tiles, so the tile count grows with the banks.
     l2_latency_min = 20;
     l2_latency_max = 40;
     raster_hold    = 1'b1;
-    for (int tile = 0; tile < 4; tile++) begin
+    for (int tile = 0; tile < 4 * NUM_BANKS / 3; tile++) begin
       for (int bank = 0; bank < 3; bank++) begin
         for (int which = 0; which < 12; which++) hot[bank][which] = index_in(tile % 2 + bank * 2, 20 + bank, which);
       end
@@ -1110,7 +1116,7 @@ module amrum_ppf_tb;
       add_tile(tile, 1);
     end
     cycles(600);
-    credit_bursts(40000, "hot sets");
+    credit_bursts(40000 * NUM_BANKS / 3, "hot sets");
     l2_latency_max = 200;
 
     // A, B, A in one bank with live ways in the set of A
@@ -1139,26 +1145,27 @@ module amrum_ppf_tb;
 
     // Eight or ten blocks of one set per bank, re-referenced soon after
     // eviction, so that demand lookups hit re-staged ways while the tail
-    // allocates in their sets and the other ways wait for slow fills. Two
-    // tiles cover every bank in every corner, and the two variants move the
+    // allocates in their sets and the other ways wait for slow fills. Every
+    // bank takes hot sets in two tiles (two tiles in all at three banks,
+    // four at six), the corners are shuffled, and the two variants move the
     // timing of fills against demand hits.
     for (int variant = 0; variant < 2; variant++) begin
       int unsigned blocks;
       blocks         = variant ? 10 : 8;
       l2_latency_max = variant ? 150 : 100;
-      for (int tile = 0; tile < 2; tile++) begin
+      for (int tile = 0; tile < 2 * NUM_BANKS / 3; tile++) begin
         for (int number = 0; number < 200; number++) begin
           int unsigned order;
           logic [19:0] corner [3];
           order     = random_below(6);
-          corner[0] = index_in(tile, 40 + 3 * variant, random_below(blocks));
-          corner[1] = index_in(tile + 2, 41 + 3 * variant, random_below(blocks));
-          corner[2] = index_in(tile + 4, 42 + 3 * variant, random_below(blocks));
+          corner[0] = index_in(tile % CASE_BANKS, 40 + 3 * variant, random_below(blocks));
+          corner[1] = index_in((tile + 2) % CASE_BANKS, 41 + 3 * variant, random_below(blocks));
+          corner[2] = index_in((tile + 4) % CASE_BANKS, 42 + 3 * variant, random_below(blocks));
           push_triangle(corner[order % 3], corner[(order + 1 + order / 3) % 3], corner[(order + 2 - order / 3) % 3]);
         end
         add_tile(tile, 3 + variant);
       end
-      credit_bursts(40000, "demand hits");
+      credit_bursts(40000 * NUM_BANKS / 3, "demand hits");
     end
     l2_latency_max = 200;
 
@@ -1476,26 +1483,39 @@ module amrum_ppf_tb;
   // Memory BIST
   // ==========================================================================
 
-  // Every macro of the three banks and of the window fails with a fault
-  localparam logic [31:0] BIST_RESULT_ALL = 32'h0F00_0FFF;
+  // Every macro of the banks built and of the window fails with a fault
+  localparam logic [31:0] BIST_RESULT_ALL = {8'h0F, 24'((64'd1 << (4 * NUM_BANKS)) - 64'd1)};
 
-  // 4,102 cycles of BIST and 64 of directory initialization, plus the
-  // request's crossing and the hand-offs that the specification leaves open
-  localparam longint unsigned BIST_READY_LOW_MIN = 4166;
-  localparam longint unsigned BIST_READY_LOW_MAX = 4174;
+  // BIST and 64 cycles of directory initialization, plus the request's
+  // crossing and the hand-offs that the specification leaves open
+  localparam longint unsigned BIST_READY_LOW_MIN = BIST_CYCLES + DIR_INIT_CYCLES;
+  localparam longint unsigned BIST_READY_LOW_MAX = BIST_READY_LOW_MIN + 8;
 
-  // Macro clocks of a BIST from an idle block are judged up to 100 cycles
+  // Macro clocks of a BIST from an idle block are judged up to 102 cycles
   // before it can end, so that the directory initialization that follows,
   // which writes every bank at once, stays outside the window.
-  localparam longint unsigned BIST_CLOCKS_JUDGED = 4000;
+  localparam longint unsigned BIST_CLOCKS_JUDGED = BIST_CYCLES - 102;
 
-  longint unsigned ready_low_from = 0;
-  longint unsigned ready_low_last = 0;
-  logic            ready_seen     = 1'b0;
+  // A sweep that restarts late in BIST is still scrubbing when BIST ends, and
+  // the directory initialization waits until the slices have drained. A
+  // register-file read more than BIST_CYCLES into the span can only be such
+  // a scrub. The span may then end up to SCRUB_TAIL cycles after that read
+  // (the slice pipeline, the hand-off and the initialization), and the scrubs
+  // take at most one pass of 64 sets, one every second cycle.
+  localparam longint unsigned SCRUB_TAIL        = DIR_INIT_CYCLES + 16;
+  localparam longint unsigned SCRUB_PASS_CYCLES = 2 * 64 + 8;
+
+  longint unsigned ready_low_from  = 0;
+  longint unsigned ready_low_last  = 0;
+  longint unsigned ready_read_last = 0;
+  logic            ready_seen      = 1'b0;
 
   always @(posedge strobe) begin
     if (ready_seen === 1'b1 && tile_ready === 1'b0) ready_low_from = cycle;
-    if (ready_seen === 1'b0 && tile_ready === 1'b1) ready_low_last = cycle - ready_low_from;
+    if (ready_seen === 1'b0 && tile_ready === 1'b1) begin
+      ready_low_last  = cycle - ready_low_from;
+      ready_read_last = macro_read_last;
+    end
     ready_seen = tile_ready;
   end
 
@@ -1505,6 +1525,8 @@ module amrum_ppf_tb;
     bit              done_fell;
     longint unsigned start;
     longint unsigned low_cycles;
+    longint unsigned low_limit;
+    longint unsigned scrub_cycles;
     write_register(REG_BIST_CTRL, 32'h1);
     if (check_length) macro_bist_window(cycle, BIST_CLOCKS_JUDGED);
     cycles(4);
@@ -1533,10 +1555,25 @@ module amrum_ppf_tb;
 
     // Length of the tile_ready low span, for a request from an idle block
     low_cycles = ready_low_last;
+    low_limit  = BIST_READY_LOW_MAX;
     $display("FIGURE bist_%s_ready_low_cycles %0d", what, low_cycles);
-    if (check_length && (low_cycles < BIST_READY_LOW_MIN || low_cycles > BIST_READY_LOW_MAX)) begin
+
+    // Scrubs after the BIST of this span
+    scrub_cycles = 0;
+    if (check_length && ready_read_last > ready_low_from + BIST_CYCLES) begin
+      scrub_cycles = ready_read_last - ready_low_from - BIST_CYCLES;
+      low_limit    = BIST_CYCLES + scrub_cycles + SCRUB_TAIL;
+      note($sformatf("bist %s: directory read %0d cycles after BIST, tile_ready low allowed up to %0d cycles", what,
+                     scrub_cycles, low_limit));
+    end
+
+    if (check_length && (low_cycles < BIST_READY_LOW_MIN || low_cycles > low_limit)) begin
       fail($sformatf("bist %s: tile_ready low for %0d cycles, expected %0d to %0d", what, low_cycles,
-                     BIST_READY_LOW_MIN, BIST_READY_LOW_MAX));
+                     BIST_READY_LOW_MIN, low_limit));
+    end
+    if (scrub_cycles > SCRUB_PASS_CYCLES) begin
+      fail($sformatf("bist %s: a register file was read %0d cycles after BIST, beyond one scrub pass of %0d", what,
+                     scrub_cycles, SCRUB_PASS_CYCLES));
     end
   endtask
 
@@ -1572,6 +1609,7 @@ module amrum_ppf_tb;
 
     // Faulty macros: every macro fails, and the bits of absent banks stay 0
     if ($value$plusargs("macro_fault_ns=%d", fault_ns)) begin
+      fault_ns = $rtoi(macro_fault_time(fault_ns));
       note($sformatf("bist: fault-free part ended at %0d ns, macro fault from %0d ns", now_ns(), fault_ns));
       if (now_ns() + 100 > fault_ns) fail($sformatf("bist: macro fault armed at %0d ns, before the fault-free part ended", fault_ns));
       while (now_ns() < fault_ns + 10) @(negedge core_clk);

@@ -50,6 +50,14 @@ package ppf_tb_pkg;
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  // Bank count of the build under test. A derivative passes it as a bench
+  // define, since the bench never overrides a parameter of the design.
+`ifdef PPF_TB_NUM_BANKS
+  localparam int unsigned NUM_BANKS = `PPF_TB_NUM_BANKS;
+`else
+  localparam int unsigned NUM_BANKS = 3;
+`endif
+
   // Address plan of the bench (lists stay clear of every parameter buffer)
   localparam logic [39:0] LIST_BASE = 40'h01_0000_0000;
   localparam logic [39:0] PB_CASE   = 40'h00_8000_0000;
@@ -300,6 +308,10 @@ package ppf_tb_pkg;
   localparam int unsigned BIST_GROUP_MACROS = 4;
   localparam int unsigned BIST_GROUP_CYCLES = 1024;
 
+  // One group per bank, then the window SRAMs and link files
+  localparam int unsigned BIST_GROUPS       = NUM_BANKS + 1;
+  localparam int unsigned BIST_CYCLES       = 2 + BIST_GROUP_CYCLES * BIST_GROUPS + 4;
+
   string           macro_names [$];
   bit              macro_idle_window = 1'b0;
   longint unsigned macro_bist_from   = 0;
@@ -311,6 +323,7 @@ package ppf_tb_pkg;
   bit [MACROS_MAX-1:0] macro_clocked_now = '0;
   bit              macro_group_failed = 1'b0;
   longint unsigned macro_edges       = 0;
+  longint unsigned macro_read_last   = 0;
 
   function automatic int unsigned macro_register(input string name);
     macro_names.push_back(name);
@@ -330,6 +343,7 @@ package ppf_tb_pkg;
   function automatic void macro_clocked(input int unsigned macro, input string pin, input logic request);
     if (!bench_live) return;
     macro_edges++;
+    if (pin == "rclk") macro_read_last = cycle;
     if (request !== 1'b1) begin
       fail($sformatf("%s %s rose without a request (%b)", macro_names[macro], pin, request));
     end
@@ -362,6 +376,21 @@ package ppf_tb_pkg;
       fail($sformatf("%s %s clocked in BIST cycles %0d and %0d, beyond one group's %0d cycles",
                      macro_names[macro], pin, macro_bist_first[macro], cycle, BIST_GROUP_CYCLES));
     end
+  endfunction
+
+  // ==========================================================================
+  // Macro fault time
+  // ==========================================================================
+
+  // +macro_fault_ns gives the time for three banks. Each of the two
+  // fault-free BISTs of the bist run takes 1,024 cycles more per extra bank,
+  // so the models arm the fault that much later.
+  localparam int unsigned FAULT_DELAY_CYCLES = 2 * BIST_GROUP_CYCLES * (NUM_BANKS - 3);
+
+  function automatic realtime macro_fault_time(input longint fault_ns);
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 0.952;
+    return (real'(fault_ns) + real'(FAULT_DELAY_CYCLES) * period) * 1ns;
   endfunction
 
   // ==========================================================================

@@ -18,8 +18,9 @@ module fakeram_256x128 (
   // ==========================================================================
 
   // A faulty macro holds bit +macro_fault_bit (modulo the width) of word
-  // +macro_fault_word stuck at 1 from +macro_fault_ns on. Every instance of
-  // every model takes the same fault, and without +macro_fault_ns none does.
+  // +macro_fault_word stuck at 1 from +macro_fault_ns on, a time that is
+  // moved later at more than three banks. Every instance of every model
+  // takes the same fault, and without +macro_fault_ns none does.
   realtime fault_from;
   int      fault_word = 37;
   int      fault_bit  = 93;
@@ -29,7 +30,7 @@ module fakeram_256x128 (
     longint fault_ns;
     if ($value$plusargs("macro_fault_ns=%d", fault_ns)) begin
       fault_set  = 1'b1;
-      fault_from = real'(fault_ns) * 1ns;
+      fault_from = ppf_tb_pkg::macro_fault_time(fault_ns);
     end
     void'($value$plusargs("macro_fault_word=%d", fault_word));
     void'($value$plusargs("macro_fault_bit=%d", fault_bit));

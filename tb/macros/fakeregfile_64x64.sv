@@ -21,8 +21,9 @@ module fakeregfile_64x64 (
   // ==========================================================================
 
   // A faulty macro holds bit +macro_fault_bit (modulo the width) of word
-  // +macro_fault_word stuck at 1 from +macro_fault_ns on. Every instance of
-  // every model takes the same fault, and without +macro_fault_ns none does.
+  // +macro_fault_word stuck at 1 from +macro_fault_ns on, a time that is
+  // moved later at more than three banks. Every instance of every model
+  // takes the same fault, and without +macro_fault_ns none does.
   // A faulty register file also passes the written word to a read of the
   // same word on one edge, as a write-through macro does. BIST must then
   // still see the stuck bit, because it never reads and writes one word at
@@ -36,7 +37,7 @@ module fakeregfile_64x64 (
     longint fault_ns;
     if ($value$plusargs("macro_fault_ns=%d", fault_ns)) begin
       fault_set  = 1'b1;
-      fault_from = real'(fault_ns) * 1ns;
+      fault_from = ppf_tb_pkg::macro_fault_time(fault_ns);
     end
     void'($value$plusargs("macro_fault_word=%d", fault_word));
     void'($value$plusargs("macro_fault_bit=%d", fault_bit));
