@@ -20,10 +20,13 @@ ifeq ($(LEVEL),amrum_ppf)
 BUILD       := build
 DESIGN_JSON := design.json
 PNR_CONFIG  := flow/config.mk
+SIGNOFF_JOBS := 12
 else ifeq ($(LEVEL),amrum_ppf6)
 BUILD       := build/amrum_ppf6
 DESIGN_JSON := designs/amrum_ppf6.json
 PNR_CONFIG  := flow/amrum_ppf6.mk
+# A whole run at six banks fitted in memory with four jobs (run so6_d2)
+SIGNOFF_JOBS := 6
 else
 $(error LEVEL is one of $(LEVELS))
 endif
@@ -31,9 +34,9 @@ endif
 # The netlist and the layout are built at a fixed thread count, that of
 # the release runs, because the router's result depends on it: at other
 # counts the same netlist can leave a routing marker. THREADS sets only the
-# jobs of the sign-off command and of CI's checks.
+# jobs of the sign-off command and of CI's checks, by default the level's.
 BUILD_THREADS := 12
-THREADS       ?= 12
+THREADS       ?= $(SIGNOFF_JOBS)
 
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_DEFINES := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
