@@ -11,7 +11,7 @@ CHECKS_NETLIST ?= $(FINAL_NETLIST)
 CHECKS_DB      ?= $(ROUTED_DEF:.def=.odb)
 CHECKS_LOGS    ?= $(subst /results/,/logs/,$(PNR_RESULTS))
 CHECKS_CLOCKS  ?= $(PNR_REPORTS)/clock_route.rpt
-CHECKS_BUILD   ?= $(BUILD)
+CHECKS_BUILD   ?= $(SIGNOFF_DIR)
 CHECKS_SIGNOFF ?= $(SIGNOFF_DIR)
 CHECKS_FIGURES  = $(CHECKS_DIR)/figures
 
