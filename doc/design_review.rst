@@ -171,3 +171,68 @@ not read their bank. As built, the window refuses a head read while a write
 to the same SRAM is buffered instead of bypassing it. The head bound is 7
 cycles in the worst staged case (specification, section 2.5), and the
 ``peak`` run measures 5.
+
+3. Six-bank derivative
+======================
+
+The six-bank derivative ``amrum_ppf6`` (specification, section 10) was
+reviewed in the same way, from the requirements, the plan and the released
+block's documents. Its findings are listed below with their coverage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 31 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - D1
+     - The bench's BIST run used three-bank constants. At six banks BIST
+       takes 7,174 cycles, ``tile_ready`` stayed low for about 7,241
+       cycles against the 4,166 to 4,174 allowed, the fault was armed
+       before the fault-free BISTs ended, and the all-fail word differed.
+     - high
+     - The bank count reaches the bench as the define
+       ``PPF_TB_NUM_BANKS``, and the bench derives the BIST window, the
+       all-fail word, the fault's arming time and the macro-clock window
+       from it. The three-bank values are unchanged.
+     - ``+test=bist`` at both bank counts (``make bench`` at each level),
+       run ``so6_d2`` (the run that failed before the fix)
+   * - D2
+     - At 113,935 synthesized cells the six-bank netlist lies above the
+       size that one level is known to fit on this machine.
+     - high
+     - ``patience = 4`` in ``signoff/amrum_ppf6.toml``. A whole run on
+       the first six-bank layout finished every check in 78 minutes at
+       four jobs, so the derivative keeps six banks.
+     - Run ``so6_d2``
+   * - D3
+     - The plan's example box could not hold the macro rows with the
+       released 61.776 um tile.
+     - high
+     - The released rows are kept, four tiles in the strip and two with
+       the window SRAMs in the arm. The outline is sized by the released
+       method at an aspect of 0.86, the tallest tried at which the arm
+       holds its row.
+     - Run ``place_r6``, floorplan check (``make check-floorplan
+       LEVEL=amrum_ppf6``)
+   * - D4
+     - A corridor of about 20 um under the notch overflowed global routing
+       at the notch corner with six banks.
+     - medium
+     - The four strip tiles hold the lanes under the notch, so 70% of the
+       triangle port goes to the horizontal notch edge
+       (``NOTCH_VERTICAL_SHARE``). The first placement then overflowed by
+       2 tracks within 40 um of the corner, against 1 for release 1.1 at
+       the same stage.
+     - Run ``place_r6`` (trials b, c and g), ``make place-report``
+   * - D5
+     - The power runs' warm-up of 1,536 fetches is one staging fill at six
+       banks, so activity was counted before replacement ran.
+     - medium
+     - The warm-up is 512 fetches per bank, from the same bench define,
+       and the runs print the warm-up they discard.
+     - ``+test=workload`` and ``+test=quarter`` at both bank counts,
+       power record of each level

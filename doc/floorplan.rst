@@ -689,3 +689,121 @@ wire grew by 3.7%, most of it the longer stitches: a walk of the tree
 keeps consecutive flops on one leaf net, whose flops lie further apart
 than neighbours on the placement's curve. The figures of each trial on the
 way are in ``runs/stitch_r1.rst``.
+
+11. Six-bank derivative
+=======================
+
+11.1 Outline and rows
+---------------------
+
+The derivative ``amrum_ppf6`` keeps the released rows, the tile, the
+halos, the channels, the south band and the notch column of sections 1 to
+6, with four tiles in the south strip and two with the window SRAMs in the
+west arm. Its settings are in ``flow/amrum_ppf6.mk``. The outline is sized
+by the method of section 1.1 at an aspect of 0.86, because the arm must
+hold two tiles (123.6 um), the window SRAMs and the 16 um notch column.
+At 0.90 the arm no longer held them (run ``place_r6``). The terms are
+listed below.
+
+================================ ===================================
+Term                             Value
+================================ ===================================
+Synthesized cell area            17,266.0 um2
+Scan twin growth, 29,709 flops   2,165.8 um2
+Cell area at the outline         19,431.7 um2
+Macro area, 28 macros            24,342.2 um2
+Halo area                        4,434.1 um2
+Area left free                   31,387.5 um2
+Utilization of the free area     61.91%
+L area                           60,163.8 um2
+Bounding box                     288.090 x 247.860 um
+Notch corner                     187.272, 136.350 um
+================================ ===================================
+
+The macro origins of the rows are listed below. The RFs of each tile stand
+53.298 um east of its data SRAM.
+
+=========== ============================================ ==================
+Row         Macros and origin x (um)                     y (um)
+=========== ============================================ ==================
+South strip banks 0 to 3 at 226.314, 164.538, 102.762,   35.040
+            40.986, link RFs at 10.044                    51.696, 85.392
+West arm    banks 4 and 5 at 109.512, 47.736, window     163.680
+            SRAMs at 26.730 (odd) and 0.000 (even)
+=========== ============================================ ==================
+
+The corridor under the notch is 15.1 um high above the halo of the strip
+tiles, against 17.0 um in the released outline.
+
+11.2 Pins
+---------
+
+The ports keep their edges and layers. Four of the six tiles stand in the
+strip, and their read data hold the lanes under the notch, where release
+1.1 has them in the notch column. Every net from the lanes to the vertical
+notch edge then crosses the corridor under the notch. The derivative
+therefore puts 70% of the triangle port on the horizontal edge
+(``NOTCH_VERTICAL_SHARE = 0.30``), and the global route of the first
+placement overflowed by 4 tracks, 2 of them within 40 um of the notch
+corner, against 16 to 68 with other splits (run ``place_r6``). Release
+1.1's placement gives 1 track at the corner in the same report. The
+positions, from ``make pin-table LEVEL=amrum_ppf6`` on the routed layout
+of run ``route_r10``, are listed below.
+
+=============================================== ================= ================== ===== =====
+Ports                                           Edge              Span (um)          Layer Pins
+=============================================== ================= ================== ===== =====
+``core_clk``, ``reg_clk``                       west              123.9 to 124.1     M4    2
+``core_rst_n``, ``reg_rst_n``                   west              122.9 to 125.1     M4    2
+``tile_*``                                      west              83.9 to 119.9      M4    66
+``scan_*``                                      west              59.9 to 79.9       M4    34
+``csr_*``                                       west              127.9 to 160.7     M4    106
+``axi_*``                                       south             28.8 to 259.3      M5    328
+slices 0 to 60 of ``tri_data``                  notch, vertical   139.4 to 217.2     M4    183
+``tri_data[63:0]``, ``tri_valid``,              notch, vertical   217.6 to 245.9     M4    67
+``tri_credit``, ``tri_credit_ready``
+slices 61 to 255 of ``tri_data``                notch, horizontal 190.3 to 286.1     M5    585
+=============================================== ================= ================== ===== =====
+
+11.3 Power grid
+---------------
+
+The grid script, the straps and the bump array of section 4 are unchanged.
+The bumps whose centres lie over the derivative's L feed 429 VDD and 572
+VSS points (``signoff/amrum_ppf6.sources.toml``). The drop analysis takes
+all 28 macros at the workload's access rates. Run ``so6_d2`` read 1.37%
+(9.6 mV) on its first layout, with the data SRAMs' figure raised by the
+0.9 mW of section 4.3.
+
+11.4 Flow
+---------
+
+The methods of release 1.1 carry over: the chains are stitched again along
+the built tree, the hold margin of 6 ps is kept on the routed wires, the
+input ports get plain buffers, the router gets up to two rounds of marker
+repair, and the netlist and layout are built at 12 threads. Two steps were
+added, each behind a setting that the released level does not give or a
+condition that its layout does not meet (run ``route_r10``):
+
+* Setup is repaired again on the extracted wires of the first detailed
+  route, ahead of the hold repair there, with 10 ps in hand
+  (``ROUTE_SETUP_MARGIN``). Without it the first route missed setup by
+  16.0 ps on paths from the head to the bank slices.
+* An output port that a register or gate drives, on a net that also feeds
+  logic, gets a port buffer of its own before the second route. At six
+  banks one chain end, ``scan_out[8]``, came to share its register's
+  output with an inverter after the stitch along the tree.
+
+The layout of run ``route_r10`` closed as listed below. The whole run's
+figures are in ``runs/release_1_2.rst``.
+
+=================================== ==================
+Figure                              ``route_r10``
+=================================== ==================
+Setup, flow check                   +0.8 ps
+Hold, flow check                    +1.9 ps
+Router markers, last route          0
+Standard cells, routed              138,822
+Standard-cell area, routed          21,573.2 um2, 68.7% of the free area
+SLVT share                          16.2%
+=================================== ==================

@@ -11,10 +11,11 @@ pipe. The block is built flat in ASAP7 at 1.05 GHz (0.952 ns). The top
 module is ``amrum_ppf``, and the names of all other modules begin with
 ``ppf_``.
 
-The size is set by ``NUM_BANKS``, which may lie between 3 and 6. The block
-is built with 3 banks, which gives 16 SRAM macros and 768 staged blocks
-(section 2.1). The plan's 6 banks, 28 macros and 1,536 blocks are the upper
-end of the parameter, and figures for 6 banks are labelled as such below.
+The size is set by ``NUM_BANKS``, which may lie between 3 and 6. The
+released block is built with 3 banks, which gives 16 SRAM macros and 768
+staged blocks (section 2.1). The derivative ``amrum_ppf6`` is built with
+the plan's 6 banks, 28 macros and 1,536 blocks (section 10). Other figures
+for 6 banks are labelled as such below.
 
 1. Design
 =========
@@ -893,7 +894,71 @@ Wrappers                ``ppf_sram_256x256``, ``ppf_sram_256x128``, ``ppf_rf_64x
                         ``ppf_rf_128x64``, ``ppf_clock_gate``, ``ppf_sync``
 ======================= =================================================================== ==========================
 
-10. Documents
+10. Six-bank derivative
+=======================
+
+The derivative ``amrum_ppf6`` is the same RTL at ``NUM_BANKS = 6``, with
+1,536 staged blocks and all 28 macros: six 256x256 data SRAMs, eighteen
+64x64 directory RFs, two 256x128 window SRAMs and two 128x64 link RFs. It
+drops into the socket of ``amrum_ppf`` with the same ports, port names,
+pin edges, budgets, clocks, modes, resets, register map and 16 scan
+chains. Only the outline, the macro count and the BIST groups differ. The
+two levels are listed below.
+
+=============================== ================================== ==================================
+Item                            ``amrum_ppf`` (release 1.1)        ``amrum_ppf6``
+=============================== ================================== ==================================
+Design description              ``design.json``                    ``designs/amrum_ppf6.json``
+Bank count                      3, the RTL's default               6, by the define ``PPF_NUM_BANKS``
+Bench define                    none (3 banks)                     ``PPF_TB_NUM_BANKS=6``
+Sign-off configuration          ``signoff/amrum_ppf.toml``         ``signoff/amrum_ppf6.toml``
+Layout settings                 ``flow/config.mk``                 ``flow/amrum_ppf6.mk``
+Build folder                    ``build/``                         ``build/amrum_ppf6/``
+Macros, BIST groups             16, four                           28, seven
+Staged blocks                   768                                1,536
+Synthesized cells               78,676                             113,935
+Bounding box                    193.266 x 251.370 um               288.090 x 247.860 um
+Notch corner                    125.604, 138.240 um                187.272, 136.350 um
+L area                          40,926.7 um²                       60,163.8 um²
+=============================== ================================== ==================================
+
+The top takes its bank count from the define ``PPF_NUM_BANKS``, 3 when no
+design description sets it. The three-bank netlist is the one of release
+1.1, byte for byte, since the layout's import stamp, which hashes it, did
+not change. No other RTL change was needed at six banks, because every
+width already holds six banks. The derivative's outline is sized by the
+method of section 8.1, at 62% of the free area with the notch at 35% of
+the width and 45% of the height. The aspect is 0.86, because the west arm
+must hold two tiles, the window SRAMs and the notch column. The derivative
+has no die-area limit yet, so the outline is held by its layout settings
+and the floorplan check. Its rows and pins are given in the floorplan
+document, section 11.
+
+BIST runs seven groups of 1,024 cycles at six banks, one for each bank's
+four macros and one for the window SRAMs and link RFs, so a run takes
+2 + 7 x 1,024 + 4 = 7,174 cycles. The result word has one bit per macro, so
+``0x0FFF_FFFF`` means that all 28 failed. The full-load and quarter-load
+runs discard a warm-up of 512 fetches per bank (1,536 at three banks and
+3,072 at six), so that activity is counted after replacement has run.
+
+The sustained rate on the released workload and L2 latency (20 to 60
+cycles) is listed below, from the bench runs of each level at commit
+``f272777``.
+
+=================================== ================= =================
+Figure                              ``amrum_ppf``     ``amrum_ppf6``
+=================================== ================= =================
+Sustained, per 1,000 cycles         802               939
+Block fetches, sustained case       8,214             7,075
+Quarter load, per 1,000 cycles      249               250
+Peak, slowest 1,000 cycles          1,000             1,000
+Window head to ``tri_valid``        5 cycles          5 cycles
+=================================== ================= =================
+
+Twice the staging capacity holds the workload's blocks between uses, so
+fewer blocks are fetched again and the fetch IDs complete more triangles.
+
+11. Documents
 =============
 
 The block's documents are listed below.
