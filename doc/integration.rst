@@ -371,7 +371,55 @@ more slack. The top treats both resets as asynchronous inputs and bounds
 their wires itself. The scan ports are held or cut in functional mode, and
 the models are written in functional mode only.
 
-8. What is not checked
+8. Six-bank derivative
+======================
+
+The derivative ``amrum_ppf6`` (specification, section 10) fits the same
+socket: the same ports and names, pin edges, budgets, clocks, modes, resets,
+register map and 16 scan chains, and the same bump grid of section 6.1. Its
+outline, macros and views differ, as listed below. It is not signed off in
+this revision (README, section 1).
+
+================================ ======================================
+Item                             Value
+================================ ======================================
+Bounding box                     288.090 x 247.860 um
+Notch (north-east corner)        100.818 x 111.510 um, from (187.272,
+                                 136.350) um
+L area                           60,163.8 um²
+SRAM macros                      28
+Standard cells, routed           138,823 (run ``route_r10``)
+Pin positions                    floorplan document, section 11.2
+================================ ======================================
+
+The triangle port has 70% of its pins on the horizontal notch edge, where
+the released block has 37%, so raster setup sees most slices on its south
+side. The budgets of the specification, section 8.3, hold unchanged.
+
+``make views LEVEL=amrum_ppf6`` builds the views of section 7.1 in
+``build/amrum_ppf6/views/``, named ``amrum_ppf6`` in place of
+``amrum_ppf``. The cell name inside them is ``amrum_ppf`` at both levels,
+so a top instantiates either under the same module name. The outline
+view is held to the derivative's outline of its layout settings as in
+section 7.2.
+
+The bump grid feeds the derivative's L at 429 VDD and 572 VSS points. The
+whole run ``so6_r1`` (``runs/so6_r1.rst``) read a static drop of 1.33%
+(9.3 mV) at the worst pin, which leaves the top 7.5 mV up to the pads at
+full-load power. Its power at the typical corner on the final netlist is
+listed below in mW, with macro power as an estimate.
+
+============ ============== ============== ============== ===================
+Load         Standard cells Macros         Total          Share of full load
+============ ============== ============== ============== ===================
+Full         44.90          48.24          93.14          100%
+Quarter      15.97          13.01          28.98          35.6% cells, 31.1%
+Idle         1.86           0.00           1.86           4.1% cells
+============ ============== ============== ============== ===================
+
+The views check of the same run passed at all three corners.
+
+9. What is not checked
 ======================
 
 The block's sign-off leaves the following unchecked.

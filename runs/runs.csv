@@ -54,3 +54,10 @@ so_r12,d4d854b,signoff,39.3,0,8.3,0,0,16027,95555,whole run from a clean checkou
 so_r13,6f8ce2a,signoff,39.3,0,8.3,0,0,16027,95555,release 1.1 run: make signoff from a clean checkout with the lock beside it at 12 threads in 34 min; SIGNOFF PASS 28 passed; every project check passes (quarter 37.3% cells and 33.8% total; idle 3.9%); views check passes; ir 1.79% VSS; 6235 hold cells of which 382 on stitches; mutants 30 of 30 and 18 of 20
 release_1_1,6f8ce2a,signoff,39.3,0,8.3,0,0,16027,95555,release run: signoff run --release without --record on the build of so_r13 in 27 min: SIGNOFF PASS 29 passed (record 54 of 54 against runs/signoff.csv; lock 3 of 3; die-area goal); signoff/pending empty
 ci_c0b30a7,c0b30a7,routing,34.6,0,7.8,0,0,16027,95555,CI dry run at 12 threads from a clean clone beside the release run: 6 of 6 steps passed in 19 min 19 s; worst root gate enable slack +34.6 ps
+place_r6,986a6ac,placement,-38.6,-171.1,13.6,4,,20498,128298,amrum_ppf6 trial g kept: 288.090 x 247.860 um at H/W 0.86 with 30% of the triangle port on the vertical notch edge; 2 tracks within 40 um of the notch corner against 1 for release 1.1; trials a to f overflowed 16 to 196 tracks at the corner (runs/place_r6.rst); slack at SS with ideal clocks
+route_r10,8a24fb7,routing,-16.0,-30.3,9.0,0,0,,,amrum_ppf6 first route at 12 threads from trial g; setup missed on head to bank slice paths (runs/route_r10.rst)
+route_r10_setup,82885fc,routing,6.6,0,8.9,0,0,21573,138822,amrum_ppf6 with setup repair on the first route's wires at 10 ps; 8996 hold cells; SLVT 16.2%
+route_r10_port,df06287,routing,0.8,0,1.9,0,0,21573,138823,amrum_ppf6 with a port buffer on scan_out[8]; flow check passes; check-scan check-enables check-xprop check-slvt pass on its netlist
+so6_d2,986a6ac,signoff,24.0,0,4.8,0,0,21541,,amrum_ppf6 early whole run on a trial-b route at 4 jobs with patience 4: every check finished in 78 min 31 s at 14.1 GB; SIGNOFF FAIL on bench and coverage (BIST window, D1), electrical (scan_out[9] port buffer) and record (no row); ir 1.37%; mutants 29 of 30 and 17 of 20 (runs/so6_d2.rst)
+so_r14,52881f0,signoff,39.3,0,8.3,0,0,16027,95555,release 1.2 run of amrum_ppf: make signoff-level from a clean checkout with the lock beside it at 12 build threads and 6 jobs in 55 min beside so6_r1; SIGNOFF PASS 28 passed; every project check and the views check pass; netlist and routed DEF equal release 1.1's; figures equal so_r13's (runs/so_r14.rst)
+so6_r1,52881f0,signoff,6.1,0,3.6,0,0,21573,138823,release 1.2 run of amrum_ppf6: make signoff-level from a clean checkout with the lock beside it at 12 build threads and 6 jobs in 80 min; SIGNOFF FAIL 27 passed, electrical failed (slew 0.334 ns at 2 pins of chain 2's scan input net, limit 0.32); every project check passes (quarter 35.6% cells and 31.1% total; idle 4.1%); views check passes; ir 1.33%; 8997 hold cells of which 515 on stitches; mutants 30 of 30 and 17 of 20 (runs/so6_r1.rst)
