@@ -739,6 +739,27 @@ check, a hit condition of ``previous_in_use`` and a next-use valid of the
 head. A second draw on that RTL caught only 23 of 30 over all modules, with
 five survivors that change only the replacement choice.
 
+At six banks the command draws from the six-bank elaboration, so the draw
+differs. Run ``so6_r1`` caught 30 of 30 over all modules and 17 of 20 in
+control logic, and its coverage check passed. The survivors are listed
+below.
+
+===== ============================================================ ==============================================
+Draw  Survivor                                                     Why no run catches it
+===== ============================================================ ==============================================
+91    The head's bank compare in ``corner_demand_taken`` stuck at   In demand mode corner 0 always wins its bank,
+      1 for banks 0 to 3                                           and ``demand_ready`` is never low while the
+                                                                   head holds a triangle, so only a root gate
+                                                                   term changes. The proof did not finish
+98    ``init_active`` inverted in the covered-write term of bank 0 The same mutant as survivor 95 at three banks
+110   A constant bit inverted in the result-valid term of bank 2   The same mutant as survivor 104 at three banks
+===== ============================================================ ==============================================
+
+Survivor 29 of the first six-bank draw (``lock_valid[1]`` of bank 1 stuck
+at 0, run ``so6_d2``) was caught once the evict run's hot and demand-hit
+tiles grew with the bank count. That catch rests on a random collision,
+not on a directed case.
+
 7. Not checked
 ==============
 
