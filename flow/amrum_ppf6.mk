@@ -118,6 +118,14 @@ export CTS_ARGS                   = -sink_clustering_enable -repair_clock_nets -
                                      -max_skew 25 -max_sink_slew 60 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING     = 1
 
+# The chains are stitched again along the tree after it is built. A chain
+# whose first flop then lies more than 50 um from its scan input cells gets
+# a BUFx4 after them (flow/scan.tcl, scan_input_drive): the last hold cell
+# drove 90 um of chain 2's net and missed the slew limit at SS (run
+# so6_r1). The released level sets none, and its layout stays that of
+# release 1.1.
+export SCAN_INPUT_REACH           = 50
+
 # Hold is repaired after the tree and again on global routes with no
 # margin of the flow's own; the repair still pads the ends that meet hold
 # narrowly. The 6 ps in hand are kept on the extracted wires of the routing

@@ -75,7 +75,7 @@ FLOORPLAN_INPUTS = flow/floorplan.tcl flow/outline.tcl flow/macros.tcl flow/pins
                    flow/scan.tcl flow/post_floorplan.tcl flow/post_macro_place.tcl flow/fastroute.tcl
 PLACE_INPUTS     = flow/scan.tcl flow/outline.tcl flow/pre_global_place.tcl flow/post_global_place.tcl \
                    flow/post_resize.tcl
-CTS_INPUTS       = flow/outline.tcl flow/pre_cts.tcl flow/post_cts.tcl
+CTS_INPUTS       = flow/outline.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan.tcl
 ROUTE_INPUTS     = flow/fastroute.tcl flow/post_global_route.tcl flow/hold_repair.tcl flow/post_detail_route.tcl \
                    flow/markers.tcl flow/marker_repair.tcl
 FINISH_INPUTS    = flow/pre_final_report.tcl scripts/gds_pins.py

@@ -340,6 +340,45 @@ proc scan_input_cells {scan_in index} {
     return $previous
 }
 
+# Driving buffer after the scan input cells of a chain whose first flop lies
+# farther than SCAN_INPUT_REACH um from them. The last hold cell, an
+# HB4xp67, is a weak driver: at six banks it drove 90 um of wire to the
+# first repair buffer of chain 2, whose first flop stood 211 um away after
+# the stitch along the tree, and both pins of that net ended over the slew
+# limit at SS (run so6_r1). A BUFx4 beside the hold cells takes the long
+# net, and the repairs may size it or buffer its net further. Without
+# SCAN_INPUT_REACH no buffer is added.
+proc scan_input_drive {index first} {
+    if {![info exists ::env(SCAN_INPUT_REACH)] || $::env(SCAN_INPUT_REACH) eq ""} {
+        return
+    }
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set last [$block findInst scan_in_delay_1_$index]
+    set net [$block findNet scan_in_${index}_2]
+    if {$last eq "NULL" || $net eq "NULL"} {
+        utl::error FLW 939 "Scan input cells of chain $index are missing."
+    }
+    lassign [$last getLocation] x y
+    lassign [$first getLocation] fx fy
+    set reach [expr {(abs($fx - $x) + abs($fy - $y)) / double($dbu)}]
+    if {$reach <= $::env(SCAN_INPUT_REACH)} {
+        return
+    }
+    set cell [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_in_drive_$index]
+    set drive [odb::dbNet_create $block scan_in_${index}_3]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $drive
+    set si [$first findITerm SI]
+    $si disconnect
+    $si connect $drive
+    $cell setLocation [expr {$x + 600}] $y
+    $cell setPlacementStatus PLACED
+    puts [format "scan  chain %2d  first flop %.0f um from its scan input cells: driving buffer added" \
+              $index $reach]
+}
+
 # One level of the scan_en tree. Takes {curve_index inst} items in curve
 # order, gives each run of fanout items a buffer placed at their centre, and
 # returns the buffers as items of the next level.
@@ -659,6 +698,7 @@ proc scan_reorder {} {
         $scan_out disconnect
         $scan_out connect $previous
         puts [format "scan  chain %2d  %-9s %5d flops" $index $root [llength $chain]]
+        scan_input_drive $index [lindex $chain 0]
         incr index
     }
 
