@@ -236,3 +236,20 @@ block's documents. Its findings are listed below with their coverage.
        and the runs print the warm-up they discard.
      - ``+test=workload`` and ``+test=quarter`` at both bank counts,
        power record of each level
+
+Two items came up in the derivative's runs, not in the review:
+
+- After the fix of D1, the six-bank ``bist`` run held ``tile_ready`` low
+  for 7,282 cycles in its faulty pass. A scrub sweep that closes late in
+  BIST is still scrubbing when BIST ends, and the directory
+  initialization waits until the slices have drained. The RTL is
+  unchanged. The interface specification, section 2.3, now states the
+  wait, and the bench allows ``tile_ready`` to rise up to 80 cycles after
+  the last such register-file read, failing if the reads run past one
+  scrub pass (verification document, section 2.1).
+- In run ``so6_r1`` the first flop of scan chain 2 lay 211 um from its
+  scan input cells after the stitch along the tree, and the last hold cell
+  drove 90 um of that net over the slew limit at SS. The flow now adds a
+  driving buffer after the scan input cells of a chain that starts more
+  than 50 um from them (``SCAN_INPUT_REACH`` in the derivative's layout
+  settings).

@@ -314,6 +314,19 @@ When BIST ends, ``BIST_DONE`` is set, ``BIST_PASS`` shows whether every
 result bit is 0, and the directory is initialized again. Software writes
 ``START`` back to 0 before the next run.
 
+The directory slices' scrub sweeps count in every cycle in which the block
+is not idle, BIST included (specification, section 2.2), and the
+initialization after BIST starts only once the slices have drained. A
+sweep that closes late in BIST is still scrubbing when BIST ends, and
+``tile_ready`` then stays low until its scrubs are done and the 64 cycles
+of initialization have passed. At six banks the testbench's ``bist`` run
+saw ``tile_ready`` low for 7,282 cycles in its faulty pass, against
+7,174 + 64 without a scrub. The testbench allows it to rise up to 80
+cycles after the last such register-file read, and fails if the reads run
+past one scrub pass of 136 cycles (verification document, section 2.1).
+The derivative ``amrum_ppf6`` has six banks, so its bits 12 to 23 are
+used, and ``0x0FFF_FFFF`` means that every macro failed.
+
 3. Resets
 =========
 
