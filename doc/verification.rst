@@ -747,13 +747,29 @@ below.
 ===== ============================================================ ==============================================
 Draw  Survivor                                                     Why no run catches it
 ===== ============================================================ ==============================================
-91    The head's bank compare in ``corner_demand_taken`` stuck at   In demand mode corner 0 always wins its bank,
-      1 for banks 0 to 3                                           and ``demand_ready`` is never low while the
-                                                                   head holds a triangle, so only a root gate
-                                                                   term changes. The proof did not finish
+91    Corner 0's ``corner_demand_taken`` stuck at 1 after the      See below
+      bank loop's step for bank 3, so that it reads 1 whenever
+      corner 0's bank is 0 to 3
 98    ``init_active`` inverted in the covered-write term of bank 0 The same mutant as survivor 95 at three banks
 110   A constant bit inverted in the result-valid term of bank 2   The same mutant as survivor 104 at three banks
 ===== ============================================================ ==============================================
+
+Survivor 91 sits on the value that feeds both corner 0's mode change from
+``MODE_DEMAND`` to ``MODE_DEMAND_WAIT`` and its term of the head's root gate
+enable (the mutated netlist of the command's mutant check, traced from the
+mutant's select bit). Corner 0 wins its bank's demand port whenever it is
+in demand mode, because the head's loop gives the port to the lowest
+corner, so the true value is 1 in every cycle in which corner 0 is in demand
+mode and its slice's ``demand_ready`` is high. ``demand_ready`` is low only
+while the slice initializes its directory, and the lookahead starts an
+initialization only once the block has drained (``drained`` in
+``ppf_lookahead``, with the head's busy term, which holds ``i_valid``).
+By this reasoning, which also rests on no triangle entering the head while
+an initialization runs and was not checked further, the mutant changes
+nothing in any state that the design reaches from reset, and no bench run
+can catch it. The reasoning is not a proof: a proof needs the head, the
+slices and the lookahead together, which was not run, and the command's own
+proof did not finish. It stays a survivor and a listed miss.
 
 Survivor 29 of the first six-bank draw (``lock_valid[1]`` of bank 1 stuck
 at 0, run ``so6_d2``) was caught once the evict run's hot and demand-hit
