@@ -252,4 +252,4 @@ Two items came up in the derivative's runs, not in the review:
   drove 90 um of that net over the slew limit at SS. The flow now adds a
   driving buffer after the scan input cells of a chain that starts more
   than 50 um from them (``SCAN_INPUT_REACH`` in the derivative's layout
-  settings).
+  settings), and run ``so6_r2`` met the limit with 0.271 ns at worst.

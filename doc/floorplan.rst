@@ -773,7 +773,8 @@ The bumps whose centres lie over the derivative's L feed 429 VDD and 572
 VSS points (``signoff/amrum_ppf6.sources.toml``). The drop analysis takes
 all 28 macros at the workload's access rates. Run ``so6_d2`` read 1.37%
 (9.6 mV) on its first layout, with the data SRAMs' figure raised by the
-0.9 mW of section 4.3.
+0.9 mW of section 4.3, and the release run ``so6_r2`` read 1.33% (9.3 mV)
+on VDD and 1.23% on VSS (map in ``runs/amrum_ppf6_ir.png``).
 
 11.4 Flow
 ---------
@@ -781,9 +782,10 @@ all 28 macros at the workload's access rates. Run ``so6_d2`` read 1.37%
 The methods of release 1.1 carry over: the chains are stitched again along
 the built tree, the hold margin of 6 ps is kept on the routed wires, the
 input ports get plain buffers, the router gets up to two rounds of marker
-repair, and the netlist and layout are built at 12 threads. Two steps were
-added, each behind a setting that the released level does not give or a
-condition that its layout does not meet (run ``route_r10``):
+repair, and the netlist and layout are built at 12 threads. Three steps
+were added, each behind a setting that the released level does not give or
+a condition that its layout does not meet (runs ``route_r10`` and
+``so6_r2``):
 
 * Setup is repaired again on the extracted wires of the first detailed
   route, ahead of the hold repair there, with 10 ps in hand
@@ -793,17 +795,24 @@ condition that its layout does not meet (run ``route_r10``):
   logic, gets a port buffer of its own before the second route. At six
   banks one chain end, ``scan_out[8]``, came to share its register's
   output with an inverter after the stitch along the tree.
+* A chain whose first flop lies more than 50 um from its scan input cells
+  after the stitch along the tree gets a BUFx4 after those cells
+  (``SCAN_INPUT_REACH``). In run ``so6_r1`` the last hold cell of chain 2's
+  input drove 90 um of wire over the slew limit at SS. At six banks 15 of
+  the 16 chains get the buffer.
 
-The layout of run ``route_r10`` closed as listed below. The whole run's
-figures are in ``runs/release_1_2.rst``.
+The layouts of run ``route_r10`` and of the release build (run
+``so6_r2``, commit ``3da2859``) closed as listed below. The whole run's
+figures are in ``runs/so6_r2.rst`` and ``runs/release_1_2.rst``.
 
-=================================== ==================
-Figure                              ``route_r10``
-=================================== ==================
-Setup, flow check                   +0.8 ps
-Hold, flow check                    +1.9 ps
-Router markers, last route          0
-Standard cells, routed              138,822
-Standard-cell area, routed          21,573.2 um2, 68.7% of the free area
-SLVT share                          16.2%
-=================================== ==================
+=================================== ===================== =====================
+Figure                              ``route_r10``         ``so6_r2``
+=================================== ===================== =====================
+Setup, flow check                   +0.8 ps               +5.9 ps
+Hold, flow check                    +1.9 ps               +8.9 ps
+Router markers, last route          0                     0
+Standard cells, routed              138,822               139,479
+Standard-cell area, routed          21,573.2 um2, 68.7%   21,627.6 um2, 68.9%
+                                    of the free area      of the free area
+SLVT share                          16.2%                 13.2%
+=================================== ===================== =====================

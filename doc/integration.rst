@@ -377,8 +377,8 @@ the models are written in functional mode only.
 The derivative ``amrum_ppf6`` (specification, section 10) fits the same
 socket: the same ports and names, pin edges, budgets, clocks, modes, resets,
 register map and 16 scan chains, and the same bump grid of section 6.1. Its
-outline, macros and views differ, as listed below. It is not signed off in
-this revision (README, section 1).
+outline, macros and views differ, as listed below. It is signed off in
+release 1.2 (README, section 1, and ``runs/release_1_2.rst``).
 
 ================================ ======================================
 Item                             Value
@@ -388,7 +388,7 @@ Notch (north-east corner)        100.818 x 111.510 um, from (187.272,
                                  136.350) um
 L area                           60,163.8 um²
 SRAM macros                      28
-Standard cells, routed           138,823 (run ``route_r10``)
+Standard cells, routed           139,479 (run ``so6_r2``)
 Pin positions                    floorplan document, section 11.2
 ================================ ======================================
 
@@ -404,17 +404,19 @@ view is held to the derivative's outline of its layout settings as in
 section 7.2.
 
 The bump grid feeds the derivative's L at 429 VDD and 572 VSS points. The
-whole run ``so6_r1`` (``runs/so6_r1.rst``) read a static drop of 1.33%
-(9.3 mV) at the worst pin, which leaves the top 7.5 mV up to the pads at
-full-load power. Its power at the typical corner on the final netlist is
+whole run ``so6_r2`` (``runs/so6_r2.rst``) read a static drop of 1.33%
+(9.3 mV) at the worst pin, which leaves the top 7.5 mV on VDD and 8.2 mV on
+VSS up to the pads at full-load power (``make views LEVEL=amrum_ppf6``
+writes the map and these figures to ``amrum_ppf6_ir.png`` and
+``amrum_ppf6_ir.txt``). Its power at the typical corner on the final netlist is
 listed below in mW, with macro power as an estimate.
 
 ============ ============== ============== ============== ===================
 Load         Standard cells Macros         Total          Share of full load
 ============ ============== ============== ============== ===================
-Full         44.90          48.24          93.14          100%
-Quarter      15.97          13.01          28.98          35.6% cells, 31.1%
-Idle         1.86           0.00           1.86           4.1% cells
+Full         44.95          48.24          93.19          100%
+Quarter      15.98          13.01          28.99          35.5% cells, 31.1%
+Idle         1.82           0.00           1.82           4.0% cells
 ============ ============== ============== ============== ===================
 
 The views check of the same run passed at all three corners.

@@ -740,8 +740,9 @@ head. A second draw on that RTL caught only 23 of 30 over all modules, with
 five survivors that change only the replacement choice.
 
 At six banks the command draws from the six-bank elaboration, so the draw
-differs. Run ``so6_r1`` caught 30 of 30 over all modules and 17 of 20 in
-control logic, and its coverage check passed. The survivors are listed
+differs. Runs ``so6_r1`` and ``so6_r2`` each caught 30 of 30 over all
+modules and 17 of 20 in control logic, with the same survivors, and their
+coverage checks passed. The survivors are listed
 below.
 
 ===== ============================================================ ==============================================

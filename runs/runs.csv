@@ -58,7 +58,11 @@ place_r6,986a6ac,placement,-38.6,-171.1,13.6,4,,20498,128298,amrum_ppf6 trial g 
 route_r10,8a24fb7,routing,-16.0,-30.3,9.0,0,0,,,amrum_ppf6 first route at 12 threads from trial g; setup missed on head to bank slice paths (runs/route_r10.rst)
 route_r10_setup,82885fc,routing,6.6,0,8.9,0,0,21573,138822,amrum_ppf6 with setup repair on the first route's wires at 10 ps; 8996 hold cells; SLVT 16.2%
 route_r10_port,df06287,routing,0.8,0,1.9,0,0,21573,138823,amrum_ppf6 with a port buffer on scan_out[8]; flow check passes; check-scan check-enables check-xprop check-slvt pass on its netlist
-so6_d2,986a6ac,signoff,24.0,0,4.8,0,0,21541,,amrum_ppf6 early whole run on a trial-b route at 4 jobs with patience 4: every check finished in 78 min 31 s at 14.1 GB; SIGNOFF FAIL on bench and coverage (BIST window, D1), electrical (scan_out[9] port buffer) and record (no row); ir 1.37%; mutants 29 of 30 and 17 of 20 (runs/so6_d2.rst)
+so6_d2,986a6ac,signoff,24.0,0,4.8,0,0,21541,,"amrum_ppf6 early whole run on a trial-b route at 4 jobs with patience 4: every check finished in 78 min 31 s at 14.1 GB; SIGNOFF FAIL on bench and coverage (BIST window, D1), electrical (scan_out[9] port buffer) and record (no row); ir 1.37%; mutants 29 of 30 and 17 of 20 (runs/so6_d2.rst)"
 so_r14,52881f0,signoff,39.3,0,8.3,0,0,16027,95555,release 1.2 run of amrum_ppf: make signoff-level from a clean checkout with the lock beside it at 12 build threads and 6 jobs in 55 min beside so6_r1; SIGNOFF PASS 28 passed; every project check and the views check pass; netlist and routed DEF equal release 1.1's; figures equal so_r13's (runs/so_r14.rst)
-so6_r1,52881f0,signoff,6.1,0,3.6,0,0,21573,138823,release 1.2 run of amrum_ppf6: make signoff-level from a clean checkout with the lock beside it at 12 build threads and 6 jobs in 80 min; SIGNOFF FAIL 27 passed, electrical failed (slew 0.334 ns at 2 pins of chain 2's scan input net, limit 0.32); every project check passes (quarter 35.6% cells and 31.1% total; idle 4.1%); views check passes; ir 1.33%; 8997 hold cells of which 515 on stitches; mutants 30 of 30 and 17 of 20 (runs/so6_r1.rst)
+so6_r1,52881f0,signoff,6.1,0,3.6,0,0,21573,138823,"release 1.2 run of amrum_ppf6: make signoff-level from a clean checkout with the lock beside it at 12 build threads and 6 jobs in 80 min; SIGNOFF FAIL 27 passed, electrical failed (slew 0.334 ns at 2 pins of chain 2's scan input net, limit 0.32); every project check passes (quarter 35.6% cells and 31.1% total; idle 4.1%); views check passes; ir 1.33%; 8997 hold cells of which 515 on stitches; mutants 30 of 30 and 17 of 20 (runs/so6_r1.rst)"
 release_1_2,52881f0,signoff,39.3,0,8.3,0,0,16027,95555,release run of amrum_ppf: signoff run --release without --record on the build of so_r14 in 46 min at 6 jobs: SIGNOFF PASS 29 passed (record 54 of 54; lock 2 of 2); the amrum_ppf6 release run was not made since its electrical item is open (runs/release_1_2.rst)
+so_r15,2fd20ad,signoff,39.3,0,8.3,0,0,16027,95555,amrum_ppf after the scan input driving buffer commit (its setting unset at this level): make signoff-level from a clean checkout with the lock beside it at 12 build threads and 12 jobs in 52 min; SIGNOFF PASS 28 passed; release run at 6 jobs SIGNOFF PASS 29 passed with record 54 of 54 in 50 min; netlist and routed DEF equal release 1.1's; figures unchanged (runs/so_r15.rst)
+so6_r2a,2fd20ad,signoff,,,,,,,,amrum_ppf6 with SCAN_INPUT_REACH 50 (15 of 16 chains get a BUFx4): make signoff-level from a clean checkout; electrical reported that nothing fails under the two pending slew rows; stopped without a verdict (its later checks were killed); led to clearing the rows in 3da2859
+so6_r2,3da2859,signoff,9.8,0,8.6,0,0,21628,139479,release 1.2 run of amrum_ppf6: make signoff-level from a clean checkout with the lock beside it at 12 build threads and 6 jobs in 86 min; SIGNOFF PASS 28 passed; worst slew at SS 0.271 ns; every project check passes (SLVT 13.18%; quarter 35.5% cells and 31.1% total; idle 4.0%); views check passes; ir 1.33%; 9376 hold cells of which 557 on stitches; mutants 30 of 30 and 17 of 20 (runs/so6_r2.rst)
+so_r16,3da2859,signoff,39.3,0,8.3,0,0,16027,95555,release 1.2 run of amrum_ppf: make signoff-level from a clean checkout with the lock beside it at 12 build threads and 4 jobs in 78 min beside so6_r2; SIGNOFF PASS 28 passed; netlist and routed DEF equal release 1.1's; figures unchanged (runs/so_r15.rst)

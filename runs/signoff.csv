@@ -90,16 +90,16 @@ amrum_ppf6,bench_steady_end_ns,12601
 amrum_ppf6,bench_sustained_fetches,7075
 amrum_ppf6,bench_sustained_triangles_per_kcycle,939
 amrum_ppf6,bench_warm_end_ns,5402
-amrum_ppf6,cell_area_um2,21573.2
+amrum_ppf6,cell_area_um2,21627.6
 amrum_ppf6,core_area_um2,71406
 amrum_ppf6,die_area_um2,71406
 amrum_ppf6,excepted_endpoints,1924
 amrum_ppf6,exceptions,11
-amrum_ppf6,hold_slack_ns,0.003638
+amrum_ppf6,hold_slack_ns,0.008625
 amrum_ppf6,max_delays_ns,0.952
 amrum_ppf6,period_ns,0.952
-amrum_ppf6,power_mw,113.161
-amrum_ppf6,setup_slack_ns,0.006059
+amrum_ppf6,power_mw,113.253
+amrum_ppf6,setup_slack_ns,0.00981
 amrum_ppf6,synth_cells,113907
 amrum_ppf6,timed_endpoints,129257
-amrum_ppf6,wire_length_um,1.58898e+06
+amrum_ppf6,wire_length_um,1.5878e+06
