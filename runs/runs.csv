@@ -66,3 +66,5 @@ so_r15,2fd20ad,signoff,39.3,0,8.3,0,0,16027,95555,amrum_ppf after the scan input
 so6_r2a,2fd20ad,signoff,,,,,,,,amrum_ppf6 with SCAN_INPUT_REACH 50 (15 of 16 chains get a BUFx4): make signoff-level from a clean checkout; electrical reported that nothing fails under the two pending slew rows; stopped without a verdict (its later checks were killed); led to clearing the rows in 3da2859
 so6_r2,3da2859,signoff,9.8,0,8.6,0,0,21628,139479,release 1.2 run of amrum_ppf6: make signoff-level from a clean checkout with the lock beside it at 12 build threads and 6 jobs in 86 min; SIGNOFF PASS 28 passed; worst slew at SS 0.271 ns; every project check passes (SLVT 13.18%; quarter 35.5% cells and 31.1% total; idle 4.0%); views check passes; ir 1.33%; 9376 hold cells of which 557 on stitches; mutants 30 of 30 and 17 of 20 (runs/so6_r2.rst)
 so_r16,3da2859,signoff,39.3,0,8.3,0,0,16027,95555,release 1.2 run of amrum_ppf: make signoff-level from a clean checkout with the lock beside it at 12 build threads and 4 jobs in 78 min beside so6_r2; SIGNOFF PASS 28 passed; netlist and routed DEF equal release 1.1's; figures unchanged (runs/so_r15.rst)
+rel12_ppf6,3da2859,signoff,9.8,0,8.6,0,0,21628,139479,release 1.2 release run of amrum_ppf6: signoff run --release without --record on the build of so6_r2 at 6 jobs in 64 min: SIGNOFF PASS 29 passed (record 54 of 54; lock 2 of 2) (runs/release_1_2.rst)
+rel12_ppf,3da2859,signoff,39.3,0,8.3,0,0,16027,95555,release 1.2 release run of amrum_ppf: signoff run --release without --record on the build of so_r16 at 4 jobs in 60 min beside rel12_ppf6: SIGNOFF PASS 29 passed (record 54 of 54; lock 2 of 2) (runs/release_1_2.rst)

@@ -3,9 +3,9 @@
    so_r15.rst  Whole runs of the released level at release 1.2
    ============================================================================
 
-======================================================
+=======================================================
 Whole runs of amrum_ppf at release 1.2 (so_r15, so_r16)
-======================================================
+=======================================================
 
 The commit that gives the derivative's far chain starts a driving buffer
 (``2fd20ad``) changes ``flow/scan.tcl``, which the released level's tree
