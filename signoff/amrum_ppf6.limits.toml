@@ -84,3 +84,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_peak_triangles_per_kcycle"
 min    = 1000
+
+# Outline fixed at release 1.2: the six-bank L sized for 62% utilization of
+# the area left free by macros and halos. The figure is that of the bounding
+# box, 288.090 x 247.860 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 71406.0
