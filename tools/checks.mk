@@ -92,9 +92,10 @@ $(CHECKS_SPLIT): $(foreach run,workload quarter,$(CHECKS_DIR)/power/$(run).saif)
                  $(CHECKS_SCRIPTS)/power_split.tcl $(CHECKS_SCRIPTS)/power_split.py $(SDC_FUNC)
 	POWER_LIBS="$(CHECKS_TT_LIBS)" POWER_DB=$(CHECKS_DB) POWER_SDC=$(SDC_FUNC) POWER_SPEF=$(CHECKS_SPEF) \
 	    POWER_SCOPE=$(TB_TOP)/dut POWER_SAIF_DIR=$(CHECKS_DIR)/power POWER_RUNS="quarter workload" \
-	    POWER_SPLIT=$(@:.txt=.tsv) $(PNR) -no_init -threads $(CHECKS_THREADS) -exit $(CHECKS_SCRIPTS)/power_split.tcl \
+	    POWER_SPLIT=$(@:.txt=.tsv) POWER_STITCH=$(@:.txt=_stitch.tsv) $(PNR) -no_init -threads $(CHECKS_THREADS) -exit $(CHECKS_SCRIPTS)/power_split.tcl \
 	    > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
-	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/power_split.py $(@:.txt=.tsv) --runs quarter workload --out $@
+	$(CHECKS_PYTHON) $(CHECKS_SCRIPTS)/power_split.py $(@:.txt=.tsv) --stitch $(@:.txt=_stitch.tsv) \
+	    --runs quarter workload --out $@
 
 .PHONY: power-split
 power-split: $(CHECKS_SPLIT)
