@@ -248,3 +248,94 @@ The remarks below showed no failing case. Each was acted on as stated.
 - Not reviewed: the timing of the enables, a gate-level run of the change,
   and the open share of the lanes' gate. These come from the flow and from
   the power runs.
+
+4. Power recovery
+=================
+
+Four changes for full-load power (``runs/power_r5.rst``) were described
+first and reviewed from that description, the requirements, the
+specification and the RTL before they were made. The read master gives each
+of the list reader and the fetch unit the data of its own beats only (A),
+the data SRAM's wrapper holds the macro's write data at zero without a write
+(D2), each slice clocks its pending and error flags by groups of eight sets
+(E), and each slice's covered flags are clocked only for a lookup or scrub
+of a set not yet covered (C). A first form of the fill change gave each
+bank its own fill data at the fetch unit (D). Every ``always_ff`` block
+that reads the changed signals was read against the claim that no
+register's next state changes. Copies of the changed RTL were then run
+beside the unchanged RTL in the bench runs (twelve at three banks and ten
+at six for A, D and E; five and four, with a four-state X check, for C),
+and the ports, the ring, the fill buffers, the head buffers, every bank's
+flags and the data SRAMs' read data were compared in every cycle, with no
+difference. A copy that zeroed the fetch data was seen to fail that
+comparison.
+
+4.1 Findings
+------------
+
+The findings are listed below with their failing case, severity, fix and
+the runs that show them and cover the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 25 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Shown and covered by
+   * - P1
+     - Change D at six banks: six 256-bit fill buses from the fetch unit
+       replace one shared bus. The trial layout's global routes took 45.8%
+       of the resources against 40.5%, with 1,280 overflow, and detailed
+       routing began with 160,152 violations against 18,341.
+     - high
+     - D was dropped for D2, which keeps the shared bus and gates the data
+       at each data SRAM. The bank count is the same RTL for both levels.
+     - Trial layout of D at six banks (``runs/power_r6.rst``).
+   * - P2
+     - The pending and error flags written from eight generate blocks with
+       a variable index into one array make the whole array the written
+       prefix of each block, which the simulator reports as a second
+       writer.
+     - low
+     - One block forms the next state of all flags, and each group's block
+       loads its own part of it, a constant slice, so the registers also
+       keep their names.
+     - Elaboration in the simulator without the warning, the bench, and
+       the equivalence run against release 1.2 (``make equiv-release``).
+   * - P3
+     - Change A is removed by synthesis: the ring and the fill buffers load
+       the data only with their own valid, which implies the beat's type,
+       so the gating is redundant for every register and synthesis drops
+       it. The first trial layout's ring inputs toggled 4,740 times in the
+       full-load run, as in release 1.2.
+     - medium
+     - The two gated buses are kept nets (``list_data``, ``fetch_data`` in
+       the read master).
+     - Synthesized netlist (ring inputs driven by the kept net) and the
+       ring's input toggles in the second trial (``runs/power_r6.rst``).
+   * - P4
+     - Mutants of the gating terms can never be seen by the bench, because
+       no register or macro takes the gated data without the matching
+       valid or write enable. A mutant that holds ``~covered[l0_set]`` at 1
+       gives back the enable of release 1.2.
+     - low
+     - None. A surviving mutant there is listed with this reason.
+     - Mutants of the sign-off run.
+
+4.2 Observations
+----------------
+
+The remarks below showed no failing case.
+
+- The data SRAM's write-data path at FF is the block's worst hold path at
+  three banks (``held_data`` to ``wd_in``), and D2 rebuilds it. Hold at
+  ``wd_in`` is compared before and after in the run record.
+- Change D2 saves only the part of the bus at each bank, its last buffers
+  and the macro's input pins, because the shared trunk still toggles for
+  every fill.
+- The design's outline, ports, cycle timing, root gates, idle gate and macro
+  enable rules are unchanged, so the idle, quarter-load and enable checks
+  and the bench runs cover them.

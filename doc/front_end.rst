@@ -218,6 +218,11 @@ and stale flags. The flags are padded with zeros up to ID 63, so a beat of
 an ID that is never issued (36 to 63) is dropped as well, in the netlist as
 in simulation.
 
+The beat's data goes only to the side whose ID it carries. The other side
+sees zeros, so that parameter beats leave the inputs of the list reader's
+ring still, and list beats those of the fetch unit's fill buffers. Each side
+samples the data only with its own valid, so no register sees the change.
+
 3.3 Outstanding and stale IDs across resets
 -------------------------------------------
 
@@ -368,7 +373,10 @@ bit is 0.
 Every wrapper holds its macro as ``u_macro``, one clock gate per macro clock
 whose enable is the access itself, the BIST multiplexer and the BIST
 comparator. A macro is therefore enabled exactly in the cycles that read or
-write it. The wrapper ports are listed below.
+write it. The data SRAM's wrapper also holds the macro's write data at zero
+in every functional cycle without a write, because the fill bus reaches
+every bank and would otherwise toggle each bank's data inputs for the other
+banks' fills. The wrapper ports are listed below.
 
 ================= ===== ==========================================================
 Port              Bits  Function

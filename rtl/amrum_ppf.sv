@@ -2,8 +2,9 @@
 // amrum_ppf.sv  Primitive-list parameter prefetcher, top level
 // ============================================================================
 
-// The bank count is 3 for the released block. A derivative sets it by the
-// define PPF_NUM_BANKS in its design description (specification, section 2.1).
+// The bank count may be 3 to 6. The released block takes 3, the count whose
+// layout comes nearest to 88,000 placed instances, and the six-bank
+// derivative sets 6 by the define PPF_NUM_BANKS in its design description.
 `ifndef PPF_NUM_BANKS
 `define PPF_NUM_BANKS 3
 `endif

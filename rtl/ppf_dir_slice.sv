@@ -318,15 +318,19 @@ module ppf_dir_slice #(
   end
 
   // Covered flags, clocked only when one of them can change, because each
-  // flag has an enable of its own and synthesis gates no single bit
+  // flag has an enable of its own and synthesis gates no single bit. A
+  // lookup or scrub of a set that is covered already leaves the gate closed.
   logic covered_write;
+  logic covered_change;
   logic covered_clk;
 
   assign covered_write = reset | init_active | (l0_valid & (l0_kind != OP_DEMAND)) | sweep_restart;
+  assign covered_change = reset | init_active | (l0_valid & (l0_kind != OP_DEMAND) & ~covered[l0_set])
+                        | sweep_restart;
 
   ppf_clock_gate u_covered_gate (
     .clk         (clk),
-    .enable      (covered_write),
+    .enable      (covered_change),
     .test_enable (scan_mode),
     .gated_clk   (covered_clk)
   );
@@ -1059,31 +1063,53 @@ module ppf_dir_slice #(
   // The fetch unit drives fill_valid only in cycles without a head read
   assign read_busy = read_request;
 
-  // Pending and error flags, clocked only for an allocation or a fill
-  logic flag_write;
-  logic flag_clk;
+  // Pending and error flags. Each group of eight sets is clocked only for
+  // an allocation or a fill in one of its sets, because each flag has an
+  // enable of its own and synthesis gates no single bit. Every group's block
+  // writes its own part of the next state, so that the registers keep their
+  // names and a flag outside the written group holds as before.
+  localparam int FLAG_GROUPS = 8;
 
-  assign flag_write = reset | init_active | fill_valid | allocate;
+  logic [63:0][3:0]       pending_next;
+  logic [63:0][3:0]       fetch_error_next;
+  logic [FLAG_GROUPS-1:0] flag_write;
+  logic [FLAG_GROUPS-1:0] flag_clk;
 
-  ppf_clock_gate u_flag_gate (
-    .clk         (clk),
-    .enable      (flag_write),
-    .test_enable (scan_mode),
-    .gated_clk   (flag_clk)
-  );
+  always_comb begin
+    pending_next = pending;
+    fetch_error_next = fetch_error;
+    if (fill_valid) begin
+      pending_next[fill_set][fill_way] = 1'b0;
+      fetch_error_next[fill_set][fill_way] = fill_error;
+    end
+    if (allocate) begin
+      pending_next[c_set][chosen_way] = 1'b1;
+      fetch_error_next[c_set][chosen_way] = 1'b0;
+    end
+  end
 
-  always_ff @(posedge flag_clk) begin
-    if (reset | init_active) begin
-      pending <= '0;
-      fetch_error <= '0;
-    end else begin
-      if (fill_valid) begin
-        pending[fill_set][fill_way] <= 1'b0;
-        fetch_error[fill_set][fill_way] <= fill_error;
-      end
-      if (allocate) begin
-        pending[c_set][chosen_way] <= 1'b1;
-        fetch_error[c_set][chosen_way] <= 1'b0;
+  always_comb begin
+    for (int g = 0; g < FLAG_GROUPS; g++) begin
+      flag_write[g] = reset | init_active | (fill_valid & (fill_set[5:3] == 3'(g)))
+                    | (allocate & (c_set[5:3] == 3'(g)));
+    end
+  end
+
+  for (genvar g = 0; g < FLAG_GROUPS; g++) begin : gen_flags
+    ppf_clock_gate u_flag_gate (
+      .clk         (clk),
+      .enable      (flag_write[g]),
+      .test_enable (scan_mode),
+      .gated_clk   (flag_clk[g])
+    );
+
+    always_ff @(posedge flag_clk[g]) begin
+      if (reset | init_active) begin
+        pending[8*g +: 8] <= '0;
+        fetch_error[8*g +: 8] <= '0;
+      end else begin
+        pending[8*g +: 8] <= pending_next[8*g +: 8];
+        fetch_error[8*g +: 8] <= fetch_error_next[8*g +: 8];
       end
     end
   end

@@ -42,7 +42,7 @@ module ppf_sram_256x256 (
   assign access = bist_active ? (bist_select & (bist_read | bist_write)) : (read | write);
   assign macro_write = bist_active ? bist_write : write;
   assign macro_addr = bist_active ? bist_addr : addr;
-  assign macro_data = bist_active ? bist_pattern : write_data;
+  assign macro_data = bist_active ? bist_pattern : (write ? write_data : '0);
 
   // ==========================================================================
   // Macro and its clock gate
