@@ -255,7 +255,8 @@ The remarks below showed no failing case. Each was acted on as stated.
 Four changes for full-load power (``runs/power_r5.rst``) were described
 first and reviewed from that description, the requirements, the
 specification and the RTL before they were made. The read master gives each
-of the list reader and the fetch unit the data of its own beats only (A),
+of the list reader and the fetch unit the data of its own beats only (A,
+later for the list reader alone, P5),
 the data SRAM's wrapper holds the macro's write data at zero without a write
 (D2), each slice clocks its pending and error flags by groups of eight sets
 (E), and each slice's covered flags are clocked only for a lookup or scrub
@@ -316,6 +317,17 @@ the runs that show them and cover the fix.
        the read master).
      - Synthesized netlist (ring inputs driven by the kept net) and the
        ring's input toggles in the second trial (``runs/power_r6.rst``).
+   * - P5
+     - Change A with both buses kept at six banks: the fetch unit's gated
+       bus runs beside the list reader's, and the trial layout's detailed
+       routing ended with 796 to 1,001 violations, with 15% of the die
+       asking for more tracks than it has, where the same RTL without the
+       kept buses routed.
+     - high
+     - Only the list reader's bus is gated and kept. The fetch unit takes
+       the beat's data as in release 1.2.
+     - Trial layout at six banks (``runs/power_r6.rst``) and the whole runs
+       of both levels.
    * - P4
      - Mutants of the gating terms can never be seen by the bench, because
        no register or macro takes the gated data without the matching

@@ -218,10 +218,10 @@ and stale flags. The flags are padded with zeros up to ID 63, so a beat of
 an ID that is never issued (36 to 63) is dropped as well, in the netlist as
 in simulation.
 
-The beat's data goes only to the side whose ID it carries. The other side
-sees zeros, so that parameter beats leave the inputs of the list reader's
-ring still, and list beats those of the fetch unit's fill buffers. Each side
-samples the data only with its own valid, so no register sees the change.
+The list reader sees the data of list beats only, and zeros during
+parameter beats, so that parameter beats leave the inputs of its ring
+still. It samples the data only with its own valid, so no register sees the
+change. The fetch unit sees every beat's data.
 
 3.3 Outstanding and stale IDs across resets
 -------------------------------------------

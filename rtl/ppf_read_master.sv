@@ -228,22 +228,21 @@ module ppf_read_master (
   assign fetch_r_valid = beat_valid & ~beat_drop & ~beat_is_list;
   assign beat_pop = beat_valid & (beat_drop | (beat_is_list ? list_r_ready : fetch_r_ready));
 
-  // Each side sees the data of its own beats only and zeros otherwise, so
-  // that parameter beats do not toggle the list reader's ring inputs, nor
-  // list beats the fetch unit's. The nets are kept because each side reads
-  // its data only with its own valid, so synthesis would drop the gating.
+  // The list reader sees the data of list beats only and zeros otherwise,
+  // so that parameter beats leave the inputs of its 32 ring slots still. The
+  // net is kept because the ring loads only with list_r_valid, so synthesis
+  // would drop the gating. The fetch unit's data are not gated: a second
+  // gated bus beside the first overflowed the routing at six banks.
   (* keep *) logic [255:0] list_data;
-  (* keep *) logic [255:0] fetch_data;
 
   assign list_data = beat_is_list ? slot_data[read_slot] : '0;
-  assign fetch_data = beat_is_list ? '0 : slot_data[read_slot];
 
   assign list_r_id = beat_id[1:0];
   assign list_r_data = list_data;
   assign list_r_error = slot_error[read_slot];
   assign list_r_last = slot_last[read_slot];
   assign fetch_r_id = beat_id[4:0];
-  assign fetch_r_data = fetch_data;
+  assign fetch_r_data = slot_data[read_slot];
   assign fetch_r_error = slot_error[read_slot];
 
   // ==========================================================================
