@@ -101,24 +101,25 @@ equiv-release: $(BUILD)/equiv/release/pass
 
 $(BUILD)/equiv/release/pass: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/equiv_job.tcl
 	rm -f $@
-	$(eval work := $(realpath $(BUILD))/equiv/release)
-	rm -rf $(work)/old $(work)/new $(work)/run && mkdir -p $(work)/old $(work)/new/rtl $(work)/run/in
-	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(work)/old
-	cp $(RTL_FILES) $(work)/new/rtl/
-	git show $(EQUIV_RELEASE):$(EQUIV_RELEASE_WRAPPER) > $(work)/new/$(EQUIV_RELEASE_WRAPPER)
-	sed -i 's/\.enable *(covered_change)/.enable (covered_write)/' $(work)/new/rtl/ppf_dir_slice.sv
-	grep -q 'enable (covered_write)' $(work)/new/rtl/ppf_dir_slice.sv
+	mkdir -p $(dir $@)
+	set -e; work=$$(cd $(dir $@) && pwd -P); \
+	rm -rf $$work/old $$work/new $$work/run; mkdir -p $$work/old $$work/new/rtl $$work/run/in; \
+	git archive $(EQUIV_RELEASE) rtl | tar -x -C $$work/old; \
+	cp $(RTL_FILES) $$work/new/rtl/; \
+	git show $(EQUIV_RELEASE):$(EQUIV_RELEASE_WRAPPER) > $$work/new/$(EQUIV_RELEASE_WRAPPER); \
+	sed -i 's/\.enable *(covered_change)/.enable (covered_write)/' $$work/new/rtl/ppf_dir_slice.sv; \
+	grep -q 'enable (covered_write)' $$work/new/rtl/ppf_dir_slice.sv; \
 	for side in old new; do \
-	    (cd $(work)/$$side && $(GATESYN) $(CURDIR)/tools/synth.tcl syn $(BUILD_THREADS) $(CURDIR)/$(SDC_FUNC) flat \
-	        $(RTL_DEFINES) -- $(RTL_FILES) > synth.log 2>&1) || { tail -20 $(work)/$$side/synth.log; exit 1; }; \
-	done
-	cd $(work)/old && $(GATESYN) ref --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) \
+	    (cd $$work/$$side && $(GATESYN) $(CURDIR)/tools/synth.tcl syn $(BUILD_THREADS) $(CURDIR)/$(SDC_FUNC) flat \
+	        $(RTL_DEFINES) -- $(RTL_FILES) > synth.log 2>&1) || { tail -20 $$work/$$side/synth.log; exit 1; }; \
+	done; \
+	(cd $$work/old && $(GATESYN) ref --top $(TOP) $(addprefix -D ,$(RTL_DEFINES)) \
 	    $(addprefix --lib ,$(KIT_LIBS) $(MACRO_LIBS)) --remove-port scan_out --ignore-assertions \
-	    -o $(work)/run/in/reference.v --findings $(work)/run/in/reference.findings \
-	    $(RTL_FILES) > $(work)/reference.log 2>&1 || { tail -20 $(work)/reference.log; exit 1; }
-	tclsh tools/equiv_job.tcl $(work)/run $(work)/new/syn/$(TOP).v $(work)/old/syn/hints $(KIT_LIBS) $(MACRO_LIBS)
-	cd $(work)/run && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	@grep 'Verdict' $(work)/run/run.log
+	    -o $$work/run/in/reference.v --findings $$work/run/in/reference.findings \
+	    $(RTL_FILES) > $$work/reference.log 2>&1) || { tail -20 $$work/reference.log; exit 1; }; \
+	tclsh tools/equiv_job.tcl $$work/run $$work/new/syn/$(TOP).v $$work/old/syn/hints $(KIT_LIBS) $(MACRO_LIBS); \
+	(cd $$work/run && $(EQCHECK) --config job.yaml > run.log 2>&1) || { tail -20 $$work/run/run.log; exit 1; }; \
+	grep 'Verdict' $$work/run/run.log
 	touch $@
 
 # ----------------------------------------------------------------------------
