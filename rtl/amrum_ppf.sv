@@ -67,6 +67,12 @@ module amrum_ppf #(
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
+  // The data gates for full-load power: the list reader's read data, the
+  // data SRAMs' write data and the slices' flag groups. At six banks they
+  // moved the lanes into the notch corner in placement, whose routing then
+  // overflowed, so the derivative is built without them.
+  localparam bit POWER_GATES = NUM_BANKS <= 3;
+
   // ==========================================================================
   // Resets
   // ==========================================================================
@@ -387,7 +393,9 @@ module amrum_ppf #(
   logic [255:0] fetch_r_data;
   logic         fetch_r_error;
 
-  ppf_read_master u_read_master (
+  ppf_read_master #(
+    .LIST_DATA_GATE (POWER_GATES)
+  ) u_read_master (
     .clk              (core_clk),
     .core_reset       (core_reset),
     .block_reset      (block_reset),
@@ -595,7 +603,8 @@ module amrum_ppf #(
     );
 
     ppf_dir_slice #(
-      .BANK (b)
+      .BANK        (b),
+      .POWER_GATES (POWER_GATES)
     ) u_bank (
       .clk                (bank_clk[b]),
       .free_clk           (core_clk),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module ppf_dir_slice #(
-  parameter int BANK = 0
+  parameter int BANK        = 0,
+  parameter bit POWER_GATES = 1'b1
 ) (
   input  logic                  clk,
   input  logic                  free_clk,
@@ -330,7 +331,7 @@ module ppf_dir_slice #(
 
   ppf_clock_gate u_covered_gate (
     .clk         (clk),
-    .enable      (covered_change),
+    .enable      (POWER_GATES ? covered_change : covered_write),
     .test_enable (scan_mode),
     .gated_clk   (covered_clk)
   );
@@ -1067,49 +1068,80 @@ module ppf_dir_slice #(
   // an allocation or a fill in one of its sets, because each flag has an
   // enable of its own and synthesis gates no single bit. Every group's block
   // writes its own part of the next state, so that the registers keep their
-  // names and a flag outside the written group holds as before.
-  localparam int FLAG_GROUPS = 8;
+  // names and a flag outside the written group holds as before. The
+  // derivative keeps one gate for all flags (POWER_GATES in the top module).
+  if (POWER_GATES) begin : gen_flag_groups
+    localparam int FLAG_GROUPS = 8;
 
-  logic [63:0][3:0]       pending_next;
-  logic [63:0][3:0]       fetch_error_next;
-  logic [FLAG_GROUPS-1:0] flag_write;
-  logic [FLAG_GROUPS-1:0] flag_clk;
+    logic [63:0][3:0]       pending_next;
+    logic [63:0][3:0]       fetch_error_next;
+    logic [FLAG_GROUPS-1:0] flag_write;
+    logic [FLAG_GROUPS-1:0] flag_clk;
 
-  always_comb begin
-    pending_next = pending;
-    fetch_error_next = fetch_error;
-    if (fill_valid) begin
-      pending_next[fill_set][fill_way] = 1'b0;
-      fetch_error_next[fill_set][fill_way] = fill_error;
+    always_comb begin
+      pending_next = pending;
+      fetch_error_next = fetch_error;
+      if (fill_valid) begin
+        pending_next[fill_set][fill_way] = 1'b0;
+        fetch_error_next[fill_set][fill_way] = fill_error;
+      end
+      if (allocate) begin
+        pending_next[c_set][chosen_way] = 1'b1;
+        fetch_error_next[c_set][chosen_way] = 1'b0;
+      end
     end
-    if (allocate) begin
-      pending_next[c_set][chosen_way] = 1'b1;
-      fetch_error_next[c_set][chosen_way] = 1'b0;
-    end
-  end
 
-  always_comb begin
-    for (int g = 0; g < FLAG_GROUPS; g++) begin
-      flag_write[g] = reset | init_active | (fill_valid & (fill_set[5:3] == 3'(g)))
-                    | (allocate & (c_set[5:3] == 3'(g)));
+    always_comb begin
+      for (int g = 0; g < FLAG_GROUPS; g++) begin
+        flag_write[g] = reset | init_active | (fill_valid & (fill_set[5:3] == 3'(g)))
+                      | (allocate & (c_set[5:3] == 3'(g)));
+      end
     end
-  end
 
-  for (genvar g = 0; g < FLAG_GROUPS; g++) begin : gen_flags
+    for (genvar g = 0; g < FLAG_GROUPS; g++) begin : gen_flags
+      ppf_clock_gate u_flag_gate (
+        .clk         (clk),
+        .enable      (flag_write[g]),
+        .test_enable (scan_mode),
+        .gated_clk   (flag_clk[g])
+      );
+
+      always_ff @(posedge flag_clk[g]) begin
+        if (reset | init_active) begin
+          pending[8*g +: 8] <= '0;
+          fetch_error[8*g +: 8] <= '0;
+        end else begin
+          pending[8*g +: 8] <= pending_next[8*g +: 8];
+          fetch_error[8*g +: 8] <= fetch_error_next[8*g +: 8];
+        end
+      end
+    end
+  end else begin : gen_flag_single
+    logic flag_write;
+    logic flag_clk;
+
+    assign flag_write = reset | init_active | fill_valid | allocate;
+
     ppf_clock_gate u_flag_gate (
       .clk         (clk),
-      .enable      (flag_write[g]),
+      .enable      (flag_write),
       .test_enable (scan_mode),
-      .gated_clk   (flag_clk[g])
+      .gated_clk   (flag_clk)
     );
 
-    always_ff @(posedge flag_clk[g]) begin
+    always_ff @(posedge flag_clk) begin
       if (reset | init_active) begin
-        pending[8*g +: 8] <= '0;
-        fetch_error[8*g +: 8] <= '0;
+        pending <= '0;
+        fetch_error <= '0;
       end else begin
-        pending[8*g +: 8] <= pending_next[8*g +: 8];
-        fetch_error[8*g +: 8] <= fetch_error_next[8*g +: 8];
+        if (fill_valid) begin
+          pending[fill_set][fill_way] <= 1'b0;
+          fetch_error[fill_set][fill_way] <= fill_error;
+        end
+        if (allocate) begin
+          pending[c_set][chosen_way] <= 1'b1;
+          fetch_error[c_set][chosen_way] <= 1'b0;
+        end
       end
     end
   end
@@ -1267,7 +1299,9 @@ module ppf_dir_slice #(
 
   assign read_error = read_error_stage;
 
-  ppf_sram_256x256 u_data (
+  ppf_sram_256x256 #(
+    .WRITE_DATA_GATE (POWER_GATES)
+  ) u_data (
     .clk         (clk),
     .scan_mode   (scan_mode),
     .read        (read_request),

@@ -2,7 +2,9 @@
 // ppf_read_master.sv  AXI4 read master, ID tracking and beat routing
 // ============================================================================
 
-module ppf_read_master (
+module ppf_read_master #(
+  parameter bit LIST_DATA_GATE = 1'b1
+) (
   input  logic         clk,
   input  logic         core_reset,
   input  logic         block_reset,
@@ -231,14 +233,18 @@ module ppf_read_master (
   // The list reader sees the data of list beats only and zeros otherwise,
   // so that parameter beats leave the inputs of its 32 ring slots still. The
   // net is kept because the ring loads only with list_r_valid, so synthesis
-  // would drop the gating. The fetch unit's data are not gated: a second
-  // gated bus beside the first overflowed the routing at six banks.
-  (* keep *) logic [255:0] list_data;
+  // would drop the gating. The derivative leaves it out (POWER_GATES in the
+  // top module).
+  if (LIST_DATA_GATE) begin : gen_list_gate
+    (* keep *) logic [255:0] list_data;
 
-  assign list_data = beat_is_list ? slot_data[read_slot] : '0;
+    assign list_data = beat_is_list ? slot_data[read_slot] : '0;
+    assign list_r_data = list_data;
+  end else begin : gen_list_shared
+    assign list_r_data = slot_data[read_slot];
+  end
 
   assign list_r_id = beat_id[1:0];
-  assign list_r_data = list_data;
   assign list_r_error = slot_error[read_slot];
   assign list_r_last = slot_last[read_slot];
   assign fetch_r_id = beat_id[4:0];

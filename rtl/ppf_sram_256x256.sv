@@ -2,7 +2,9 @@
 // ppf_sram_256x256.sv  Data bank SRAM wrapper with BIST access
 // ============================================================================
 
-module ppf_sram_256x256 (
+module ppf_sram_256x256 #(
+  parameter bit WRITE_DATA_GATE = 1'b1
+) (
   input  logic         clk,
   input  logic         scan_mode,
 
@@ -42,7 +44,7 @@ module ppf_sram_256x256 (
   assign access = bist_active ? (bist_select & (bist_read | bist_write)) : (read | write);
   assign macro_write = bist_active ? bist_write : write;
   assign macro_addr = bist_active ? bist_addr : addr;
-  assign macro_data = bist_active ? bist_pattern : (write ? write_data : '0);
+  assign macro_data = bist_active ? bist_pattern : ((write | ~WRITE_DATA_GATE) ? write_data : '0);
 
   // ==========================================================================
   // Macro and its clock gate
