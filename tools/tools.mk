@@ -107,8 +107,8 @@ $(BUILD)/equiv/release/pass: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/equi
 	git archive $(EQUIV_RELEASE) rtl | tar -x -C $$work/old; \
 	cp $(RTL_FILES) $$work/new/rtl/; \
 	git show $(EQUIV_RELEASE):$(EQUIV_RELEASE_WRAPPER) > $$work/new/$(EQUIV_RELEASE_WRAPPER); \
-	sed -i 's/\.enable *(covered_change)/.enable (covered_write)/' $$work/new/rtl/ppf_dir_slice.sv; \
-	grep -q 'enable (covered_write)' $$work/new/rtl/ppf_dir_slice.sv; \
+	sed -i 's/(POWER_GATES ? covered_change : covered_write)/(covered_write)/' $$work/new/rtl/ppf_dir_slice.sv; \
+	grep -q 'enable *(covered_write)' $$work/new/rtl/ppf_dir_slice.sv; \
 	for side in old new; do \
 	    (cd $$work/$$side && $(GATESYN) $(CURDIR)/tools/synth.tcl syn $(BUILD_THREADS) $(CURDIR)/$(SDC_FUNC) flat \
 	        $(RTL_DEFINES) -- $(RTL_FILES) > synth.log 2>&1) || { tail -20 $$work/$$side/synth.log; exit 1; }; \
