@@ -261,7 +261,8 @@ the data SRAM's wrapper holds the macro's write data at zero without a write
 (D2), each slice clocks its pending and error flags by groups of eight sets
 (E), and each slice's covered flags are clocked only for a lookup or scrub
 of a set not yet covered (C). A first form of the fill change gave each
-bank its own fill data at the fetch unit (D). Every ``always_ff`` block
+bank its own fill data at the fetch unit (D). The six-bank derivative is
+built without any of them (P5). Every ``always_ff`` block
 that reads the changed signals was read against the claim that no
 register's next state changes. Copies of the changed RTL were then run
 beside the unchanged RTL in the bench runs (twelve at three banks and ten
@@ -318,16 +319,22 @@ the runs that show them and cover the fix.
      - Synthesized netlist (ring inputs driven by the kept net) and the
        ring's input toggles in the second trial (``runs/power_r6.rst``).
    * - P5
-     - Change A with both buses kept at six banks: the fetch unit's gated
-       bus runs beside the list reader's, and the trial layout's detailed
-       routing ended with 796 to 1,001 violations, with 15% of the die
-       asking for more tracks than it has, where the same RTL without the
-       kept buses routed.
+     - The changes at six banks. In placement the ring moved up to 70 um
+       north and the lanes 35 to 80 um north, into the notch corner. With
+       both of A's buses kept, detailed routing ended with 1,001
+       violations, with the list reader's bus alone 567, with that and a
+       lower density at the corner 97 to 8, and D2, E and C without A
+       overflowed global routing (16% of the die over capacity). One trial
+       of A without keep, D2 and E routed clean.
      - high
-     - Only the list reader's bus is gated and kept. The fetch unit takes
-       the beat's data as in release 1.2.
-     - Trial layout at six banks (``runs/power_r6.rst``) and the whole runs
-       of both levels.
+     - Only the list reader's bus is gated and kept. The six-bank
+       derivative is built without any of the changes (``POWER_GATES`` in
+       the top module), because each form laid out at six banks, including
+       the gates without A, moved the placement into the notch corner. Its
+       synthesized netlist then equals release 1.2's but for the names of
+       the six flag gates.
+     - Trial layouts at six banks (``runs/power_r6.rst``) and the whole
+       runs of both levels.
    * - P4
      - Mutants of the gating terms can never be seen by the bench, because
        no register or macro takes the gated data without the matching

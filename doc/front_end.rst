@@ -218,10 +218,13 @@ and stale flags. The flags are padded with zeros up to ID 63, so a beat of
 an ID that is never issued (36 to 63) is dropped as well, in the netlist as
 in simulation.
 
-The list reader sees the data of list beats only, and zeros during
-parameter beats, so that parameter beats leave the inputs of its ring
-still. It samples the data only with its own valid, so no register sees the
-change. The fetch unit sees every beat's data.
+At three banks the list reader sees the data of list beats only, and zeros
+during parameter beats, so that parameter beats leave the inputs of its
+ring still. It samples the data only with its own valid, so no register sees
+the change. The fetch unit sees every beat's data. The six-bank derivative
+is built without this and the other data gates of the specification,
+section 8.5 (``POWER_GATES`` in the top module), and gives both sides every
+beat's data.
 
 3.3 Outstanding and stale IDs across resets
 -------------------------------------------
@@ -373,10 +376,10 @@ bit is 0.
 Every wrapper holds its macro as ``u_macro``, one clock gate per macro clock
 whose enable is the access itself, the BIST multiplexer and the BIST
 comparator. A macro is therefore enabled exactly in the cycles that read or
-write it. The data SRAM's wrapper also holds the macro's write data at zero
-in every functional cycle without a write, because the fill bus reaches
-every bank and would otherwise toggle each bank's data inputs for the other
-banks' fills. The wrapper ports are listed below.
+write it. At three banks the data SRAM's wrapper also holds the macro's
+write data at zero in every functional cycle without a write, because the
+fill bus reaches every bank and would otherwise toggle each bank's data
+inputs for the other banks' fills. The wrapper ports are listed below.
 
 ================= ===== ==========================================================
 Port              Bits  Function

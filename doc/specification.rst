@@ -852,10 +852,24 @@ Commit      Change                                           Reason
             wait of a far failed lookup (section 5.1)        ``so_r8``), because every root gate took
                                                              ``~idle`` and stayed open under load
                                                              (``runs/power_r3.rst``)
+``36c3a62`` The list reader's read data held at zero during  Full-load power: the 8,192 ring inputs toggled
+to          parameter beats (a kept net), the data SRAM's    with every parameter beat, the fill bus with
+``58027a5`` write data held at zero without a write, the     every bank's fills at every bank, and the
+            slices' pending and error flags clocked by       flags were clocked for every fill, allocation
+            groups of eight sets, and the covered flags      and lookup while they seldom change
+            clocked only for a set not yet covered, all at   (``runs/power_r5.rst``). The derivative moved
+            three banks only (``POWER_GATES``)               its lanes into the notch corner with them
+                                                             (``runs/power_r6.rst``)
 =========== ================================================ ================================================
 
-The change was reviewed before it was written, with the findings in
-``doc/design_review_changes.rst``, section 3.
+Each change was reviewed before it was written, with the findings in
+``doc/design_review_changes.rst``, sections 3 and 4. The power changes keep
+the next state of every register, so no register is listed as changed.
+``make equiv-release`` proves a netlist of the current RTL against the RTL
+of release 1.2 (commit ``3da2859``) with two parts of release 1.2 standing
+in: the data SRAM wrapper, whose write data now differ at the macro's pins
+in cycles without a write, and the covered flags' gate enable, with which
+the proof is undecided.
 
 Release 1.1 (commit ``6f8ce2a``) changes no RTL. It changes the layout flow
 only, to recover the hold cells of the scan chains: the chains are

@@ -276,10 +276,11 @@ cycles, never two in a row, because the registered set number cannot yet
 exclude the scrub of the previous cycle. In the last 256 cycles of a sweep a
 scrub is forced, holding lookups for that cycle. A sweep whose count has run
 out while a set is still uncovered stays open, with scrubs forced, until
-every set is covered. The flags are clocked only in a cycle that can change
-one of them (a reset, an initialization, a sweep start, or a lookup or
-scrub of a set not yet covered), while the registered scrub set is loaded
-for every lookup and scrub as before.
+every set is covered. At three banks the flags are clocked only in a cycle
+that can change one of them (a reset, an initialization, a sweep start, or
+a lookup or scrub of a set not yet covered), while the registered scrub set
+is loaded for every lookup and scrub. At six banks every lookup and scrub
+clocks them.
 
 A way that dies during one sweep is cleared by the end of the next, within
 2 × 2,048 cycles and the rare cycles by which demands hold a sweep open. The
@@ -316,10 +317,11 @@ a cycle without a registered head read, and the fill clears pending and sets
 or clears the error flag. The head checks pending through one port per slice
 (``check_set``, ``check_way``).
 
-The pending and error flags are clocked by groups of eight sets, each group
-behind a clock gate of its own that opens only for a fill or an allocation
-in one of its sets, or for a reset or an initialization. A flag's next
-state is that of a single gate for the whole slice.
+At three banks the pending and error flags are clocked by groups of eight
+sets, each group behind a clock gate of its own that opens only for a fill
+or an allocation in one of its sets, or for a reset or an initialization.
+A flag's next state is that of a single gate for the whole slice, which
+the six-bank derivative keeps.
 
 3. Evicted-in-use table
 =======================
