@@ -87,14 +87,12 @@ $(BUILD)/equiv/%/pass: $(BUILD)/equiv/%/inputs.sha256 $(SYN_NETLIST)
 # The power changes after release 1.2 keep every register's next state, so
 # a netlist of the current RTL is proved against the RTL of release 1.2,
 # with the hints of a synthesis of release 1.2, whose register names the
-# changes keep. The data SRAM wrapper of release 1.2 stands in for the
-# current one in that netlist, because the current wrapper holds the macro's
-# write data at zero without a write, which differs at the macro's pins.
-# The slices' covered flags take the gate enable of release 1.2 there too:
-# the current enable leaves out lookups of covered sets, which keeps every
-# next state but left the proof undecided (exit 2).
-EQUIV_RELEASE         := 3da2859
-EQUIV_RELEASE_WRAPPER := rtl/ppf_sram_256x256.sv
+# changes keep. Two of the changes are turned off in that netlist's RTL:
+# the data SRAMs' write data held at zero without a write, which differ at
+# the macro's pins, and the covered flags' gate enable, which leaves out
+# lookups of covered sets, keeps every next state, but left the proof
+# undecided (exit 2).
+EQUIV_RELEASE := 3da2859
 
 .PHONY: equiv-release
 equiv-release: $(BUILD)/equiv/release/pass
@@ -106,9 +104,10 @@ $(BUILD)/equiv/release/pass: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/equi
 	rm -rf $$work/old $$work/new $$work/run; mkdir -p $$work/old $$work/new/rtl $$work/run/in; \
 	git archive $(EQUIV_RELEASE) rtl | tar -x -C $$work/old; \
 	cp $(RTL_FILES) $$work/new/rtl/; \
-	git show $(EQUIV_RELEASE):$(EQUIV_RELEASE_WRAPPER) > $$work/new/$(EQUIV_RELEASE_WRAPPER); \
-	sed -i 's/(POWER_GATES ? covered_change : covered_write)/(covered_write)/' $$work/new/rtl/ppf_dir_slice.sv; \
+	sed -i -e 's/(POWER_GATES ? covered_change : covered_write)/(covered_write)/' \
+	    -e 's/\.WRITE_DATA_GATE (POWER_GATES)/.WRITE_DATA_GATE (1'"'"'b0)/' $$work/new/rtl/ppf_dir_slice.sv; \
 	grep -q 'enable *(covered_write)' $$work/new/rtl/ppf_dir_slice.sv; \
+	grep -q 'WRITE_DATA_GATE (1'"'"'b0)' $$work/new/rtl/ppf_dir_slice.sv; \
 	for side in old new; do \
 	    (cd $$work/$$side && $(GATESYN) $(CURDIR)/tools/synth.tcl syn $(BUILD_THREADS) $(CURDIR)/$(SDC_FUNC) flat \
 	        $(RTL_DEFINES) -- $(RTL_FILES) > synth.log 2>&1) || { tail -20 $$work/$$side/synth.log; exit 1; }; \
