@@ -866,10 +866,10 @@ Each change was reviewed before it was written, with the findings in
 ``doc/design_review_changes.rst``, sections 3 and 4. The power changes keep
 the next state of every register, so no register is listed as changed.
 ``make equiv-release`` proves a netlist of the current RTL against the RTL
-of release 1.2 (commit ``3da2859``) with two parts of release 1.2 standing
-in: the data SRAM wrapper, whose write data now differ at the macro's pins
-in cycles without a write, and the covered flags' gate enable, with which
-the proof is undecided.
+of release 1.2 (commit ``3da2859``) with two of the changes turned off: the
+data SRAMs' write data held at zero, which differ at the macro's pins in
+cycles without a write, and the covered flags' gate enable, with which the
+proof was undecided.
 
 Release 1.1 (commit ``6f8ce2a``) changes no RTL. It changes the layout flow
 only, to recover the hold cells of the scan chains: the chains are
