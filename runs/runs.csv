@@ -68,3 +68,17 @@ so6_r2,3da2859,signoff,9.8,0,8.6,0,0,21628,139479,release 1.2 run of amrum_ppf6:
 so_r16,3da2859,signoff,39.3,0,8.3,0,0,16027,95555,release 1.2 run of amrum_ppf: make signoff-level from a clean checkout with the lock beside it at 12 build threads and 4 jobs in 78 min beside so6_r2; SIGNOFF PASS 28 passed; netlist and routed DEF equal release 1.1's; figures unchanged (runs/so_r15.rst)
 rel12_ppf6,3da2859,signoff,9.8,0,8.6,0,0,21628,139479,release 1.2 release run of amrum_ppf6: signoff run --release without --record on the build of so6_r2 at 6 jobs in 64 min: SIGNOFF PASS 29 passed (record 54 of 54; lock 2 of 2) (runs/release_1_2.rst)
 rel12_ppf,3da2859,signoff,39.3,0,8.3,0,0,16027,95555,release 1.2 release run of amrum_ppf: signoff run --release without --record on the build of so_r16 at 4 jobs in 60 min beside rel12_ppf6: SIGNOFF PASS 29 passed (record 54 of 54; lock 2 of 2) (runs/release_1_2.rst)
+x3a,dc5f6c8,route,,,,4,0,,97283,trial of the power changes A (plain) D E in a scratch copy at three banks; full-load cells 32.63 mW; A's gate dropped by synthesis (runs/power_r6.rst)
+x6d,dc5f6c8,route,,,,1280,160152,,,trial of A D E at six banks; global route 45.8% against 40.5%; stopped in detailed routing (runs/power_r6.rst)
+x3b,dc5f6c8,route,,,,,0,16222,96613,trial of A (both buses kept) D2 E at three banks; full-load cells 31.27 mW; power recovery on global routes resized nothing (runs/power_r6.rst)
+x6a,dc5f6c8,route,,,,,0,21629,138141,trial of A (plain) D2 E at six banks; full-load cells 43.65 mW; the only six-bank trial that routed (runs/power_r6.rst)
+x6b,dc5f6c8,route,,,,,1001,,,trial of A (both buses kept) D2 E at six banks; 15% of the die over capacity at the notch corner (runs/power_r6.rst)
+so_r17a,fe1914e,signoff,,,,,17,,,whole run of amrum_ppf at 4 jobs; stopped after 23 checks passed to free the machine; its route left the 17 violations of so_r17 (runs/so_r17.rst)
+so6_r3a,fe1914e,route,,,,513,567,,,whole run of amrum_ppf6; detailed routing left 567 violations, 9% of the die over capacity near the notch corner; stopped at finishing (runs/power_r6.rst)
+x6c,fe1914e,route,,,,322,97,,,fe1914e at six banks with the notch corner's placement density at 30% (runs/power_r6.rst)
+x6e,fe1914e,global route,,,,803,,,,D2 E C without A at six banks; global route 44.5% with 16% of the die over capacity; stopped (runs/power_r6.rst)
+x6f,fe1914e,global route,,,,116531,,,,fe1914e at six banks with the ring in a region under the bank tiles; stopped (runs/power_r6.rst)
+x6g,fe1914e,global route,,,,101417,,,,x6e with the same region; stopped (runs/power_r6.rst)
+x6h,22e01a4,route,,,,1079,25,,,fe1914e RTL at six banks with the corner density limit reaching 60 um (runs/power_r6.rst)
+x6i,22e01a4,route,,,,1091,8,,,x6h with a density of 30%; a third marker round by hand left 8 (runs/power_r6.rst)
+so_r17,58027a5,signoff,21.3,0,3.7,,17,16200,97935,whole run of amrum_ppf at 4 jobs beside so6_r3: SIGNOFF FAIL (routing: 17 router violations after the trunk nets' taper); full-load cells 31.72 mW; views check failed on 20 comparisons (runs/so_r17.rst)
