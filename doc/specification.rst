@@ -638,8 +638,19 @@ after the window and staging reach steady state, because reset transients
 and the filling of an empty window inflate sequential activity, and
 uncorrelated inputs would overstate it further. The workload prints the end
 of its warm-up as ``FIGURE warm_end_ns``, and the power record states the
-warm-up discarded. Standard-cell power is total power less macro power. No
-power figure has been measured yet.
+warm-up discarded. Standard-cell power is total power less macro power.
+
+The standard-cell power measured by the project's power check is listed
+below in mW, full load, quarter load and idle. Release 1.3 aims at 90% of
+release 1.2's full-load figure at each level, with the ratios above held to
+the new figure.
+
+====================================== ======================== ========================
+Run                                    ``amrum_ppf``            ``amrum_ppf6``
+====================================== ======================== ========================
+Release 1.2 (``so_r16``, ``so6_r2``)   34.35, 12.81, 1.33       44.95, 15.98, 1.82
+Commit ``58027a5`` (``so_r17``)        31.72, 12.12, 1.47       built as release 1.2
+====================================== ======================== ========================
 
 6.2 Static IR drop
 ------------------
