@@ -82,3 +82,4 @@ x6g,fe1914e,global route,,,,101417,,,,x6e with the same region; stopped (runs/po
 x6h,22e01a4,route,,,,1079,25,,,fe1914e RTL at six banks with the corner density limit reaching 60 um (runs/power_r6.rst)
 x6i,22e01a4,route,,,,1091,8,,,x6h with a density of 30%; a third marker round by hand left 8 (runs/power_r6.rst)
 so_r17,58027a5,signoff,21.3,0,3.7,,17,16200,97935,whole run of amrum_ppf at 4 jobs beside so6_r3: SIGNOFF FAIL (routing: 17 router violations after the trunk nets' taper); full-load cells 31.72 mW; views check failed on 20 comparisons (runs/so_r17.rst)
+so6_r3,58027a5,signoff,14.3,0,1.3,,0,21662,140064,whole run of amrum_ppf6 at 6 jobs on the layout of a first run killed out of memory: SIGNOFF PASS 28 passed; built without the power changes (POWER_GATES); full-load cells 45.07 mW; views check passed (runs/so_r17.rst)

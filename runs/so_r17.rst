@@ -97,11 +97,36 @@ setup slack by -18.0 ps and hold slack by -4.6 ps.
 4. Six banks (so6_r3)
 =====================
 
-See section 5 of this record, written when the run ended.
+The command, run again on the layout of the killed run at six jobs, ended
+with ``SIGNOFF PASS`` (28 checks) in 61 minutes. Every project check and
+the views check passed, and mutants left 91, 98 and 110, the survivors of
+release 1.2. The layout is not release 1.2's: the names of the six flag
+gates moved it a little, and its route was clean after the first pass
+where release 1.2's left 8 markers there. Its figures against release
+1.2's (``so6_r2``) are listed below.
+
+=================================== ================== ==================
+Figure                              ``so6_r2`` (1.2)   ``so6_r3``
+=================================== ================== ==================
+Full load, standard cells           44.95 mW           45.07 mW
+Quarter load, standard cells        15.98 mW           16.01 mW (35.5%)
+Idle, standard cells                1.82 mW            1.82 mW (4.0%)
+``power_mw`` of the command         113.25 mW          113.34 mW
+Standard-cell area                  21,627.6 um2       21,662.1 um2
+Setup slack, sign-off               +9.8 ps            +14.3 ps
+Hold slack, sign-off                +8.6 ps            +1.3 ps
+Router violations                   0                  0
+=================================== ================== ==================
+
+The full-load target of 40.45 mW and the area of release 1.2 are missed,
+since the derivative is built without the changes.
 
 5. Not checked
 ==============
 
 The release run (``--release``) was not made for either build, and
 ``runs/signoff.csv`` keeps release 1.2's figures, because ``so_r17`` did
-not pass.
+not pass. The whole of CI was not run on these commits here; its steps
+after the bench (the flow check with the pending rows, the early check,
+the floorplan check and the equivalence of the flow's netlist) were run
+on both builds and passed.
