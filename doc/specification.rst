@@ -648,7 +648,7 @@ the new figure.
 ====================================== ======================== ========================
 Run                                    ``amrum_ppf``            ``amrum_ppf6``
 ====================================== ======================== ========================
-``so_r16``, ``so6_r2`` (release 1.2)  34.35, 12.81, 1.33       44.95, 15.98, 1.82
+``so_r16``, ``so6_r2`` (release 1.2)   34.35, 12.81, 1.33       44.95, 15.98, 1.82
 ``so_r17``, ``so6_r3`` (``58027a5``)   31.72, 12.12, 1.47       45.07, 16.01, 1.82
 ====================================== ======================== ========================
 
