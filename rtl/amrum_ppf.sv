@@ -199,6 +199,8 @@ module amrum_ppf #(
   logic [9:0]  csr_lookahead;
   logic        bist_start;
   logic        dir_init_running;
+  logic        tq_flush_pending;
+  logic        status_dir_init;
   logic        bist_done;
   logic        bist_pass;
   logic [27:0] bist_result;
@@ -207,6 +209,10 @@ module amrum_ppf #(
   logic        tile_accepted;
   logic        fetch_issued;
   logic        through_issued;
+
+  // STATUS.DIR_INIT: an initialization pending in the tile queue's flush
+  // count or in the lookahead, or running
+  assign status_dir_init = dir_init_running | tq_flush_pending;
 
   ppf_csr u_csr (
     .reg_clk            (reg_clk),
@@ -235,7 +241,7 @@ module amrum_ppf #(
     .lookahead          (csr_lookahead),
     .bist_start         (bist_start),
     .status_idle        (idle),
-    .status_dir_init    (dir_init_running),
+    .status_dir_init    (status_dir_init),
     .status_bist_busy   (bist_busy),
     .status_bist_done   (bist_done),
     .status_bist_pass   (bist_pass),
@@ -316,6 +322,7 @@ module amrum_ppf #(
     .tq_lookahead    (tq_lookahead),
     .tq_flush_before (tq_flush_before),
     .tile_accepted   (tile_accepted),
+    .flush_pending   (tq_flush_pending),
     .tile_queue_busy (tile_queue_busy)
   );
 

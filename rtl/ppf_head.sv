@@ -753,7 +753,9 @@ module ppf_head #(
     end
   end
 
-  assign busy = read_returning | (|queue_valid) | p_valid | i_valid | nu_1_valid | nu_2_valid | nu_3_valid;
+  // Busy from the window write of a triangle, which the lookahead has then
+  // handed over, until it leaves the head
+  assign busy = (read_pos != commit_pos) | read_returning | (|queue_valid) | p_valid | i_valid | nu_1_valid | nu_2_valid | nu_3_valid;
 
   // Root gate enable, high when a register can change at the next edge. A
   // head triangle that waits for a credit, a fill or a demand result, with

@@ -26,6 +26,7 @@ module ppf_tile_queue (
   output logic        tq_flush_before,
 
   output logic        tile_accepted,
+  output logic        flush_pending,
   output logic        tile_queue_busy
 );
 
@@ -147,6 +148,9 @@ module ppf_tile_queue (
 
   assign tile_ready = ready_reg & ~core_reset;
   assign tile_accepted = accept;
-  assign tile_queue_busy = tq_valid | (flush_count != 2'd0);
+  // A flush is pending from the acceptance of the tile that calls for it
+  // until the lookahead reports its initialization done
+  assign flush_pending = flush_count != 2'd0;
+  assign tile_queue_busy = tq_valid | flush_pending;
 
 endmodule
