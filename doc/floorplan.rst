@@ -623,9 +623,12 @@ net.
 database and ``scripts/check_flow.tcl`` on its figures, on the router's DRC
 report and on ``signoff/pending``. The first reads the committed functional
 constraints as sign-off reads them after the tree, extracts the wires and
-times both corners. A failing check whose key (the first column below) has
-a row in ``signoff/pending`` is printed as pending and does not fail the
-run. A missing report or figure, or a line that it cannot parse, fails it.
+times both corners. A failing check is printed as pending, and does not
+fail the run, when ``signoff/pending`` has a row for its key (the first
+column below) and the level, such as ``flow_drc-amrum_ppf``. The reason of
+a ``flow_drc`` row starts with the listed count of router violations, and
+a count above it fails. A missing report or figure, a line that it cannot
+parse, or a ``flow_drc`` row without a count fails the run.
 The command also fails when the sign-off sources no longer match the bump
 list.
 
@@ -653,7 +656,9 @@ extracted wires was -3.6 ps, on a copy of the constraints with
 ``tri_credit`` misspelt, on the router report of an earlier run with 17
 violations, and on a figures file with a line added. A row for
 ``flow_hold`` in a copy of the pending list turned that failure into a
-pending item.
+pending item. With a row ``flow_drc-amrum_ppf`` listing 17 violations, a
+router report written with 1,700 entries failed at three banks, one with a
+single entry failed at six banks, and a row without a count failed.
 
 10. Results
 ===========

@@ -212,7 +212,7 @@ gds: $(FINAL_GDS)
 ROUTE_CHECKS = $(PNR_REPORTS)/route_checks.rpt
 CHECK_FLOW   = $(MAKE) --no-print-directory $(ROUTE_CHECKS) && \
                tclsh scripts/power_sources.tcl $(PNR_RESULTS)/bumps.tsv signoff/$(DESIGN).sources.toml --check && \
-               tclsh scripts/check_flow.tcl $(ROUTE_CHECKS) $(ROUTE_CHECKS:.rpt=.log) \
+               tclsh scripts/check_flow.tcl $(DESIGN) $(ROUTE_CHECKS) $(ROUTE_CHECKS:.rpt=.log) \
                $(PNR_REPORTS)/5_route_drc.rpt signoff/pending
 
 $(ROUTE_CHECKS): $(ROUTED_DEF) scripts/route_checks.tcl $(PNR_SDC)

@@ -2,23 +2,44 @@
 # check_flow.tcl  Judges the routed design's reports against the targets
 # ============================================================================
 
-# Usage: tclsh check_flow.tcl FIGURES LOG DRC_REPORT PENDING
+# Usage: tclsh check_flow.tcl LEVEL FIGURES LOG DRC_REPORT PENDING
 
-lassign $argv figures_file log_file drc_file pending_file
+lassign $argv level figures_file log_file drc_file pending_file
 set failures 0
 set checks 0
 
-proc verdict {key ok detail} {
-    global failures checks pending
+# A failing check is pending only under its level's row (CHECK-LEVEL). With
+# a count, the row's reason starts with the listed count, and a count above
+# it fails.
+proc verdict {key ok detail {count {}}} {
+    global failures checks pending level
     incr checks
+    set row $key-$level
     if {$ok} {
         puts [format "PASS     %-20s %s" $key $detail]
-    } elseif {[dict exists $pending $key]} {
-        puts [format "PENDING  %-20s %s (listed: %s)" $key $detail [dict get $pending $key]]
-    } else {
-        puts [format "FAIL     %-20s %s" $key $detail]
-        incr failures
+        if {[dict exists $pending $row]} {
+            puts "note     the pending row $row stands for a check that passed"
+        }
+        return
     }
+    if {[dict exists $pending $row]} {
+        set reason [dict get $pending $row]
+        if {$count eq ""} {
+            puts [format "PENDING  %-20s %s (listed: %s)" $key $detail $reason]
+            return
+        }
+        if {![regexp {^(\d[\d,]*) } $reason -> listed]} {
+            give_up "row $row of the pending list starts with no count: $reason"
+        }
+        set listed [string map {, {}} $listed]
+        if {$count <= $listed} {
+            puts [format "PENDING  %-20s %s, %s listed (listed: %s)" $key $detail $listed $reason]
+            return
+        }
+        set detail "$detail, above the $listed listed"
+    }
+    puts [format "FAIL     %-20s %s" $key $detail]
+    incr failures
 }
 
 proc give_up {message} {
@@ -43,6 +64,9 @@ proc read_lines {path} {
 
 # Rows whose key has no colon belong to the project's own checks. The key
 # is the first word of the row, the rest its reason.
+if {$level eq "" || $pending_file eq ""} {
+    give_up "usage: tclsh check_flow.tcl LEVEL FIGURES LOG DRC_REPORT PENDING"
+}
 set pending {}
 set rows {}
 if {[file exists $pending_file]} {
@@ -150,7 +174,7 @@ foreach line [read_lines $drc_file] {
         incr violations
     }
 }
-verdict flow_drc [expr {$violations == 0}] "$violations violations left by the router"
+verdict flow_drc [expr {$violations == 0}] "$violations violations left by the router" $violations
 
 if {$failures > 0} {
     puts "FLOW CHECK FAIL ($failures of $checks checks failed)"
