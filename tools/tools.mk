@@ -91,7 +91,10 @@ $(BUILD)/equiv/%/pass: $(BUILD)/equiv/%/inputs.sha256 $(SYN_NETLIST)
 # the data SRAMs' write data held at zero without a write, which differ at
 # the macro's pins, and the covered flags' gate enable, which leaves out
 # lookups of covered sets, keeps every next state, but left the proof
-# undecided (exit 2).
+# undecided (exit 2). The two status repairs after them change the next
+# state of the registers that idle and STATUS feed, so they are turned off
+# as well: the head's busy term for triangles committed to the window, and
+# the flush count in STATUS.DIR_INIT.
 EQUIV_RELEASE := 3da2859
 
 .PHONY: equiv-release
@@ -108,6 +111,11 @@ $(BUILD)/equiv/release/pass: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/equi
 	    -e 's/\.WRITE_DATA_GATE (POWER_GATES)/.WRITE_DATA_GATE (1'"'"'b0)/' $$work/new/rtl/ppf_dir_slice.sv; \
 	grep -q 'enable *(covered_write)' $$work/new/rtl/ppf_dir_slice.sv; \
 	grep -q 'WRITE_DATA_GATE (1'"'"'b0)' $$work/new/rtl/ppf_dir_slice.sv; \
+	sed -i -e 's/assign busy = (read_pos != commit_pos) | /assign busy = /' $$work/new/rtl/ppf_head.sv; \
+	grep -q 'assign busy = read_returning' $$work/new/rtl/ppf_head.sv; \
+	sed -i -e 's/assign status_dir_init = dir_init_running | tq_flush_pending;/assign status_dir_init = dir_init_running;/' \
+	    $$work/new/rtl/amrum_ppf.sv; \
+	grep -q 'assign status_dir_init = dir_init_running;' $$work/new/rtl/amrum_ppf.sv; \
 	for side in old new; do \
 	    (cd $$work/$$side && $(GATESYN) $(CURDIR)/tools/synth.tcl syn $(BUILD_THREADS) $(CURDIR)/$(SDC_FUNC) flat \
 	        $(RTL_DEFINES) -- $(RTL_FILES) > synth.log 2>&1) || { tail -20 $$work/$$side/synth.log; exit 1; }; \
