@@ -198,6 +198,7 @@ module amrum_ppf #(
   logic [34:0] csr_pb_base;
   logic [9:0]  csr_lookahead;
   logic        bist_start;
+  logic        bist_starting;
   logic        dir_init_running;
   logic        tq_flush_pending;
   logic        status_dir_init;
@@ -277,6 +278,7 @@ module amrum_ppf #(
     .units_idle        (units_idle),
     .dir_init_busy     (dir_init_running),
     .bist_busy         (bist_busy),
+    .bist_starting     (bist_starting),
     .bist_init_request (bist_init_request),
     .bist_done         (bist_done),
     .bist_pass         (bist_pass),
@@ -313,7 +315,7 @@ module amrum_ppf #(
     .tile_ready      (tile_ready),
     .tile_desc       (tile_desc),
     .dir_init_busy   (dir_init_running),
-    .bist_busy       (bist_busy),
+    .bist_busy       (bist_busy | bist_starting),
     .flush_done      (flush_done),
     .tq_valid        (tq_valid),
     .tq_ready        (tq_ready),

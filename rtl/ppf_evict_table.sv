@@ -155,7 +155,9 @@ module ppf_evict_table #(
     end
   end
 
-  assign busy = |entry_valid;
+  // A bank without a reservation is refilled in a later cycle, after the
+  // last entry may have retired
+  assign busy = (|entry_valid) | ~(&reservation_valid);
 
   // Root gate enable share, high when an entry or reservation can change
   assign clock_enable = reset | clear_early | (|insert_valid) | (|refill_bank) | (|(entry_valid & ~entry_ahead));

@@ -12,6 +12,7 @@ module ppf_mbist #(
   input  logic        units_idle,
   input  logic        dir_init_busy,
   output logic        bist_busy,
+  output logic        bist_starting,
   output logic        bist_init_request,
   output logic        bist_done,
   output logic        bist_pass,
@@ -220,6 +221,10 @@ module ppf_mbist #(
   end
 
   assign bist_busy = state != STATE_IDLE;
+
+  // The tile queue's registered ready takes the request a cycle early, so
+  // that no tile is accepted in the cycle in which the wait sees idle
+  assign bist_starting = (state == STATE_IDLE) & start_rise;
   assign bist_init_request = state == STATE_INIT;
 
 endmodule
