@@ -91,10 +91,11 @@ $(BUILD)/equiv/%/pass: $(BUILD)/equiv/%/inputs.sha256 $(SYN_NETLIST)
 # the data SRAMs' write data held at zero without a write, which differ at
 # the macro's pins, and the covered flags' gate enable, which leaves out
 # lookups of covered sets, keeps every next state, but left the proof
-# undecided (exit 2). The two status repairs after them change the next
-# state of the registers that idle and STATUS feed, so they are turned off
-# as well: the head's busy term for triangles committed to the window, and
-# the flush count in STATUS.DIR_INIT.
+# undecided (exit 2). The status repairs after them change the next state
+# of the registers that idle, STATUS and the tile queue's ready feed, so
+# they are turned off as well: the head's busy term for triangles committed
+# to the window, the flush count in STATUS.DIR_INIT, the BIST request's
+# early hold of tile_ready and the evicted-in-use table's reservation term.
 EQUIV_RELEASE := 3da2859
 
 .PHONY: equiv-release
@@ -116,6 +117,11 @@ $(BUILD)/equiv/release/pass: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/equi
 	sed -i -e 's/assign status_dir_init = dir_init_running | tq_flush_pending;/assign status_dir_init = dir_init_running;/' \
 	    $$work/new/rtl/amrum_ppf.sv; \
 	grep -q 'assign status_dir_init = dir_init_running;' $$work/new/rtl/amrum_ppf.sv; \
+	sed -i -e 's/(bist_busy | bist_starting)/(bist_busy)/' $$work/new/rtl/amrum_ppf.sv; \
+	test "$$(grep -c 'bist_busy | bist_starting' $$work/new/rtl/amrum_ppf.sv)" = 0; \
+	sed -i -e 's/assign busy = (|entry_valid) | ~(&reservation_valid);/assign busy = |entry_valid;/' \
+	    $$work/new/rtl/ppf_evict_table.sv; \
+	grep -q 'assign busy = |entry_valid;' $$work/new/rtl/ppf_evict_table.sv; \
 	for side in old new; do \
 	    (cd $$work/$$side && $(GATESYN) $(CURDIR)/tools/synth.tcl syn $(BUILD_THREADS) $(CURDIR)/$(SDC_FUNC) flat \
 	        $(RTL_DEFINES) -- $(RTL_FILES) > synth.log 2>&1) || { tail -20 $$work/$$side/synth.log; exit 1; }; \
