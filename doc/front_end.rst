@@ -49,12 +49,16 @@ following held in the cycle before:
 * the queue will not be full after this edge,
 * no flush is counted (section 1.2),
 * ``dir_init_running`` from the lookahead is low,
-* ``bist_busy`` from the BIST controller is low.
+* ``bist_busy`` from the BIST controller is low, and no rise of ``START``
+  is seen in IDLE (``bist_starting``).
 
 Because the register lags those inputs by one cycle, the lookahead must raise
 ``dir_init_running`` from the first cycle after a core reset, and the BIST
 controller keeps ``bist_busy`` high until it has seen ``dir_init_running``
-(section 5.1). A change of ``CTRL.ENABLE`` takes effect one cycle later.
+(section 5.1), and the controller gives the register a request in the
+cycle of the ``START`` rise, so that no tile is accepted in the first WAIT
+cycle, in which WAIT may already see ``units_idle``. A change of
+``CTRL.ENABLE`` takes effect one cycle later.
 
 1.2 Flush bookkeeping
 ---------------------
@@ -78,7 +82,9 @@ directory initialized already, so a base change there costs no second
 initialization. A tile with both the last-tile flag and a base change counts
 two flushes. ``tile_queue_busy`` is high while the queue holds a tile or a
 flush is counted, which keeps the root gates open until the ``flush_done``
-pulse of the gated lookahead has been counted.
+pulse of the gated lookahead has been counted. A counted flush
+(``flush_pending``) also sets ``STATUS.DIR_INIT``, with the lookahead's
+``dir_init_running``.
 
 2. List reader
 ==============

@@ -161,14 +161,23 @@ low throughout. A block staged from one parameter buffer is therefore never
 delivered for a tile of another, even when a buffer is rewritten in place at
 the same base.
 
-The base and ``LOOKAHEAD`` are captured when each tile is accepted. Software
-may write them at any time, and a new value applies from the next tile
-accepted. A parameter buffer must not change in memory until the last
+The base and ``LOOKAHEAD`` are captured when each tile is accepted, and a
+new value applies from the next tile accepted. A change of ``PB_BASE_HI``,
+or of ``PB_BASE_LO`` in more than one access, is made with ``CTRL.ENABLE``
+at 0, after the write of ``ENABLE`` has been answered, because each half
+applies as soon as it is written and a tile accepted between the two writes
+would fetch from an address that belongs to neither buffer (a base moved
+from 0x00_FFF0_0000 to 0x01_0000_0000 with ``PB_BASE_LO`` written first
+fetches from 0x00_0000_0000 for such a tile). Software may write
+``LOOKAHEAD``, and change ``PB_BASE_LO`` in one access, at any time. A parameter buffer must not change in memory until the last
 triangle of all tiles that read it has left the block, because a block can
 be fetched at any time up to then.
 
 Each change of parameter buffer stalls the pipe for the drain and the 64
 cycles of directory writes, because the next tile is taken only after both.
+``tile_ready`` rises 68 cycles after the last triangle where nothing else
+is left, and up to 200 cycles after it where the slices are still
+scrubbing (interface specification, section 4.2).
 A base change in the first tile after a last-tile flag costs no second
 initialization.
 

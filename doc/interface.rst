@@ -65,8 +65,8 @@ must stay stable until the transfer.
 1.3 Primitive lists
 -------------------
 
-Entry k of a tile stands at byte address ``list + 8k``. A list entry is 64
-bits wide.
+Entry k of a tile stands at byte address ``list + 8k``, taken modulo 2^40.
+A list entry is 64 bits wide.
 
 =========== ======= ===============================================================
 Bits        Field   Meaning
@@ -123,7 +123,7 @@ The L2 may return beats of different IDs in any order and interleaved. The
 order in which list bursts and fetches are issued relative to each other is
 free. ``axi_rready`` may be held low. A beat whose ID is not outstanding
 (an ID from 36 to 63, or one forgotten by a block reset) is accepted and
-dropped.
+dropped, and an error response on it sets no ``ERROR`` bit.
 
 A fetch that returns an error response still delivers its data. Every
 triangle whose corner reads that block carries the error flags of section
@@ -132,6 +132,9 @@ ends its tile: no triangle is sent for the entries of the failing beat or any
 later entry of that tile, the remaining beats of the tile's bursts are
 accepted and dropped, and ``ERROR.LIST`` is set. Triangles of the tile sent
 before the failing beat are not affected, and the next tile starts as usual.
+``ERROR.LIST`` is set when the list reader reaches the failing beat in list
+order, and ``ERROR.FETCH`` when the failing fetch beat is taken. Neither
+follows the beat at a fixed latency.
 
 1.5 Triangle port
 -----------------
@@ -182,7 +185,9 @@ rises in the second ``core_clk`` cycle after the synchronized reset falls.
 The block holds no credit after a core reset.
 
 With all three blocks of the triangle at the window head staged and a credit
-held, ``tri_valid`` follows within 8 ``core_clk`` cycles. With corners in
+held, ``tri_valid`` follows within 8 ``core_clk`` cycles. A fetched block is
+staged from the third cycle after its R beat, later while its bank serves
+the head's reads. With corners in
 three different banks, blocks staged and a credit returned every cycle, one
 triangle leaves per cycle.
 
@@ -260,13 +265,20 @@ Offset  Name             Access Reset       Fields
 0x1C    BIST_RESULT      RO     0x0000_0000 [27:0] fail flag per macro
 0x20    TRIANGLE_COUNT   RO     0x0000_0000 Triangles sent since the last core reset
 0x24    TILE_COUNT       RO     0x0000_0000 Tiles accepted since the last core reset
-0x28    FETCH_COUNT      RO     0x0000_0000 Block fetches issued since the last core reset
-0x2C    DEMAND_COUNT     RO     0x0000_0000 Blocks read through to the head since the last core reset
+0x28    FETCH_COUNT      RO     0x0000_0000 Block fetches issued since the last core reset,
+                                            counted at the AR handshake
+0x2C    DEMAND_COUNT     RO     0x0000_0000 Blocks read through to the head since the last core
+                                            reset, counted when the read-through is queued for
+                                            the AR channel, which can precede its AR handshake
 ======= ================ ====== =========== ===============================================
 
-A write to ``LOOKAHEAD`` below 16 stores 16, and one above 512 stores 512. The
-counters are 32 bits wide and wrap. Writes to read-only registers are
-ignored and return OKAY.
+Each half of the base applies as soon as it is written. A change of
+``PB_BASE_HI``, or of ``PB_BASE_LO`` in more than one access, is made with
+``CTRL.ENABLE`` at 0, after the write of ``ENABLE`` has been answered,
+because a tile accepted between the two writes takes a base of one old and
+one new half. A write to ``LOOKAHEAD`` below 16 stores 16, and one above
+512 stores 512. The counters are 32 bits wide and wrap. Writes to read-only
+registers are ignored and return OKAY.
 
 2.2 STATUS
 ----------
@@ -277,7 +289,8 @@ The status bits are levels sampled in the core domain.
 Bit Name             Meaning
 === ================ ==================================================================
 0   IDLE             The core is idle (section 4.1)
-1   DIR_INIT         A directory initialization is pending or running
+1   DIR_INIT         A directory initialization is pending (from the acceptance of the
+                     tile that calls for it, and during a core reset) or running
 2   BIST_BUSY        A BIST request is pending or BIST is running
 3   BIST_DONE        The last BIST has finished (cleared when the next starts)
 4   BIST_PASS        The last BIST found no failing macro
@@ -287,8 +300,9 @@ Bit Name             Meaning
 2.3 Memory BIST
 ---------------
 
-BIST starts when ``BIST_CTRL.START`` changes from 0 to 1. The request waits
-until the block is idle, and ``tile_ready`` is low from the request until the
+BIST starts when ``BIST_CTRL.START`` changes from 0 to 1. A rise of
+``START`` while a request is pending or BIST is running is ignored. The
+request waits until the block is idle, and ``tile_ready`` is low from the request until the
 directory has been initialized after BIST. BIST covers every macro of the
 build and tests one group at a time: each bank's four macros, then the two
 window SRAMs and the two link register files. Each group takes 1,024
@@ -316,15 +330,10 @@ result bit is 0, and the directory is initialized again. Software writes
 
 The directory slices' scrub sweeps count in every cycle in which the block
 is not idle, BIST included (specification, section 2.2), and the
-initialization after BIST starts only once the slices have drained. A
-sweep that closes late in BIST is still scrubbing when BIST ends, and
-``tile_ready`` then stays low until its scrubs are done and the 64 cycles
-of initialization have passed. At six banks the testbench's ``bist`` run
-saw ``tile_ready`` low for 7,282 cycles in its faulty pass, against
-7,174 + 64 without a scrub. The testbench allows it to rise up to 80
-cycles after the last such register-file read, and fails if the reads run
-past one scrub pass of 136 cycles (verification document, section 2.1).
-The derivative ``amrum_ppf6`` has six banks, so its bits 12 to 23 are
+initialization after BIST starts only once the slices have drained.
+``tile_ready`` is high 68 cycles after ``BIST_DONE`` is set, or at most 200
+cycles when a pass that restarted late in BIST is still scrubbing (section
+4.2). The derivative ``amrum_ppf6`` has six banks, so its bits 12 to 23 are
 used, and ``0x0FFF_FFFF`` means that every macro failed.
 
 3. Resets
@@ -368,6 +377,8 @@ Registers 0x00     Unchanged                           Reset values             
 to 0x18
 STATUS             Shows the core state                Shows the core state                Core state
 BIST_RESULT        Cleared                             Unchanged                           Cleared
+BIST request or    Ended, and its results cleared      Unchanged, and it runs to its end   As core reset
+run
 Counters           Cleared                             Unchanged                           Cleared
 ERROR              Unchanged                           Cleared                             Cleared
 ================== =================================== =================================== =====================
@@ -403,8 +414,40 @@ previous tile's. In both cases the triangles already accepted are sent first,
 the outstanding fetches complete, and the directory is then initialized in
 64 cycles. A tile that follows a last-tile flag, a core reset or BIST finds
 the directory initialized already, so a base change there adds no second
-initialization. No block staged for one parameter buffer is ever delivered
+initialization. A tile with both a base change and the last-tile flag
+waits for two initializations, the second starting at least 4 cycles after
+the first ends. No block staged for one parameter buffer is ever delivered
 for a tile of another.
+
+The drain waits until the last triangle accepted before the change has
+left, every fetch and list read of those tiles has returned (with the
+dropped beats of a tile ended by a list error), and a scrub sweep under way
+has ended. A sweep is one pass of 64 scrubs, one every second cycle, and
+every initialization leaves a pass pending, which runs once the block is
+not idle. The 64 cycles of initialization start in the third cycle after
+the last triangle, and ``tile_ready`` is high from the second cycle after
+the 64th. The number of ``core_clk`` cycles from an event at the ports to
+the first cycle with ``tile_ready`` high is listed below for each case.
+
+=================================================== ==========================
+Last event                                          ``tile_ready`` high after
+=================================================== ==========================
+Last triangle, nothing else left                    68
+Last scrub of a sweep                               74
+Last list beat of a tile ended by a list error      95 at most
+Flagged tile accepted by a drained block            70, or 201 with the
+                                                    pending scrub pass
+Last triangle, a scrub sweep under way              200 at most, or 328 where
+                                                    demand lookups hold the
+                                                    sweep open at its end
+``BIST_DONE`` set                                   68, or 200 at most with a
+                                                    scrub pass
+Synchronized core reset low                         67 (69 or 70 after the pin
+                                                    rises)
+=================================================== ==========================
+
+The figures follow from the RTL, and bench runs at three and six banks with
+these times printed saw each of them but 328, which is derived only.
 
 4.3 Lookahead pacing
 --------------------

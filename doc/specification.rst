@@ -871,16 +871,30 @@ to          parameter beats (a kept net), the data SRAM's    with every paramete
             clocked only for a set not yet covered, all at   (``runs/power_r5.rst``). The derivative moved
             three banks only (``POWER_GATES``)               its lanes into the notch corner with them
                                                              (``runs/power_r6.rst``)
+``3202184`` The head's busy output covers triangles          Idle rose while a triangle waited in the
+            committed to the window and not yet read, and    window, so a waiting BIST took the data SRAMs
+            ``STATUS.DIR_INIT`` covers the tile queue's      and the triangle left with stale corners, and
+            pending flushes                                  ``DIR_INIT`` read 0 while a counted flush held
+                                                             ``tile_ready`` low (interface specification,
+                                                             sections 2.2 and 4.1)
+``b5c8c53`` The tile queue takes a BIST request in the       A tile accepted in the first wait cycle ran
+            cycle of the ``START`` rise, and the             through BIST with wrong corners, and the
+            evicted-in-use table's busy covers banks         table's refills could follow its last entry
+            without a reservation                            while the block counted as idle (section 5.2)
 =========== ================================================ ================================================
 
 Each change was reviewed before it was written, with the findings in
 ``doc/design_review_changes.rst``, sections 3 and 4. The power changes keep
-the next state of every register, so no register is listed as changed.
+the next state of every register. The idle and status repairs of commits
+``3202184`` and ``b5c8c53`` change the next state of the registers that
+idle, ``STATUS`` and the BIST request feed: the BIST controller's state,
+the slices' sweep counters and the scrubs that they start, the register
+port's read data, and the tile queue's ready and previous-tile registers.
 ``make equiv-release`` proves a netlist of the current RTL against the RTL
-of release 1.2 (commit ``3da2859``) with two of the changes turned off: the
-data SRAMs' write data held at zero, which differ at the macro's pins in
-cycles without a write, and the covered flags' gate enable, with which the
-proof was undecided.
+of release 1.2 (commit ``3da2859``) with these repairs turned off, and with
+two power changes turned off: the data SRAMs' write data held at zero,
+which differ at the macro's pins in cycles without a write, and the
+covered flags' gate enable, with which the proof was undecided.
 
 Release 1.1 (commit ``6f8ce2a``) changes no RTL. It changes the layout flow
 only, to recover the hold cells of the scan chains: the chains are

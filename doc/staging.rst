@@ -465,7 +465,10 @@ staged until the lookup returns.
 Each staging unit exports one busy output, which is set while any of its
 stages, queues, buffers or pulse registers holds work. The lookahead's busy
 includes a pending initialization, a waiting flush token and the
-``flush_done`` pulse, so that no event is frozen by the root gates.
+``flush_done`` pulse, so that no event is frozen by the root gates. The
+head's busy covers a triangle from the lookahead's window write on
+(``read_pos`` differs from ``commit_pos``), because the lookahead's busy
+falls once that write is done.
 
 9. Decisions
 ============

@@ -296,8 +296,9 @@ ends, and the directory initialization waits until the slices have
 drained. A register-file read later than the BIST length into the span can
 only be such a scrub, so when the bench sees one it allows ``tile_ready``
 to rise up to 80 cycles after that read, and fails if the reads run past
-one scrub pass (136 cycles). The interface specification does not state
-this wait.
+one scrub pass (136 cycles). The interface specification, sections 2.3
+and 4.2, gives the bound after ``BIST_DONE``: 68 cycles, or at most 200
+with a scrub pass.
 
 The ``evict`` and ``frames`` cases place blocks by the bank hash of the
 specification at 6 banks. At another bank count the cases still run and are
