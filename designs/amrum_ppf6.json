@@ -76,7 +76,7 @@
       "+test=bist +macro_fault_ns=20000 +macro_fault_bit=93",
       "+test=lookahead",
       "+test=frames",
-      "+test=csr"
+      "+test=csr,dir_init,lone"
     ],
     "defines": {
       "PPF_TB_NUM_BANKS": "6"

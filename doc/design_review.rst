@@ -140,7 +140,8 @@ make target and run.
      - high
      - Idle needs every unit's busy output low and no initialization,
        BIST or reset active.
-     - ``+test=frames`` (idle after a frame), ``+test=idle``
+     - ``+test=frames`` (idle after a frame), ``+test=idle``,
+       ``+test=lone`` (idle and BIST around a lone triangle)
    * - S5
      - A block's first use was not written to RF 2, so a new block ranked
        as used at the head and the block needed soonest was evicted.

@@ -35,7 +35,7 @@ Module                    Function
 ``ppf_tb_csr``            AXI4-Lite master with random channel order and response delays,
                           and the register port checks
 ``ppf_tb_resets``         Reset windows of both domains and the quiet-port checks
-``amrum_ppf_tb``          Clocks, resets, the twelve runs and the verdict
+``amrum_ppf_tb``          Clocks, resets, the runs and the verdict
 ========================= ================================================================
 
 1.2 Stimulus and sampling
@@ -139,6 +139,12 @@ Each run is selected with ``+test=NAME``, has its own watchdog, and ends with
 draws (1 by default). Every run prints ``FIGURE cycles N``. The runs are
 listed below.
 
+``+test`` also takes several names separated by commas. These run in turn in
+one simulation, each from a block reset and each followed by the end checks
+of section 1.4, and ``FIGURE cycles`` then counts them together. The sign-off
+command takes twelve runs at most, so its last entry is
+``+test=csr,dir_init,lone``, and ``make sim`` runs the same list.
+
 ============== =============== ==================================================== =====================================
 Run            L2 latency      Stimulus                                             Run-specific checks and figures
                (cycles)
@@ -213,6 +219,25 @@ Run            L2 latency      Stimulus                                         
                                a read and a write in one cycle, read-only writes,   old value for a read in the write's
                                W1C, traffic with ``ENABLE`` low, ``STATUS`` during  cycle, ``STATUS.CORE_RESET`` and
                                and after a core reset                               ``DIR_INIT``, counters cleared
+``dir_init``   20 to 60        No credit granted, a tile of 100 triangles with the  ``STATUS.DIR_INIT`` 1 from the
+                               last-tile flag and a tile offered behind it; then,   acceptance of the tile that calls
+                               with the credits left in the block, a tile of 100,   for the flush while the tile behind
+                               a tile under a new base and a tile behind it.        it waits, 0 only once the flush
+                               Credits return 300 cycles after each acceptance      could have ended, and the tile
+                                                                                    behind then accepted (section
+                                                                                    2.4). ``dir_init_last_tile_cycles``,
+                                                                                    ``dir_init_base_change_cycles``
+``lone``       20, the list    One-triangle tiles with ``BIST_CTRL.START`` written  Corner data, ``tile_ready`` no
+               reads 150 to    0 then 1 while the list read is out: corners staged  earlier than BIST and the
+               250 with BIST,  in bank 0, then corners taken from the port          initialization after the
+               the ``STATUS``  register; 32 tiles over staged blocks, each sent     triangle's ``tri_valid``,
+               reads 60        once the previous triangle has left, with            ``STATUS.IDLE`` 0 while a triangle
+                               ``STATUS`` read back to back                         is inside (section 2.4).
+                                                                                    ``lone_staged_ready_after_``
+                                                                                    ``triangle_cycles``,
+                                                                                    ``lone_port_ready_after_``
+                                                                                    ``triangle_cycles``,
+                                                                                    ``lone_status_reads``
 ============== =============== ==================================================== =====================================
 
 The L2 model draws the latency of every read evenly from the run's range.
@@ -390,6 +415,59 @@ tiles, which leaves several cycles between the two triangles. The
 scoreboard expects the error bits of the interface specification, section
 1.5, for E in both triangles.
 
+2.4 Idle and directory initialization at the ports
+--------------------------------------------------
+
+The ``lone`` run checks that the block counts a triangle as inside from
+its acceptance until its ``tri_valid`` (interface specification, section
+4.1). Its first case stages two triangles whose six corners lie in sets 24
+to 29 of bank 0 and leaves the block idle for 100 cycles. The first
+triangle is then sent again as a tile of its own, whose list read the L2
+answers after 150 to 250 cycles, and BIST is requested while that read is
+out. The request must wait until the triangle has left, and the triangle
+must carry the data of its three blocks, which the head reads from the
+data SRAM. The third case sends a triangle and then the same triangle again
+in the same way, so that its corners come from the port register and only
+the timing shows an early start.
+
+BIST takes 2 + 1,024 x (banks + 1) + 4 cycles from the idle block to
+``BIST_DONE``, and the directory initialization 64 more, before
+``tile_ready`` rises (interface specification, section 2.3). The block is
+not idle before the triangle's ``tri_valid``, so ``tile_ready`` may rise no
+earlier than the bounds below after it. The RTL rises 5 cycles later than
+the bound at both bank counts.
+
+=================================== ================== ==================
+Figure                              3 banks            6 banks
+=================================== ================== ==================
+``tile_ready`` after ``tri_valid``  at least 4,166     at least 7,238
+RTL                                 4,171              7,243
+=================================== ================== ==================
+
+A scrub sweep that ends late in BIST holds ``tile_ready`` low for longer
+(section 2.1), which would hide an early start. The third case therefore
+begins with a block reset, so that the sweeps stand at the same point
+whenever BIST ends.
+
+The second case sends 32 one-triangle tiles over 10 staged blocks, one
+tile after the previous triangle has left, and reads ``STATUS`` back to
+back while each triangle is inside, at an L2 latency of 60 cycles. A read
+is judged when the triangle was still inside at its response, and
+``STATUS.IDLE`` must then be 0. ``STATUS`` is sampled at ``reg_clk``
+edges, so the offers and the first reads start at offsets that shift from
+tile to tile, which puts reads on every cycle of a stay at both phases of
+``reg_clk``. The run fails if fewer than 256 reads are judged.
+
+The ``dir_init`` run checks ``STATUS.DIR_INIT`` for both causes of a flush
+(interface specification, sections 2.2 and 4.2). With credits withheld, the
+triangles ahead of the flush stay inside, so the flush stays pending. Every
+``STATUS`` read in the next 300 cycles must show ``DIR_INIT`` 1 and
+``IDLE`` 0, and the tile behind must not be accepted. After the credits
+return, ``DIR_INIT`` may read 0 only once the flush barrier of section 1.4
+has passed and its 56 cycles have run out, a read that returns 1 must not
+follow the acceptance of the tile behind, and that tile must be accepted
+within 1,000 cycles of the read that returns 0.
+
 3. Review findings
 ==================
 
@@ -418,7 +496,8 @@ S1    ``evict``: 8 or 10 blocks per set re-referenced soon after eviction, so de
 S2    Not a bench item (timing constraints)
 S3    ``core_reset``: AR held by the L2 through the reset, payload checked until accepted
 S4    ``frames``: ``STATUS.IDLE``, ``DIR_INIT`` and ``tile_ready`` after the last tile of a
-      frame with nothing else to do
+      frame with nothing else to do. ``lone``: ``STATUS.IDLE`` while a lone triangle is
+      inside, and a waiting BIST request held until the triangle has left (section 2.4)
 S5    ``evict``: new blocks of a set beside three hot blocks, data checked and
       ``evict_first_use_fetches`` printed. The victim order itself is not visible at the pins
 ===== ============================================================================================
@@ -525,6 +604,40 @@ Slice result valid during an initialization         lookahead assertion, in the 
 Covered flags kept through an initialization        ``covered flags bfffffffffffffff left by an initialization``,
                                                     slice unit bench
 =================================================== ==============================================================
+
+The ``lone`` and ``dir_init`` runs were seen to fail on the RTL of commit
+``ac48fc6``, the parent of the commit that counts a triangle written into
+the window as busy in the head and reports a pending flush as
+``STATUS.DIR_INIT``. Both failed at every seed from 1 to 8 at both bank
+counts, and both pass on the RTL of that commit at the same seeds. The first
+messages are listed below.
+
+============== ====== ==============================================================
+Run            Banks  First message
+============== ====== ==============================================================
+``lone``       3, 6   ``triangle 0 of tile 2 ... differs``, with all three corners
+                      equal to the data SRAM's stale output. The top module's
+                      root-gate assertion then ends the run.
+``dir_init``   3, 6   ``dir_init last_tile: STATUS 00000000 8 cycles after the
+                      acceptance of a tile that calls for a flush``, and the same
+                      for ``base_change``
+============== ====== ==============================================================
+
+With that assertion taken out of a copy of the same RTL in the build folder,
+each case of the ``lone`` run fails at the pins by itself, as listed below
+(section 2.4).
+
+================================ ========================= =========================
+Case                             3 banks                   6 banks
+================================ ========================= =========================
+Staged corners                   Corner data, and          Corner data, and
+                                 ``tile_ready`` 4,159      ``tile_ready`` 7,231
+                                 cycles after the triangle cycles after the triangle
+``STATUS`` reads                 ``IDLE`` read 1 in 7 of   ``IDLE`` read 1 in 6 of
+                                 the 32 tiles              the 32 tiles
+Corners from the port register   ``tile_ready`` 4,161      ``tile_ready`` 7,233
+                                 cycles after the triangle cycles after the triangle
+================================ ========================= =========================
 
 The same stand-in also failed the ``evict`` run's reach check (it has no
 demand path) and the ``peak`` rate check. The mutant check of sign-off tests
@@ -818,6 +931,18 @@ The following is not checked, for the reasons given.
 - The exact BIST duration is not visible at the pins, because the request
   crosses from the register domain. ``tile_ready`` is checked within the
   window of section 2.1 instead, widened at six banks after a scrub read.
+- The start of BIST is not visible at the pins either. The ``lone`` run
+  bounds it through the rise of ``tile_ready``, which the RTL reaches 5
+  cycles after the bound, so a start up to 5 cycles earlier than the RTL's
+  would pass. The RTL before the mend started 10 to 12 cycles earlier than
+  the mended one.
+- ``STATUS`` is sampled only at ``reg_clk`` edges. Before the mend the
+  ``lone`` run read ``IDLE`` 1 in 7 of its 32 tiles, so an idle cycle
+  between two edges is seen only through the corner data, the BIST bound
+  and the root-gate assertion.
+- The rise of ``STATUS.DIR_INIT`` at the acceptance is not checked to the
+  cycle, because the pins do not fix when ``STATUS`` samples. The
+  ``dir_init`` run reads it from 4 cycles after the acceptance.
 - Scrubs run during BIST, because the sweep counts whenever the block is not
   idle. A BIST request that lands while the slices still scrub, as after a
   long first strip, makes the bench read a longer ``tile_ready`` span and

@@ -1928,41 +1928,337 @@ module amrum_ppf_tb;
   endtask
 
   // ==========================================================================
+  // Idle around a lone triangle
+  // ==========================================================================
+
+  localparam logic [39:0] LONE_BASE  = 40'h00_C000_0000;
+  localparam int unsigned LONE_SET   = 24;
+  localparam logic [19:0] LONE_POOL  = 20'h00200;
+  localparam int unsigned LONE_TILES = 32;
+
+  // BIST takes 2 + 1,024 x (banks + 1) + 4 cycles from the idle block to
+  // BIST_DONE, and the directory initialization 64 more before tile_ready
+  // rises (interface specification, section 2.3). The block cannot be idle
+  // while the triangle is still at the port, so tile_ready may rise no
+  // earlier than this after the triangle's tri_valid.
+  localparam longint unsigned LONE_READY_MIN = BIST_CYCLES + DIR_INIT_CYCLES;
+
+  // A one-triangle tile whose list read is answered late, with BIST
+  // requested while the read is out, so that the request waits for the
+  // triangle
+  task automatic lone_bist(input string what, input logic [19:0] index0, input logic [19:0] index1,
+                           input logic [19:0] index2);
+    logic [31:0]     status;
+    bit              done_fell;
+    longint unsigned tiles_before;
+    longint unsigned triangles_before;
+    longint unsigned start;
+    longint unsigned ready_rise;
+    longint          span;
+
+    l2_latency_min   = 150;
+    l2_latency_max   = 250;
+    tiles_before     = tiles_since;
+    triangles_before = triangles_total;
+    push_triangle(index0, index1, index2);
+    add_tile(LONE_SET, 0);
+    while (tiles_since == tiles_before) @(negedge core_clk);
+
+    // Request with the list read out
+    write_register(REG_BIST_CTRL, 32'h0);
+    write_register(REG_BIST_CTRL, 32'h1);
+    if (u_l2.outstanding() == 0 || triangles_total != triangles_before) begin
+      fail($sformatf("lone %s: the list read was answered before the BIST request", what));
+    end
+    cycles(4);
+    bist_hold = 1'b1;
+    done_fell = 1'b0;
+    start     = cycle;
+    read_status(status);
+    while (!(status[STATUS_BIST_DONE] === 1'b1 && status[STATUS_BIST_BUSY] === 1'b0 && done_fell) &&
+           cycle - start < 4 * BIST_CYCLES) begin
+      if (status[STATUS_BIST_DONE] === 1'b0) done_fell = 1'b1;
+      cycles(20);
+      read_status(status);
+    end
+    bist_hold = 1'b0;
+    if (status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_BIST_PASS] !== 1'b1 || !done_fell) begin
+      fail($sformatf("lone %s: BIST did not run and pass, STATUS %h", what, status));
+    end
+    wait_status(STATUS_DIR_INIT, 1'b0, 2000, "directory initialized after BIST");
+    while (tile_ready !== 1'b1 && cycle - start < 4 * BIST_CYCLES) @(negedge core_clk);
+    write_register(REG_BIST_CTRL, 32'h0);
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+
+    // tile_ready rise against the triangle's departure
+    if (triangles_total != triangles_before + 1) begin
+      fail($sformatf("lone %s: %0d triangles sent, expected 1", what, triangles_total - triangles_before));
+      return;
+    end
+    ready_rise = ready_low_from + ready_low_last;
+    span       = longint'(ready_rise) - longint'(last_triangle_cycle);
+    $display("FIGURE lone_%s_ready_after_triangle_cycles %0d", what, span);
+    if (span < longint'(LONE_READY_MIN)) begin
+      fail($sformatf("lone %s: tile_ready rose %0d cycles after the triangle left, BIST and the initialization take %0d from an idle block",
+                     what, span, LONE_READY_MIN));
+    end
+  endtask
+
+  // One-triangle tiles, each offered once the previous triangle has left,
+  // with STATUS read back to back while the triangle is inside. Offers and
+  // reads start at offsets that shift from tile to tile, so that the reads
+  // sample every cycle of a stay at both reg_clk phases. A read is judged
+  // when the triangle was still inside at its response.
+  task automatic lone_status(output int unsigned judged);
+    logic [31:0]     status;
+    logic [1:0]      response;
+    logic [19:0]     first;
+    longint unsigned tiles_before;
+    longint unsigned seen;
+    longint unsigned start;
+
+    judged = 0;
+    first  = LONE_POOL;
+    for (int tile = 0; tile < LONE_TILES; tile++) begin
+      cycles(tile % 4);
+      if (tile % 3 != 2) first = LONE_POOL + 20'((3 * tile) % 8);
+      tiles_before = tiles_since;
+      seen         = triangles_total;
+      push_triangle(first, first + 20'd1, first + 20'd2);
+      add_tile(tile, 1);
+      start = cycle;
+      while (tiles_since == tiles_before && cycle - start < 2000) @(negedge core_clk);
+      cycles(4 + (tile / 4) % 8);
+      while (triangles_total == seen && cycle - start < 2000) begin
+        u_csr.read(REG_STATUS, status, response, 1'b1);
+        if (triangles_total == seen) begin
+          judged++;
+          if (status[STATUS_IDLE] !== 1'b0) begin
+            fail($sformatf("lone: STATUS %h read at cycle %0d with the triangle of tile %0d inside", status,
+                           u_csr.read_edge, tile_serial));
+          end
+        end
+      end
+      if (triangles_total == seen) fail($sformatf("lone: the triangle of tile %0d was not sent", tile_serial));
+    end
+  endtask
+
+  task automatic run_lone();
+    logic [19:0] block [6];
+    int unsigned judged;
+
+    raster_depth    = 16;
+    raster_interval = 1;
+    l2_latency_min  = 20;
+    l2_latency_max  = 20;
+    start_run(LONE_BASE);
+    watchdog_cycles = cycle + 4 * BIST_CYCLES + 30000;
+    for (int which = 0; which < 6; which++) block[which] = index_in(0, LONE_SET + which, 0);
+
+    // Staged corners, read from the data SRAMs of bank 0
+    push_triangle(block[0], block[1], block[2]);
+    push_triangle(block[3], block[4], block[5]);
+    add_tile(0, 0);
+    wait_drained(2000, "lone staging");
+    cycles(100);
+    lone_bist("staged", block[0], block[1], block[2]);
+
+    // STATUS.IDLE while a triangle is inside
+    l2_latency_min = 60;
+    l2_latency_max = 60;
+    push_strip(LONE_POOL, 8);
+    add_tile(0, 1);
+    wait_drained(2000, "lone pool");
+    lone_status(judged);
+    $display("FIGURE lone_status_reads %0d", judged);
+    if (judged < 8 * LONE_TILES) fail($sformatf("lone: only %0d STATUS reads fell inside a triangle's stay", judged));
+
+    // Corners from the port register. The block reset restarts the scrub
+    // sweeps, so that none is still scrubbing when BIST ends, which would
+    // hold tile_ready low longer and hide an early start.
+    l2_latency_min = 20;
+    l2_latency_max = 20;
+    start_run(LONE_BASE);
+    push_triangle(block[0], block[1], block[2]);
+    add_tile(0, 2);
+    wait_drained(2000, "lone port register");
+    cycles(100);
+    lone_bist("port", block[0], block[1], block[2]);
+  endtask
+
+  // ==========================================================================
+  // Directory initialization pending
+  // ==========================================================================
+
+  localparam logic [39:0] FLUSH_BASE   = 40'h00_D000_0000;
+  localparam logic [39:0] FLUSH_BASE_2 = 40'h00_D400_0000;
+
+  // The caller offers a tile that calls for a flush and one behind it, with
+  // credits withheld, so that the triangles ahead of the flush stay inside.
+  // STATUS.DIR_INIT must read 1 from the first tile's acceptance while the
+  // second waits. Once credits return, it may read 0 only after the flush
+  // barrier has passed and the initialization could have ended, and the
+  // second tile must then be accepted.
+  task automatic flush_status(input string what);
+    logic [31:0]     status;
+    longint unsigned accepted;
+    longint unsigned start;
+    longint unsigned fell;
+    longint unsigned tiles_held;
+    longint unsigned tiles_before;
+    int unsigned     reads;
+    int unsigned     wrong;
+
+    start = cycle;
+    while (offer_queue.size() > 1 && cycle - start < 2000) @(negedge core_clk);
+    if (offer_queue.size() != 1) begin
+      fail($sformatf("dir_init %s: the tile that calls for a flush was not accepted", what));
+      return;
+    end
+    accepted   = accepted_tiles[$].accepted;
+    tiles_held = tiles_since;
+    cycles(4);
+
+    // Credits withheld
+    reads = 0;
+    wrong = 0;
+    start = cycle;
+    while (cycle - start < 300) begin
+      read_status(status);
+      reads++;
+      if (status[STATUS_DIR_INIT] !== 1'b1 || status[STATUS_IDLE] !== 1'b0) begin
+        wrong++;
+        if (wrong == 1) begin
+          fail($sformatf("dir_init %s: STATUS %h %0d cycles after the acceptance of a tile that calls for a flush",
+                         what, status, cycle - accepted));
+        end
+      end
+      cycles(10);
+    end
+    if (wrong > 1) fail($sformatf("dir_init %s: %0d of %0d STATUS reads without DIR_INIT", what, wrong, reads));
+    if (tiles_since != tiles_held) fail($sformatf("dir_init %s: a tile was accepted behind a pending flush", what));
+
+    // Credits returned. A read that returns DIR_INIT 1 sampled it after the
+    // read was issued, so the tile behind must not have been accepted by then.
+    raster_hold = 1'b0;
+    fell        = 0;
+    start       = cycle;
+    while (fell == 0 && cycle - start < 5000) begin
+      tiles_before = tiles_since;
+      read_status(status);
+      if (status[STATUS_DIR_INIT] === 1'b0) begin
+        fell = cycle;
+        if (barrier_active || cycle < barrier_release) begin
+          fail($sformatf("dir_init %s: STATUS %h before the initialization could have ended", what, status));
+        end
+      end else if (tiles_before != tiles_held) begin
+        fail($sformatf("dir_init %s: a tile was accepted before a read that returned STATUS %h", what, status));
+      end
+    end
+    if (fell == 0) begin
+      fail($sformatf("dir_init %s: DIR_INIT still 1 after 5000 cycles", what));
+      return;
+    end
+    $display("FIGURE dir_init_%s_cycles %0d", what, fell - accepted);
+
+    // The tile behind the flush
+    start = cycle;
+    while (tiles_since == tiles_held && cycle - start < 1000) @(negedge core_clk);
+    if (tiles_since == tiles_held) fail($sformatf("dir_init %s: the waiting tile was not accepted after DIR_INIT fell", what));
+  endtask
+
+  task automatic run_dir_init();
+    raster_depth    = 16;
+    raster_interval = 1;
+    raster_hold     = 1'b1;
+    l2_latency_min  = 20;
+    l2_latency_max  = 60;
+    start_run(FLUSH_BASE);
+    watchdog_cycles = cycle + 30000;
+
+    // Last-tile flag, no credit granted yet
+    push_strip(20'h00300, 100);
+    add_tile(0, 0, 1'b1);
+    push_strip(20'h00400, 20);
+    add_tile(1, 0);
+    flush_status("last_tile");
+    wait_drained(5000, "dir_init last tile");
+
+    // Base change, with the credits that the block still holds
+    raster_hold = 1'b1;
+    push_strip(20'h00500, 100);
+    add_tile(2, 0);
+    set_base(FLUSH_BASE_2);
+    push_strip(20'h00500, 100);
+    add_tile(3, 0);
+    push_strip(20'h00600, 20);
+    add_tile(4, 0);
+    flush_status("base_change");
+  endtask
+
+  // ==========================================================================
   // Test selection and verdict
   // ==========================================================================
 
+  // +test takes one name or several separated by commas. Several run in
+  // turn in one simulation, each from a block reset, because sign-off takes
+  // twelve runs at most. A test that sets its watchdog from cycle 0 must
+  // come first.
+  function automatic void split_tests(input string list, output string names [$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list.getc(position) == ",") begin
+        if (position > first) names.push_back(list.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+    if (names.size() == 0) names.push_back(list);
+  endfunction
+
   initial begin : main
     longint unsigned seed;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    string           tests;
+    string           names [$];
+    if (!$value$plusargs("test=%s", tests)) tests = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     seed_random(seed);
-    $display("NOTE test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    split_tests(tests, names);
+    $display("NOTE test %s, seed %0d, core_clk period %0.3f ns", tests, seed, period_ns);
 
-    case (test_name)
-      "workload":   run_stream("", 1, 0);
-      "quarter":    run_stream("quarter_", 4, 0);
-      "peak":       run_peak();
-      "idle":       run_idle();
-      "evict":      run_evict();
-      "axi":        run_axi();
-      "core_reset": run_core_reset();
-      "reg_reset":  run_reg_reset();
-      "bist":       run_bist();
-      "lookahead":  run_lookahead();
-      "frames":     run_frames();
-      "csr":        run_csr();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[number]) begin
+      test_name = names[number];
+      case (test_name)
+        "workload":   run_stream("", 1, 0);
+        "quarter":    run_stream("quarter_", 4, 0);
+        "peak":       run_peak();
+        "idle":       run_idle();
+        "evict":      run_evict();
+        "axi":        run_axi();
+        "core_reset": run_core_reset();
+        "reg_reset":  run_reg_reset();
+        "bist":       run_bist();
+        "lookahead":  run_lookahead();
+        "frames":     run_frames();
+        "csr":        run_csr();
+        "lone":       run_lone();
+        "dir_init":   run_dir_init();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
 
-    // Common end checks
-    wait_drained(20000, "end of run");
-    if (macro_edges == 0) fail($sformatf("no macro clock edge reported by the %0d macro models", macro_names.size()));
-    if (test_name != "csr") begin
-      wait_reads_done(4000);
-      cycles(20);
-      check_error_register();
-      check_counters();
+      // Common end checks
+      wait_drained(20000, "end of run");
+      if (macro_edges == 0) fail($sformatf("no macro clock edge reported by the %0d macro models", macro_names.size()));
+      if (test_name != "csr") begin
+        wait_reads_done(4000);
+        cycles(20);
+        check_error_register();
+        check_counters();
+      end
     end
+    test_name = tests;
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
