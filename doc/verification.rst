@@ -740,6 +740,31 @@ unknown from cycle 1,025. Earlier RTL also failed the ``peak``, ``quarter``
 and ``evict`` runs and the four-state runs, and those failures led to the
 RTL fixes of this revision. The final netlist has not been simulated yet.
 
+With the ``lone`` and ``dir_init`` runs added, on the RTL of commit
+``3202184``, the sign-off bench, coverage and mutant checks passed at both
+levels (``--only lock,design,bench,coverage,mutants``, 3 threads, runs
+``so_bench3`` and ``so_bench6`` in the build folder). The twelve runs took
+7 s together at three banks and 15 s at six, without the build. The
+survivors are those of section 6.2. All twelve runs also passed in the
+four-state simulator at both levels. The results are listed below.
+
+=================================== ===================== =====================
+Check or figure                     3 banks               6 banks
+=================================== ===================== =====================
+Lines covered                       99.7% (1,937 of       99.8% (1,928 of
+                                    1,943)                1,932)
+Branches covered                    99.3% (798 of 804)    99.6% (798 of 801)
+Mutants caught, all modules         30 of 30              30 of 30
+Mutants caught, control logic       18 of 20              17 of 20
+``lone_staged_ready_after_``        4,171                 7,243
+``triangle_cycles``
+``lone_port_ready_after_``          4,171                 7,243
+``triangle_cycles``
+``lone_status_reads``               604                   604
+``dir_init_last_tile_cycles``       483                   483
+``dir_init_base_change_cycles``     471                   477
+=================================== ===================== =====================
+
 6.1 L2 latency
 --------------
 
