@@ -558,7 +558,18 @@ in a session of its own, for at most two rounds. The last route must end
 with no marker; the flow check reads its report. In run ``hold_t7`` the
 rounds moved a marker rather than removing it, before the clock rule left
 the leaf nets; in run ``so_r13`` both routes closed and no round ran.
-Filler and decap cells then fill the rows.
+
+Each full route moves the clock wires behind the gates, and hold at the
+macros' pins moved by up to 11 ps between the first and the last route
+(-5.2 ps at a link file's write mask after the last, -8.8 ps at sign-off).
+The hold repair therefore keeps 8 ps more at the macros' clock pins, on top
+of the constraints' 8 ps of uncertainty (``ROUTE_MACRO_HOLD_MARGIN``).
+After the last route, ``flow/vt_eco.tcl`` swaps cells between LVT and SLVT
+on the extracted wires: cells on paths below 6 ps of hold go to LVT where
+their setup slack stays above 30 ps, and the driver of a pin whose slew
+exceeds 290 ps goes to SLVT. The two flavors share footprint and pins, so
+no cell moves and no wire changes. Filler and decap cells then fill the
+rows.
 
 The final report extracts the wires, writes ``6_final.def``, its netlist
 and SPEF, and runs the drop analysis, for which ``flow/pre_final_report.tcl``
@@ -786,12 +797,22 @@ on VDD and 1.23% on VSS (map in ``runs/amrum_ppf6_ir.png``).
 
 The methods of release 1.1 carry over: the chains are stitched again along
 the built tree, the hold margin of 6 ps is kept on the routed wires, the
-input ports get plain buffers, the router gets up to two rounds of marker
-repair, and the netlist and layout are built at 12 threads. Three steps
+input ports get plain buffers, and the netlist and layout are built at 12
+threads. Four steps
 were added, each behind a setting that the released level does not give or
 a condition that its layout does not meet (runs ``route_r10`` and
 ``so6_r2``):
 
+* The router gets three rounds of marker repair (``MARKER_ROUNDS``), and
+  where markers remain, ``flow/route_eco.tcl`` mends them on the routed
+  database (``ROUTE_MARKER_ECO``). It repairs slew with a 20% margin,
+  setup with 10 ps and hold with 4 ps in hand on the extracted wires,
+  legalizes only the new and resized cells, and routes again only their
+  nets and the nets that the markers name. Port nets get no repair,
+  because the router left opens at their first cells' pins when it routed
+  them again on their own. The full routes of the rounds moved the markers between
+  the notch corner and the AXI R pins (90, 65, 33 and 41 markers at
+  commit ``b5c8c53``), and the ECO left none.
 * Setup is repaired again on the extracted wires of the first detailed
   route, ahead of the hold repair there, with 10 ps in hand
   (``ROUTE_SETUP_MARGIN``). Without it the first route missed setup by

@@ -152,6 +152,12 @@ export ROUTE_SLEW_MARGIN          = 10
 # Setup is repaired again on the extracted wires of the first detailed
 # route, ahead of the hold repair there, with 10 ps in hand (run route_r10).
 export ROUTE_SETUP_MARGIN         = 10
+# A third marker round, then an ECO that routes only the nets with markers
+# and the nets of the cells that its repairs change: each full route of the
+# rounds moved the markers between the notch corner and the AXI R pins
+# (90, 65, 33 and 41 markers), and the ECO left none.
+export MARKER_ROUNDS              = 3
+export ROUTE_MARKER_ECO           = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -133,6 +133,11 @@ export POST_DETAIL_ROUTE_TCL      = $(FLOW_DIR)/post_detail_route.tcl
 # limit, because extracted wires put one scan input 1% over a limit that
 # the estimate had met (run route_r3).
 export ROUTE_SLEW_MARGIN          = 10
+# The hold repair keeps 8 ps more at the macros' pins, because the second
+# route moved hold there by 11 ps (-5.2 ps at the link file's write mask,
+# -8.8 ps at sign-off, with the clock nets behind the window's gates routed
+# anew).
+export ROUTE_MACRO_HOLD_MARGIN    = 8
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

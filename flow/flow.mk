@@ -77,7 +77,7 @@ PLACE_INPUTS     = flow/scan.tcl flow/outline.tcl flow/pre_global_place.tcl flow
                    flow/post_resize.tcl
 CTS_INPUTS       = flow/outline.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan.tcl
 ROUTE_INPUTS     = flow/fastroute.tcl flow/post_global_route.tcl flow/hold_repair.tcl flow/post_detail_route.tcl \
-                   flow/markers.tcl flow/marker_repair.tcl
+                   flow/markers.tcl flow/marker_repair.tcl flow/route_eco.tcl flow/vt_eco.tcl
 FINISH_INPUTS    = flow/pre_final_report.tcl scripts/gds_pins.py
 
 # The netlist is a prerequisite too, so that a fresh build folder runs
@@ -127,9 +127,14 @@ $(GRT_DEF): $(PNR_DIR)/route.sha256 $(CTS_DEF)
 	cp $(@:.def=.odb) $(PNR_RESULTS)/5_1_grt_global.odb
 	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ $(PNR_EXE) -no_init -exit flow/write_def.tcl
 
-# Setup margin of the repair on the first route's wires, where the level's
-# settings give one
-ROUTE_SETUP_MARGIN = $(shell sed -n 's/^export ROUTE_SETUP_MARGIN *= *//p' $(PNR_CONFIG))
+# Setup margin of the repair on the first route's wires, extra hold margin
+# at the macros' pins, marker repair rounds and the marker ECO, where the
+# level's settings give them
+level_setting = $(or $(shell sed -n 's/^export $(1) *= *//p' $(PNR_CONFIG)),$(2))
+ROUTE_SETUP_MARGIN      = $(call level_setting,ROUTE_SETUP_MARGIN,)
+ROUTE_MACRO_HOLD_MARGIN = $(call level_setting,ROUTE_MACRO_HOLD_MARGIN,0)
+MARKER_ROUNDS           = $(call level_setting,MARKER_ROUNDS,2)
+ROUTE_MARKER_ECO        = $(call level_setting,ROUTE_MARKER_ECO,0)
 
 # Hold repair on the extracted wires of a first detailed route, with 6 ps
 # in hand and a slew margin of 20%, twice the global-route hook's, because
@@ -142,7 +147,7 @@ HOLD_REPAIR = REPAIR_SLOW_LIBS="$(PNR_LIBS)" REPAIR_FAST_LIBS="$(PNR_FAST_LIBS)"
               REPAIR_SDC=$(PNR_SDC) REPAIR_DONT_USE="$(PNR_DONT_USE)" \
               REPAIR_FIRST_DRC=$(PNR_REPORTS)/5_route_drc_first.rpt \
               REPAIR_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules REPAIR_HOLD_MARGIN=6 REPAIR_SLEW_MARGIN=20 \
-              REPAIR_SETUP_MARGIN="$(ROUTE_SETUP_MARGIN)" \
+              REPAIR_SETUP_MARGIN="$(ROUTE_SETUP_MARGIN)" REPAIR_MACRO_HOLD_MARGIN=$(ROUTE_MACRO_HOLD_MARGIN) \
               REPAIR_FASTROUTE_TCL=flow/fastroute.tcl REPAIR_GLOBAL_ROUTE_ARGS="-congestion_iterations 50" \
               $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/hold_repair.tcl
 
@@ -152,8 +157,27 @@ MARKER_REPAIR = REPAIR_SLOW_LIBS="$(PNR_LIBS)" REPAIR_ROUTED_DB=$(PNR_RESULTS)/5
                 REPAIR_GRT_DB=$(PNR_RESULTS)/5_1_grt.odb REPAIR_FASTROUTE_TCL=flow/fastroute.tcl \
                 REPAIR_GLOBAL_ROUTE_ARGS="-congestion_iterations 50" \
                 $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/marker_repair.tcl
-MARKER_ROUNDS = 2
 PNR_LOGS      = $(subst /results/,/logs/,$(PNR_RESULTS))
+
+# ECO on the last route, where markers are left and the level asks for it:
+# slew, setup and hold repair with margins, and a new route of only the
+# changed nets and those with markers. Each full route of the marker rounds
+# moves the clock wires, and the rounds of the derivative went 90, 65, 33
+# and 41 markers, near the notch corner and at the AXI R pins.
+ROUTE_ECO = ECO_SLOW_LIBS="$(PNR_LIBS)" ECO_FAST_LIBS="$(PNR_FAST_LIBS)" \
+            ECO_ROUTED_DB=$(PNR_RESULTS)/5_2_route_marked.odb ECO_OUT_DB=$(PNR_RESULTS)/5_2_route.odb \
+            ECO_SDC=$(PNR_SDC) ECO_DONT_USE="$(PNR_DONT_USE)" \
+            ECO_DRC=$(PNR_REPORTS)/5_route_drc_marked.rpt ECO_DRC_OUT=$(PNR_REPORTS)/5_route_drc.rpt \
+            ECO_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules ECO_SPEF=$(PNR_RESULTS)/5_2_route_eco.spef \
+            ECO_FASTROUTE_TCL=flow/fastroute.tcl ECO_GLOBAL_ROUTE_ARGS="-congestion_iterations 50" \
+            $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/route_eco.tcl
+
+# Threshold swaps for the last hold and slew misses, with no cell moved and
+# no wire changed
+VT_ECO = ECO_SLOW_LIBS="$(PNR_LIBS)" ECO_FAST_LIBS="$(PNR_FAST_LIBS)" \
+         ECO_ROUTED_DB=$(PNR_RESULTS)/5_2_route_pre_vt.odb ECO_OUT_DB=$(PNR_RESULTS)/5_2_route.odb \
+         ECO_SDC=$(PNR_SDC) ECO_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules ECO_SPEF=$(PNR_RESULTS)/5_2_route_vt.spef \
+         $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/vt_eco.tcl
 
 # Detailed routing, hold repair and detailed routing again, then up to two
 # rounds of marker repair and detailed routing while the last route leaves
@@ -161,7 +185,8 @@ PNR_LOGS      = $(subst /results/,/logs/,$(PNR_RESULTS))
 # left (post_detail_route.tcl), and the flow check judges the last one.
 $(ROUTED_DEF): $(GRT_DEF)
 	cp $(PNR_RESULTS)/5_1_grt_global.odb $(PNR_RESULTS)/5_1_grt.odb
-	rm -f $(PNR_REPORTS)/5_route_drc_round*.rpt $(PNR_LOGS)/5_2_route_round*.log $(PNR_LOGS)/5_2_marker_repair*.log
+	rm -f $(PNR_REPORTS)/5_route_drc_round*.rpt $(PNR_LOGS)/5_2_route_round*.log $(PNR_LOGS)/5_2_marker_repair*.log \
+	    $(PNR_REPORTS)/5_route_drc_marked.rpt $(PNR_LOGS)/5_2_route_eco.log
 	$(ORFS) do-5_2_route KEEP_MARKED_ROUTE=1
 	mv $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_route_first.odb
 	cp $(PNR_LOGS)/5_2_route.log $(PNR_LOGS)/5_2_route_first.log
@@ -176,6 +201,13 @@ $(ROUTED_DEF): $(GRT_DEF)
 	        > $(PNR_LOGS)/5_2_marker_repair$$round.log 2>&1 || { tail -20 $(PNR_LOGS)/5_2_marker_repair$$round.log; exit 1; }; \
 	    $(ORFS) do-5_2_route KEEP_MARKED_ROUTE=1 || exit 1; \
 	done
+	if [ $(ROUTE_MARKER_ECO) = 1 ] && grep -q '^violation type' $(PNR_REPORTS)/5_route_drc.rpt; then \
+	    cp $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_route_marked.odb; \
+	    cp $(PNR_REPORTS)/5_route_drc.rpt $(PNR_REPORTS)/5_route_drc_marked.rpt; \
+	    $(ROUTE_ECO) > $(PNR_LOGS)/5_2_route_eco.log 2>&1 || { tail -20 $(PNR_LOGS)/5_2_route_eco.log; exit 1; }; \
+	fi
+	cp $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_route_pre_vt.odb
+	$(VT_ECO) > $(PNR_LOGS)/5_2_vt_eco.log 2>&1 || { tail -20 $(PNR_LOGS)/5_2_vt_eco.log; exit 1; }
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ STAGE_NETLIST=$(FINAL_NETLIST) \
 	    $(PNR_EXE) -no_init -exit flow/write_def.tcl

@@ -24,6 +24,16 @@ set ::clock_tree_built 1
 source $::env(REPAIR_SDC)
 set_dont_use $::env(REPAIR_DONT_USE)
 
+# Hold at the macros' pins moved by up to 11 ps between this route and the
+# next, which routes the clock nets behind the gates anew, so the repair
+# keeps more in hand there than at the registers, on top of the
+# constraints' 8 ps of hold uncertainty
+if {$::env(REPAIR_MACRO_HOLD_MARGIN) > 0} {
+    set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"] -filter "lib_pin_name =~ *clk"]
+    set_clock_uncertainty -hold [expr {8 + $::env(REPAIR_MACRO_HOLD_MARGIN)}] $macro_clock_pins
+    puts "hold repair  [llength $macro_clock_pins] macro clock pins keep $::env(REPAIR_MACRO_HOLD_MARGIN) ps more hold"
+}
+
 # ----------------------------------------------------------------------------
 # Extracted wires
 # ----------------------------------------------------------------------------
