@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=quarter",
       "+test=peak",
-      "+test=idle",
+      "+test=idle,bist_offer",
       "+test=evict",
       "+test=axi",
       "+test=core_reset",

@@ -1928,41 +1928,241 @@ module amrum_ppf_tb;
   endtask
 
   // ==========================================================================
+  // Tile offered across a BIST request
+  // ==========================================================================
+
+  // The START write takes place at the reg_clk edge at which csr_bvalid
+  // rises, and the core holds START from that edge on. The request cycle is
+  // therefore the first cycle whose sampling point sees csr_bvalid high.
+  // tile_ready is a register, so a tile can still be taken at the end of the
+  // request cycle, and is then inside the block before the request. From the
+  // next cycle on, tile_ready must stay low until BIST and the directory
+  // initialization after it have ended, which takes at least
+  // BIST_READY_LOW_MIN cycles.
+  localparam int OFFER_FIRST = -2;
+  localparam int OFFER_LAST  = 3;
+  localparam int OFFER_EARLY = -6;
+
+  int unsigned     bist_offer_ahead      = 0;
+  int unsigned     bist_offer_first_wait = 0;
+  int unsigned     bist_offer_later      = 0;
+
+  bit              offer_watch   = 1'b0;
+  longint unsigned request_cycle = 0;
+  longint unsigned offer_cycle   = 0;
+  longint unsigned accept_cycle  = 0;
+  longint unsigned ready_early   = 0;
+  longint unsigned ready_back    = 0;
+  logic            ready_before  = 1'b0;
+
+  always @(posedge strobe) begin
+    if (offer_watch) begin
+      if (request_cycle == 0 && csr_bvalid === 1'b1) request_cycle = cycle;
+      if (offer_cycle == 0 && tile_valid) offer_cycle = cycle;
+      if (accept_cycle == 0 && tile_valid && tile_ready === 1'b1) accept_cycle = cycle;
+      if (request_cycle != 0 && cycle > request_cycle) begin
+        if (tile_ready !== 1'b0 && ready_early == 0 && cycle - request_cycle <= BIST_READY_LOW_MIN) begin
+          ready_early = cycle;
+          fail($sformatf("bist_offer: tile_ready high %0d cycles after the BIST request cycle, BIST and the directory initialization take %0d",
+                         cycle - request_cycle, BIST_READY_LOW_MIN));
+        end
+        if (tile_ready === 1'b1 && ready_before !== 1'b1) ready_back = cycle;
+      end
+      ready_before = tile_ready;
+    end
+  end
+
+  // One trial: a one-triangle tile offered OFFSET cycles after the request
+  // cycle, or ahead of the write for OFFER_EARLY
+  task automatic bist_offer_trial(input int offset, input string what);
+    logic [31:0]     status;
+    logic [19:0]     corner [3];
+    longint unsigned start;
+    bit              running;
+    int              placed;
+
+    wait_drained(20000, {what, " before the request"});
+    wait_reads_done(2000);
+    wait_status(STATUS_IDLE, 1'b1, 4000, {what, ": idle before the request"});
+    cycles(random_below(2));
+
+    for (int c = 0; c < 3; c++) corner[c] = 20'h22000 + 20'(random_below(48));
+    push_triangle(corner[0], corner[1], corner[2]);
+
+    request_cycle    = 0;
+    offer_cycle      = 0;
+    accept_cycle     = 0;
+    ready_early      = 0;
+    ready_back       = 0;
+    ready_before     = tile_ready;
+    offer_watch      = 1'b1;
+    u_csr.write_edge = 0;
+
+    if (offset == OFFER_EARLY) begin
+      add_tile(random_below(64), 1);
+    end else begin
+      // Both write channels are taken at a reg_clk edge, the write takes
+      // place at the next one, and csr_bvalid is first seen one core cycle
+      // later. An offer made right after the handshake edge is therefore
+      // first seen two cycles before the request cycle.
+      fork
+        begin
+          @(posedge core_clk iff u_csr.write_edge != 0);
+          repeat (offset - OFFER_FIRST) @(posedge core_clk);
+          add_tile(random_below(64), 1);
+        end
+      join_none
+    end
+    write_register(REG_BIST_CTRL, 32'h1);
+
+    // BIST seen running, then done with the directory initialized
+    start   = cycle;
+    running = 1'b0;
+    read_status(status);
+    while (cycle - start < 4 * BIST_CYCLES + 20000) begin
+      if (status[STATUS_BIST_BUSY] === 1'b1) running = 1'b1;
+      if (running && status[STATUS_BIST_BUSY] === 1'b0 && status[STATUS_DIR_INIT] === 1'b0) break;
+      cycles(50);
+      read_status(status);
+    end
+    while (tile_ready !== 1'b1 && cycle - start < 4 * BIST_CYCLES + 21000) @(negedge core_clk);
+    @(negedge core_clk);
+    offer_watch = 1'b0;
+    if (request_cycle == 0 || ready_back == 0 || !running) begin
+      fail($sformatf("bist_offer %s: request cycle %0d, BIST seen %b, tile_ready back at cycle %0d", what,
+                     request_cycle, running, ready_back));
+      return;
+    end
+    placed = int'(offer_cycle) - int'(request_cycle);
+    note($sformatf("bist_offer %s: request cycle %0d, tile offered at %0d, accepted at %0d, tile_ready back at %0d",
+                   what, request_cycle, offer_cycle, accept_cycle, ready_back));
+    if (status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_BIST_PASS] !== 1'b1) begin
+      fail($sformatf("bist_offer %s: STATUS %h after BIST", what, status));
+    end
+    expect_register(REG_BIST_RESULT, 32'h0);
+
+    // Placement that the sweep asked for
+    if (offset != OFFER_EARLY && placed != offset) begin
+      fail($sformatf("bist_offer %s: tile offered %0d cycles after the request cycle, %0d intended", what, placed,
+                     offset));
+    end
+    if (offset == OFFER_EARLY && placed >= 0) begin
+      fail($sformatf("bist_offer %s: tile offered %0d cycles after the request cycle, not ahead of it", what, placed));
+    end
+
+    // Taken ahead of the request, or only once tile_ready is back
+    if (accept_cycle == 0) begin
+      fail($sformatf("bist_offer %s: tile not accepted", what));
+    end else if (accept_cycle > request_cycle && accept_cycle < ready_back) begin
+      fail($sformatf("bist_offer %s: tile accepted %0d cycles after the request cycle, tile_ready back after %0d", what,
+                     accept_cycle - request_cycle, ready_back - request_cycle));
+    end
+    if (accept_cycle <= request_cycle) bist_offer_ahead++;
+    if (placed == 1) bist_offer_first_wait++;
+    if (placed > 1) bist_offer_later++;
+
+    write_register(REG_BIST_CTRL, 32'h0);
+    wait_drained(20000, {what, " after BIST"});
+  endtask
+
+  // Each pass offers one tile ahead of the write and one in every cycle from
+  // two before the request cycle to three after it. The register handshakes
+  // keep their random delays, so each pass meets the request in another
+  // order of address, data and response.
+  task automatic run_bist_offer();
+    int unsigned passes;
+    if (!$value$plusargs("offer_passes=%d", passes)) passes = 3;
+    start_run(40'h00_8800_0000);
+    raster_depth    = 16;
+    raster_interval = 1;
+    raster_hold     = 1'b0;
+    raster_stall    = 1'b0;
+    l2_latency_min  = 20;
+    l2_latency_max  = 60;
+    tile_gap_pct    = 0;
+    watchdog_cycles = cycle + 64'(passes) * 64'(OFFER_LAST - OFFER_FIRST + 2) * 64'(BIST_CYCLES + 3000) + 20000;
+
+    // Blocks staged before the first request
+    push_strip(20'h22000, 48);
+    add_tile(0, 0);
+    wait_drained(20000, "bist_offer warm-up");
+
+    for (int unsigned pass = 0; pass < passes; pass++) begin
+      bist_offer_trial(OFFER_EARLY, $sformatf("pass %0d, ahead of the write", pass));
+      for (int offset = OFFER_FIRST; offset <= OFFER_LAST; offset++) begin
+        bist_offer_trial(offset, $sformatf("pass %0d, offset %0d", pass, offset));
+      end
+    end
+
+    $display("FIGURE bist_offer_trials %0d", passes * (OFFER_LAST - OFFER_FIRST + 2));
+    $display("FIGURE bist_offer_first_wait_offers %0d", bist_offer_first_wait);
+    if (bist_offer_first_wait != passes || bist_offer_later < passes || bist_offer_ahead < passes) begin
+      fail($sformatf("bist_offer: %0d tiles taken ahead of the request, %0d offered in the first wait cycle, %0d later",
+                     bist_offer_ahead, bist_offer_first_wait, bist_offer_later));
+    end
+  endtask
+
+  // ==========================================================================
   // Test selection and verdict
   // ==========================================================================
 
+  // +test takes one name or several separated by commas. Several run in
+  // turn in one simulation, each from a block reset, because sign-off takes
+  // twelve runs at most. A test that sets its watchdog from cycle 0 must
+  // come first.
+  function automatic void split_tests(input string list, output string names [$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list.getc(position) == ",") begin
+        if (position > first) names.push_back(list.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+    if (names.size() == 0) names.push_back(list);
+  endfunction
+
   initial begin : main
     longint unsigned seed;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    string           tests;
+    string           names [$];
+    if (!$value$plusargs("test=%s", tests)) tests = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     seed_random(seed);
-    $display("NOTE test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    split_tests(tests, names);
+    $display("NOTE test %s, seed %0d, core_clk period %0.3f ns", tests, seed, period_ns);
 
-    case (test_name)
-      "workload":   run_stream("", 1, 0);
-      "quarter":    run_stream("quarter_", 4, 0);
-      "peak":       run_peak();
-      "idle":       run_idle();
-      "evict":      run_evict();
-      "axi":        run_axi();
-      "core_reset": run_core_reset();
-      "reg_reset":  run_reg_reset();
-      "bist":       run_bist();
-      "lookahead":  run_lookahead();
-      "frames":     run_frames();
-      "csr":        run_csr();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[number]) begin
+      test_name = names[number];
+      case (test_name)
+        "workload":   run_stream("", 1, 0);
+        "quarter":    run_stream("quarter_", 4, 0);
+        "peak":       run_peak();
+        "idle":       run_idle();
+        "evict":      run_evict();
+        "axi":        run_axi();
+        "core_reset": run_core_reset();
+        "reg_reset":  run_reg_reset();
+        "bist":       run_bist();
+        "lookahead":  run_lookahead();
+        "frames":     run_frames();
+        "csr":        run_csr();
+        "bist_offer": run_bist_offer();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
 
-    // Common end checks
-    wait_drained(20000, "end of run");
-    if (macro_edges == 0) fail($sformatf("no macro clock edge reported by the %0d macro models", macro_names.size()));
-    if (test_name != "csr") begin
-      wait_reads_done(4000);
-      cycles(20);
-      check_error_register();
-      check_counters();
+      // Common end checks
+      wait_drained(20000, "end of run");
+      if (macro_edges == 0) fail($sformatf("no macro clock edge reported by the %0d macro models", macro_names.size()));
+      if (test_name != "csr") begin
+        wait_reads_done(4000);
+        cycles(20);
+        check_error_register();
+        check_counters();
+      end
     end
+    test_name = tests;
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0) begin
       $display("BENCH PASS");
