@@ -17,7 +17,7 @@ TB_MODELS   := tb/ppf_tb_pkg.sv \
                tb/macros/fakeregfile_64x64.sv tb/macros/fakeregfile_128x64.sv \
                tb/cells/ICGx2_ASAP7_75t_L.v
 TB_DATA     := $(wildcard tests/cases/*.mem)
-TB_TESTS    := workload quarter peak idle evict axi core_reset reg_reset bist lookahead frames csr
+TB_TESTS    := workload quarter peak idle,bist_offer evict axi core_reset reg_reset bist lookahead frames csr
 TB_PERIOD   := 0.952
 TB_THREADS  ?= 2
 
