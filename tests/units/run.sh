@@ -9,7 +9,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/units}
 THREADS=${THREADS:-2}
 SEEDS=${SEEDS:-8}
-ONLY=${*:-wrappers tile_queue front throughput csr mbist link_queue slice_alias}
+ONLY=${*:-wrappers tile_queue front throughput csr mbist link_queue slice_alias evict_table}
 
 mkdir -p "$BUILD"
 BUILD=$(cd "$BUILD" && pwd)
@@ -165,6 +165,18 @@ for bench in $ONLY; do
       compile slice_alias ppf_unit_tb_slice_alias $CELL "$MACROS/fakeregfile_64x64.sv" "$MACROS/fakeram7_256x256.sv" \
         "$RTL/ppf_clock_gate.sv" "$RTL/ppf_rf_64x64.sv" "$RTL/ppf_sram_256x256.sv" "$RTL/ppf_dir_slice.sv" \
         "$UNITS/ppf_unit_tb_slice_alias.sv" && run slice_alias slice_alias
+      ;;
+
+    evict_table)
+      for banks in 3 6; do
+        DEFINES="-DBANKS=$banks"
+        compile "evict_table_$banks" ppf_unit_tb_evict_table "$RTL/ppf_evict_table.sv" \
+          "$UNITS/ppf_unit_tb_evict_table.sv" || continue
+        for seed in $(seq 1 "$SEEDS"); do
+          run "evict_table_$banks" "evict_table_${banks}_seed$seed" +seed=$seed
+        done
+      done
+      DEFINES=""
       ;;
 
     *)
