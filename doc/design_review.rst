@@ -140,7 +140,10 @@ make target and run.
      - high
      - Idle needs every unit's busy output low and no initialization,
        BIST or reset active.
-     - ``+test=frames`` (idle after a frame), ``+test=idle``
+     - ``+test=frames`` (idle after a frame), ``+test=idle``,
+       ``+test=bist_offer`` (a tile offered in every cycle around a BIST
+       request), the evicted-in-use table unit bench (refills after the
+       last entry retired)
    * - S5
      - A block's first use was not written to RF 2, so a new block ranked
        as used at the head and the block needed soonest was evicted.

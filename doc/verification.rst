@@ -35,7 +35,7 @@ Module                    Function
 ``ppf_tb_csr``            AXI4-Lite master with random channel order and response delays,
                           and the register port checks
 ``ppf_tb_resets``         Reset windows of both domains and the quiet-port checks
-``amrum_ppf_tb``          Clocks, resets, the twelve runs and the verdict
+``amrum_ppf_tb``          Clocks, resets, the runs and the verdict
 ========================= ================================================================
 
 1.2 Stimulus and sampling
@@ -122,7 +122,10 @@ the lookahead that a slice returns a result only for a corner in flight.
 The slice's unit bench (``tests/units/run.sh slice_alias``) checks that a
 directory initialization leaves no covered flag set, and a k-induction
 proof (``tests/formal/run.sh``) shows that a slice's first-use queue never
-holds four entries. Neither runs in the sign-off command.
+holds four entries. The evicted-in-use table's unit bench
+(``tests/units/run.sh evict_table``, section 2.5) checks that the table's
+busy output covers every change of its own registers. None of these runs in
+the sign-off command.
 
 A reset is taken to act after the third edge of its clock once the pin is
 seen low, and to end at the earliest after the second edge once the pin is
@@ -136,8 +139,12 @@ the bound that the pins allow after a flush.
 
 Each run is selected with ``+test=NAME``, has its own watchdog, and ends with
 ``BENCH PASS`` or ``BENCH FAIL``. ``+seed=N`` changes the bench's own random
-draws (1 by default). Every run prints ``FIGURE cycles N``. The runs are
-listed below.
+draws (1 by default). Every run prints ``FIGURE cycles N``. ``+test`` also
+takes several names separated by commas, which then run in turn in one
+simulation, each from a block reset, with the common end checks after each.
+Sign-off takes twelve bench runs at most, so ``bist_offer`` follows ``idle``
+in one sign-off entry (``+test=idle,bist_offer``), whose ``FIGURE cycles``
+counts both. The runs are listed below.
 
 ============== =============== ==================================================== =====================================
 Run            L2 latency      Stimulus                                             Run-specific checks and figures
@@ -199,6 +206,17 @@ Run            L2 latency      Stimulus                                         
                                                                                     ``bist_busy_cycles``,
                                                                                     ``bist_fault_cycles``,
                                                                                     ``bist_*_ready_low_cycles``
+``bist_offer`` 20 to 60        A strip of 48 triangles stages blocks. Then three    ``tile_ready`` low from the cycle
+                               passes of seven BIST requests from an idle block,    after the request cycle for at
+                               each with a one-triangle tile of staged blocks       least the BIST window, the tile
+                               offered ahead of the write or in one of the cycles   taken ahead of the request or once
+                               from two before to three after the request cycle     ``tile_ready`` is back, ``BIST_DONE``,
+                               (section 2.4)                                        ``BIST_PASS``, ``BIST_RESULT`` 0.
+                                                                                    Fails unless every pass offers a
+                                                                                    tile in the first cycle after the
+                                                                                    request cycle.
+                                                                                    ``bist_offer_trials``,
+                                                                                    ``bist_offer_first_wait_offers``
 ``lookahead``  20 to 100       Credits withheld, ``LOOKAHEAD`` 16, then 512 with a  Blocks fetched ahead of the raster
                                write of 16 after acceptance; one new block per      exactly ``LOOKAHEAD`` + 2.
                                triangle                                             ``lookahead_16_fetches_ahead``,
@@ -390,6 +408,72 @@ tiles, which leaves several cycles between the two triangles. The
 scoreboard expects the error bits of the interface specification, section
 1.5, for E in both triangles.
 
+2.4 Tile offered across a BIST request
+--------------------------------------
+
+The interface specification, section 2.3, holds ``tile_ready`` low from the
+BIST request until the directory has been initialized after BIST. The
+register port shows when the request reaches the core. The write of
+``BIST_CTRL.START`` takes place at the ``reg_clk`` edge at which
+``csr_bvalid`` rises, and the core holds ``START`` from that edge on. The
+bench calls the first cycle whose sampling point sees ``csr_bvalid`` high
+the request cycle. ``tile_ready`` is a register, so a tile offered in the
+request cycle is still taken, and it is inside the block before BIST waits
+for idle. In every cycle from the next one until BIST and the 64 cycles of
+initialization have ended, ``tile_ready`` must be low. The bench requires
+it low for at least the lower bound of section 2.1 (4,166 cycles at three
+banks and 7,238 at six), and a tile offered after the request cycle must be
+taken only once ``tile_ready`` is back.
+
+The offer is timed from the register handshake. Both write channels are
+taken at one ``reg_clk`` edge, the write takes place at the next, and
+``csr_bvalid`` is seen one ``core_clk`` cycle later. The run checks that
+every offer landed at the intended distance from the request cycle, so a
+change of that timing fails the run instead of moving the sweep. The
+handshakes keep the register driver's random delays, and each write starts
+after a random extra cycle, so the passes meet both phases of ``core_clk``
+against ``reg_clk``. The scoreboard checks the triangle of every tile,
+whether it left before BIST or after it.
+
+2.5 Evicted-in-use table unit bench
+-----------------------------------
+
+The evicted-in-use table (``ppf_evict_table``) refills the reservation of
+one bank per cycle, and its gate enable includes the refills. Its busy
+output must therefore stay high while a bank lacks a reservation, or the
+block can count as idle while the table still has to be clocked. No
+top-level input that shows this at the pins has been found, so a unit bench
+(``tests/units/ppf_unit_tb_evict_table.sv``) checks it at 3 and 6 banks,
+with 8 seeds each.
+
+The bench drives the table as the top does. A bank inserts only while it
+holds a reservation, at most three entries share a last-seen position (the
+three corners of one triangle), no entry is inserted at the head's
+position, because the head's two triangles are never evicted, and
+``head_pos`` steps by one. In every cycle without reset, clear or insert, a
+gate enable or a change of the entry and reservation registers at the edge
+must come with busy high. An insert is left out, because the slice that
+evicts is busy itself. Once nothing is left, busy must fall and the enable
+must close. ``allow`` and ``check_match`` are compared with a model. The
+cases are listed below.
+
+=========== ====================================================================
+Case        Stimulus
+=========== ====================================================================
+``burst``   Every bank inserts in one cycle one position ahead of the head,
+            which then passes the entries before the banks are refilled
+``exhaust`` Inserts in several banks at once until the entries hold all 16
+            slots and no bank has a reservation. The head then passes them,
+            and a burst in every bank retires the last entries together
+``random``  40 rounds of inserts up to 64 positions ahead, a head moving at a
+            random rate, rare clears and resets, and a burst at the end of
+            half of the rounds
+=========== ====================================================================
+
+Each case must reach a cycle in which a refill runs after the last entry
+retired, and the pool must be exhausted at least once. The bench prints
+these cycles per case (``gap_cycles_*``) and the exhausted cycles.
+
 3. Review findings
 ==================
 
@@ -418,7 +502,9 @@ S1    ``evict``: 8 or 10 blocks per set re-referenced soon after eviction, so de
 S2    Not a bench item (timing constraints)
 S3    ``core_reset``: AR held by the L2 through the reset, payload checked until accepted
 S4    ``frames``: ``STATUS.IDLE``, ``DIR_INIT`` and ``tile_ready`` after the last tile of a
-      frame with nothing else to do
+      frame with nothing else to do. ``bist_offer``: a tile offered in every cycle around a
+      BIST request from an idle block. The evicted-in-use table unit bench: refills after
+      the last entry retired (section 2.5)
 S5    ``evict``: new blocks of a set beside three hot blocks, data checked and
       ``evict_first_use_fetches`` printed. The victim order itself is not visible at the pins
 ===== ============================================================================================
@@ -525,6 +611,25 @@ Slice result valid during an initialization         lookahead assertion, in the 
 Covered flags kept through an initialization        ``covered flags bfffffffffffffff left by an initialization``,
                                                     slice unit bench
 =================================================== ==============================================================
+
+The ``bist_offer`` run and the evicted-in-use table unit bench were seen to
+fail on the RTL of commit ``7e57787``, before the tile queue took the BIST
+request in the cycle of the ``START`` rise and before the table counted a
+bank without a reservation as busy. Both pass on the RTL of commit
+``96f5d35``. The results are listed below.
+
+=================== ======= ======= =============================================================
+Run                 Banks   Seeds   First messages on commit ``7e57787``
+=================== ======= ======= =============================================================
+``bist_offer``      3, 6    1 to 4  ``tile_ready high 1 cycles after the BIST request cycle``,
+                                    in every trial. At offset 1 also
+                                    ``tile accepted 1 cycles after the request cycle`` and
+                                    ``triangle 0 of tile 6 ... differs``, with BIST data in the
+                                    header and corners
+``idle,bist_offer`` 3, 6    1       The same, after the ``idle`` part has passed
+``evict_table``     3, 6    1 to 8  ``clock_enable high with busy low, 0 entries``, in the
+                                    ``burst``, ``retire`` and ``random`` cases
+=================== ======= ======= =============================================================
 
 The same stand-in also failed the ``evict`` run's reach check (it has no
 demand path) and the ``peak`` rate check. The mutant check of sign-off tests
@@ -815,9 +920,12 @@ The following is not checked, for the reasons given.
   both fail is not seen. Faults other than a stuck bit (coupling, address
   decoder, retention) are not modelled. BIST aborted by a core reset is not
   run.
-- The exact BIST duration is not visible at the pins, because the request
-  crosses from the register domain. ``tile_ready`` is checked within the
-  window of section 2.1 instead, widened at six banks after a scrub read.
+- The exact BIST duration is not checked. The ``bist`` run checks
+  ``tile_ready`` within the window of section 2.1, widened at six banks
+  after a scrub read, and the ``bist_offer`` run checks only its lower
+  bound from the request cycle of section 2.4.
+- The evicted-in-use table's refill after its last entry is checked by the
+  unit bench alone, which the sign-off command does not run.
 - Scrubs run during BIST, because the sweep counts whenever the block is not
   idle. A BIST request that lands while the slices still scrub, as after a
   long first strip, makes the bench read a longer ``tile_ready`` span and
@@ -835,7 +943,8 @@ The following is not checked, for the reasons given.
 
 ``make sim`` builds the bench with Verilator as sign-off does and runs every
 test, or those in ``TEST`` (``make sim TEST="peak csr"``), and gives the
-``bist`` run the fault plusargs of its sign-off entry. ``make
+``bist`` run the fault plusargs of its sign-off entry. It runs ``idle`` and
+``bist_offer`` together, as their sign-off entry does. ``make
 sim-4state`` runs the same tests in the four-state simulator. Logs go to
 ``build/tb``. A run passes only when its last line is ``BENCH PASS`` (and, in
 the four-state simulator, when it exits with status 0).
