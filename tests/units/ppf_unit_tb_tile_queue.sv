@@ -12,7 +12,7 @@ module ppf_unit_tb_tile_queue;
   logic tile_valid = 0, tile_ready; logic [63:0] tile_desc = 0;
   logic dir_init_busy = 0, bist_busy = 0, flush_done = 0;
   logic tq_valid, tq_ready = 0; logic [63:0] tq_desc; logic [34:0] tq_base; logic [9:0] tq_lookahead; logic tq_flush_before;
-  logic tile_accepted, tile_queue_busy;
+  logic tile_accepted, flush_pending, tile_queue_busy;
   ppf_tile_queue u_tq (.*);
 
   task automatic step(int n = 1); repeat (n) @(posedge clk); #0.2; endtask
