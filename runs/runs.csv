@@ -83,3 +83,8 @@ x6h,22e01a4,route,,,,1079,25,,,fe1914e RTL at six banks with the corner density 
 x6i,22e01a4,route,,,,1091,8,,,x6h with a density of 30%; a third marker round by hand left 8 (runs/power_r6.rst)
 so_r17,58027a5,signoff,21.3,0,3.7,,17,16200,97935,whole run of amrum_ppf at 4 jobs beside so6_r3: SIGNOFF FAIL (routing: 17 router violations after the trunk nets' taper); full-load cells 31.72 mW; views check failed on 20 comparisons (runs/so_r17.rst)
 so6_r3,58027a5,signoff,14.3,0,1.3,,0,21662,140064,whole run of amrum_ppf6 at 6 jobs on the layout of a first run killed out of memory: SIGNOFF PASS 28 passed; built without the power changes (POWER_GATES); full-load cells 45.07 mW; views check passed (runs/so_r17.rst)
+r18a,3202184,signoff slack,-11.9,,,,0,,,amrum_ppf6 at the first status repair: routed clean; sign-off setup -11.9 ps at a data SRAM's write data (6 endpoints); flow check -29.0 ps; three banks routed clean with setup +22.8 and hold +8.9 on the flow's extraction (runs/so_r18.rst)
+r18b,b5c8c53,route,18.1,0,-5.1,,0,,,amrum_ppf at the idle repairs: routed clean; flow hold -5.1 ps; sign-off hold -8.8 ps at a link file's write mask and slew 0.3326 ns at a scan input (runs/so_r18.rst)
+r18c,b5c8c53,route,,,,,33,,,amrum_ppf6 at the idle repairs: marker rounds 90 and 65 left 33 (30 opens at the AXI R pins) and the final report stopped on the opens; a third round by hand in a scratch copy left 41 near the notch corner (runs/so_r18.rst)
+r18d,b5c8c53,route ECO,6.2,,8.6,,0,,,r18c's third round with flow/route_eco.tcl in a scratch copy: 37 marked nets and 771 changed nets routed again; no marker left (runs/so_r18.rst)
+r18e,b5c8c53,route ECO,,,,,47,,,worst of five route ECO trials on r18b in a scratch copy: hold repair at 12 ps (1499 cells) left 4 opens; at 4 ps 31; at 0 ps 47; a second round 26; one delay cell for each of 6 nets 18; the opens on port nets (runs/so_r18.rst)
