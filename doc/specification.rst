@@ -650,6 +650,7 @@ Run                                    ``amrum_ppf``            ``amrum_ppf6``
 ====================================== ======================== ========================
 ``so_r16``, ``so6_r2`` (release 1.2)   34.35, 12.81, 1.33       44.95, 15.98, 1.82
 ``so_r17``, ``so6_r3`` (``58027a5``)   31.72, 12.12, 1.47       45.07, 16.01, 1.82
+``so_r18``, ``so6_r4`` (``b3b8717``)   31.51, 11.96, 1.33       45.12, 16.06, 1.73
 ====================================== ======================== ========================
 
 6.2 Static IR drop
