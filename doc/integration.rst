@@ -176,7 +176,7 @@ be fetched at any time up to then.
 Each change of parameter buffer stalls the pipe for the drain and the 64
 cycles of directory writes, because the next tile is taken only after both.
 ``tile_ready`` rises 68 cycles after the last triangle where nothing else
-is left, and up to 200 cycles after it where the slices are still
+is left, and up to 328 cycles after it where the slices are still
 scrubbing (interface specification, section 4.2).
 A base change in the first tile after a last-tile flag costs no second
 initialization.

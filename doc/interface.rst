@@ -365,8 +365,10 @@ axi_arvalid        An offered read stays offered with  Unchanged                
                    the same payload until accepted;
                    no new read is issued during reset
 Outstanding reads  Stale: their beats are accepted     Unchanged                           Forgotten
-                   and dropped up to the last beat;
-                   their IDs are not reused until then
+                   and dropped up to the last beat,
+                   and an error response on them sets
+                   no ``ERROR`` bit. Their IDs are not
+                   reused until then.
 axi_rready         Low during reset                    Unchanged                           Low
 tri_valid          Low                                 Unchanged                           Low
 tri_credit_ready   Low during reset, then high         Unchanged                           As core reset
