@@ -10,8 +10,9 @@ set checks 0
 
 # A failing check is pending only under its level's row (CHECK-LEVEL). With
 # a count, the row's reason starts with the listed count, and a count above
-# it fails.
-proc verdict {key ok detail {count {}}} {
+# it fails. With a slack, the row's reason starts with the listed slack in
+# ps, and a slack below it fails.
+proc verdict {key ok detail {count {}} {slack {}}} {
     global failures checks pending level
     incr checks
     set row $key-$level
@@ -24,6 +25,19 @@ proc verdict {key ok detail {count {}}} {
     }
     if {[dict exists $pending $row]} {
         set reason [dict get $pending $row]
+        if {$slack ne ""} {
+            if {![regexp {^(-?\d+(?:\.\d+)?) ps } $reason -> floor]} {
+                give_up "row $row of the pending list starts with no slack in ps: $reason"
+            }
+            if {$slack >= $floor} {
+                puts [format "PENDING  %-20s %s, %s ps listed (listed: %s)" $key $detail $floor $reason]
+                return
+            }
+            set detail "$detail, below the $floor ps listed"
+            puts [format "FAIL     %-20s %s" $key $detail]
+            incr failures
+            return
+        }
         if {$count eq ""} {
             puts [format "PENDING  %-20s %s (listed: %s)" $key $detail $reason]
             return
@@ -133,10 +147,11 @@ zero_check flow_unconstrained {unconstrained_endpoints} "unconstrained endpoints
 
 set setup [count_of setup_slack_ps]
 set hold [count_of hold_slack_ps]
-verdict flow_setup [expr {$setup >= 0}] "worst setup slack $setup ps, TNS [count_of setup_tns_ps] ps"
-verdict flow_hold [expr {$hold >= 0}] "worst hold slack $hold ps, TNS [count_of hold_tns_ps] ps"
+verdict flow_setup [expr {$setup >= 0}] "worst setup slack $setup ps, TNS [count_of setup_tns_ps] ps" {} $setup
+verdict flow_hold [expr {$hold >= 0}] "worst hold slack $hold ps, TNS [count_of hold_tns_ps] ps" {} $hold
 lassign [dict get $figure root_enable_slack_ps] root_slack root_detail
-verdict flow_root_enable [expr {$root_slack >= 0}] "worst root gate enable slack $root_slack ps, $root_detail"
+verdict flow_root_enable [expr {$root_slack >= 0}] "worst root gate enable slack $root_slack ps, $root_detail" \
+    {} $root_slack
 
 # ----------------------------------------------------------------------------
 # Constraints as read
