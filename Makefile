@@ -285,15 +285,15 @@ runs/$(DESIGN)_ir.png: $(VIEWS_DIR)/$(DESIGN)_ir.png
 
 # Each corner's model, in a top that holds one instance of the block, is
 # timed under the block's functional constraints and compared port by port
-# with flat timing of the routed netlist and SPEF. Every corner and side
-# runs in a session of its own. A model may read at most 25 ps more slack
-# than flat timing, which the top would spend, and at most 50 ps less: it
-# keeps the clock reconvergence pessimism that flat timing removes and one
+# with flat timing of the routed netlist and SPEF, which keeps the clock
+# reconvergence pessimism as the top must. Every corner and side runs in a
+# session of its own. A model may read at most 25 ps more slack than flat
+# timing, which the top would spend, and at most 25 ps less: it has one
 # insertion delay for every register (integration notes, section 7.3).
 VIEWS_CHECK_DIR       = $(BUILD)/views_check
 VIEWS_CHECK_CORNERS   = slow fast typical
 VIEWS_CHECK_TOLERANCE = 25
-VIEWS_CHECK_PESSIMISM = 50
+VIEWS_CHECK_PESSIMISM = 25
 VIEWS_CHECK_RUN       = $(PNR_EXE) -no_init -exit scripts/views_check.tcl
 VIEWS_CHECK_SLACKS    = $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).tsv \
                           $(VIEWS_CHECK_DIR)/model_$(corner).tsv)

@@ -18,7 +18,14 @@ set ::VIEW_TIMING_MODEL 1
 # Flat block
 # ----------------------------------------------------------------------------
 
+# Flat timing keeps the clock reconvergence pessimism, as a top that times
+# the block from its model must: a port path shares no clock wire with the
+# top's registers inside the block. With it removed, the outputs of the
+# registers that share a leaf of the tree with the reference register of
+# the port budgets read up to 54 ps more slack than the model at the slow
+# corner (run so_r18), which no model can carry.
 if {$::env(CHECK_SIDE) eq "flat"} {
+    set ::sta_crpr_enabled 0
     read_spef $::env(CHECK_SPEF)
     source $::env(CHECK_SDC)
 }
