@@ -564,12 +564,25 @@ macros' pins moved by up to 11 ps between the first and the last route
 (-5.2 ps at a link file's write mask after the last, -8.8 ps at sign-off).
 The hold repair therefore keeps 8 ps more at the macros' clock pins, on top
 of the constraints' 8 ps of uncertainty (``ROUTE_MACRO_HOLD_MARGIN``).
-After the last route, ``flow/vt_eco.tcl`` swaps cells between LVT and SLVT
-on the extracted wires: cells on paths below 6 ps of hold go to LVT where
-their setup slack stays above 30 ps, and the driver of a pin whose slew
-exceeds 290 ps goes to SLVT. The two flavors share footprint and pins, so
-no cell moves and no wire changes. Filler and decap cells then fill the
-rows.
+After the last route, ``flow/limit_eco.tcl`` times the extracted wires
+with the scan inputs free, as in shift mode, and gives each driver of a
+pin over 300 ps of slew, or over its load limit, the smallest larger size
+of its kind that meets the target and keeps 4 ps of hold at the cell.
+Port and macro pins count through their drivers' own pins, as sign-off
+judges them. Only the resized cells move, with every other cell locked,
+and only their nets are routed again. The router may leave a marker where
+it leads a changed net past others, so each of up to five variants, in a
+session of its own, takes every cell one size further, and the first that
+routes with no marker goes on; with none, the routed database goes on
+unchanged. Then ``flow/vt_eco.tcl`` swaps cells between LVT and SLVT on
+the extracted wires: cells on paths below 6 ps of hold go to LVT where
+their setup slack stays above 30 ps; where a path has no such cell, a
+buffer of the tree on the capture register's own branch goes to SLVT, or
+one on the launch register's own branch to LVT, where the path gains, the
+hold shortfall over all endpoints falls and the worst setup slack holds;
+and the driver of a pin whose slew exceeds 270 ps goes to SLVT. The two
+flavors share footprint and pins, so no cell moves and no wire changes.
+Filler and decap cells then fill the rows.
 
 The final report extracts the wires, writes ``6_final.def``, its netlist
 and SPEF, and runs the drop analysis, for which ``flow/pre_final_report.tcl``
@@ -638,8 +651,11 @@ times both corners. A failing check is printed as pending, and does not
 fail the run, when ``signoff/pending`` has a row for its key (the first
 column below) and the level, such as ``flow_drc-amrum_ppf``. The reason of
 a ``flow_drc`` row starts with the listed count of router violations, and
-a count above it fails. A missing report or figure, a line that it cannot
-parse, or a ``flow_drc`` row without a count fails the run.
+a count above it fails. The reason of a ``flow_setup``, ``flow_hold`` or
+``flow_root_enable`` row starts with the listed slack, such as ``-0.1 ps``,
+and a slack below it fails. A missing report or figure, a line that it
+cannot parse, or a row of these four keys without its count or slack fails
+the run.
 The command also fails when the sign-off sources no longer match the bump
 list.
 
@@ -657,6 +673,7 @@ flow_unconstrained   an endpoint without a check, other than pins held constant,
                      no cell and ends that a set_max_delay bounds
 flow_setup           negative setup slack at either corner
 flow_hold            negative hold slack at either corner
+flow_root_enable     negative setup slack at the enable of a root clock gate
 flow_constraints     a warning of the timer while it reads the constraints
 flow_drc             a violation left by the detailed router
 ==================== ============================================================
@@ -669,7 +686,11 @@ violations, and on a figures file with a line added. A row for
 ``flow_hold`` in a copy of the pending list turned that failure into a
 pending item. With a row ``flow_drc-amrum_ppf`` listing 17 violations, a
 router report written with 1,700 entries failed at three banks, one with a
-single entry failed at six banks, and a row without a count failed.
+single entry failed at six banks, and a row without a count failed. On the
+three-bank figures of commit ``b3b8717`` (hold -0.1 ps), a
+``flow_hold-amrum_ppf`` row listing -0.1 ps gave a pending item, one
+listing -0.05 ps failed, and one whose reason does not start with a slack
+failed.
 
 10. Results
 ===========

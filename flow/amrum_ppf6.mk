@@ -122,8 +122,7 @@ export SKIP_CTS_REPAIR_TIMING     = 1
 # whose first flop then lies more than 50 um from its scan input cells gets
 # a BUFx4 after them (flow/scan.tcl, scan_input_drive): the last hold cell
 # drove 90 um of chain 2's net and missed the slew limit at SS (run
-# so6_r1). The released level sets none, and its layout stays that of
-# release 1.1.
+# so6_r1).
 export SCAN_INPUT_REACH           = 50
 
 # Hold is repaired after the tree and again on global routes with no

@@ -110,6 +110,13 @@ export CTS_ARGS                   = -sink_clustering_enable -repair_clock_nets -
                                      -max_skew 25 -max_sink_slew 60 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING     = 1
 
+# The chains are stitched again along the tree after it is built. A chain
+# whose first flop then lies more than 50 um from its scan input cells gets
+# a BUFx4 after them (flow/scan.tcl, scan_input_drive): the last hold cell
+# of chain 6 drove 17.4 fF of wire to its first flop 100 um away, 0.32 ns
+# at SS in shift mode against 0.32 ns (run so_r18).
+export SCAN_INPUT_REACH           = 50
+
 # Hold is repaired after the tree and again on global routes with no
 # margin of the flow's own; the repair still pads the ends that meet hold
 # narrowly. The 6 ps in hand are kept on the extracted wires of the routing

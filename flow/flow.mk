@@ -77,7 +77,7 @@ PLACE_INPUTS     = flow/scan.tcl flow/outline.tcl flow/pre_global_place.tcl flow
                    flow/post_resize.tcl
 CTS_INPUTS       = flow/outline.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/scan.tcl
 ROUTE_INPUTS     = flow/fastroute.tcl flow/post_global_route.tcl flow/hold_repair.tcl flow/post_detail_route.tcl \
-                   flow/markers.tcl flow/marker_repair.tcl flow/route_eco.tcl flow/vt_eco.tcl
+                   flow/markers.tcl flow/marker_repair.tcl flow/route_eco.tcl flow/limit_eco.tcl flow/vt_eco.tcl
 FINISH_INPUTS    = flow/pre_final_report.tcl scripts/gds_pins.py
 
 # The netlist is a prerequisite too, so that a fresh build folder runs
@@ -172,6 +172,17 @@ ROUTE_ECO = ECO_SLOW_LIBS="$(PNR_LIBS)" ECO_FAST_LIBS="$(PNR_FAST_LIBS)" \
             ECO_FASTROUTE_TCL=flow/fastroute.tcl ECO_GLOBAL_ROUTE_ARGS="-congestion_iterations 50" \
             $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/route_eco.tcl
 
+# Sizes for the slew and load misses on the last route's wires, with only
+# the resized cells' nets routed again. Each variant sizes one step further;
+# the first whose route leaves no marker goes on (flow/limit_eco.tcl).
+LIMIT_ECO_VARIANTS = 0 1 2 3 4
+LIMIT_ECO = ECO_SLOW_LIBS="$(PNR_LIBS)" ECO_FAST_LIBS="$(PNR_FAST_LIBS)" \
+            ECO_ROUTED_DB=$(PNR_RESULTS)/5_2_route_pre_limit.odb ECO_OUT_DB=$(PNR_RESULTS)/5_2_route_limit.odb \
+            ECO_SDC=$(PNR_SDC) ECO_DRC_OUT=$(PNR_REPORTS)/5_route_drc_limit.rpt \
+            ECO_RCX_RULES=$(PNR_PLATFORM)/rcx_patterns.rules ECO_SPEF=$(PNR_RESULTS)/5_2_route_limit.spef \
+            ECO_FASTROUTE_TCL=flow/fastroute.tcl ECO_GLOBAL_ROUTE_ARGS="-congestion_iterations 50" \
+            $(PNR_EXE) -no_init -threads $(PNR_THREADS) -exit flow/limit_eco.tcl
+
 # Threshold swaps for the last hold and slew misses, with no cell moved and
 # no wire changed
 VT_ECO = ECO_SLOW_LIBS="$(PNR_LIBS)" ECO_FAST_LIBS="$(PNR_FAST_LIBS)" \
@@ -181,7 +192,8 @@ VT_ECO = ECO_SLOW_LIBS="$(PNR_LIBS)" ECO_FAST_LIBS="$(PNR_FAST_LIBS)" \
 
 # Detailed routing, hold repair and detailed routing again, then up to two
 # rounds of marker repair and detailed routing while the last route leaves
-# a marker, then filler cells. Each route's database is kept whatever it
+# a marker, the level's route ECO, the sizes for slew and load, the
+# threshold swaps, then filler cells. Each route's database is kept whatever it
 # left (post_detail_route.tcl), and the flow check judges the last one.
 $(ROUTED_DEF): $(GRT_DEF)
 	cp $(PNR_RESULTS)/5_1_grt_global.odb $(PNR_RESULTS)/5_1_grt.odb
@@ -206,7 +218,21 @@ $(ROUTED_DEF): $(GRT_DEF)
 	    cp $(PNR_REPORTS)/5_route_drc.rpt $(PNR_REPORTS)/5_route_drc_marked.rpt; \
 	    $(ROUTE_ECO) > $(PNR_LOGS)/5_2_route_eco.log 2>&1 || { tail -20 $(PNR_LOGS)/5_2_route_eco.log; exit 1; }; \
 	fi
+	cp $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_route_pre_limit.odb
 	cp $(PNR_RESULTS)/5_2_route.odb $(PNR_RESULTS)/5_2_route_pre_vt.odb
+	rm -f $(PNR_LOGS)/5_2_limit_eco*.log
+	for variant in $(LIMIT_ECO_VARIANTS); do \
+	    ECO_VARIANT=$$variant $(LIMIT_ECO) > $(PNR_LOGS)/5_2_limit_eco$$variant.log 2>&1 \
+	        || { tail -20 $(PNR_LOGS)/5_2_limit_eco$$variant.log; exit 1; }; \
+	    grep -q 'nothing to size' $(PNR_LOGS)/5_2_limit_eco$$variant.log && break; \
+	    if ! grep -q '^violation type' $(PNR_REPORTS)/5_route_drc_limit.rpt; then \
+	        cp $(PNR_RESULTS)/5_2_route_limit.odb $(PNR_RESULTS)/5_2_route_pre_vt.odb; \
+	        cp $(PNR_REPORTS)/5_route_drc_limit.rpt $(PNR_REPORTS)/5_route_drc.rpt; \
+	        break; \
+	    fi; \
+	    echo "limit eco  variant $$variant left markers; the routed database goes on unchanged unless a later variant routes clean" \
+	        | tee -a $(PNR_LOGS)/5_2_limit_eco$$variant.log; \
+	done
 	$(VT_ECO) > $(PNR_LOGS)/5_2_vt_eco.log 2>&1 || { tail -20 $(PNR_LOGS)/5_2_vt_eco.log; exit 1; }
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	STAGE_DB=$(@:.def=.odb) STAGE_DEF=$@ STAGE_NETLIST=$(FINAL_NETLIST) \

@@ -95,6 +95,110 @@ for {set round 1} {$round <= 20} {incr round} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold by the clock
+# ----------------------------------------------------------------------------
+
+# A hold path whose cells are all LVT already can still gain at its clocks:
+# an SLVT buffer on the capture register's own branch of the tree brings
+# its clock earlier, and an LVT one on the launch register's own branch
+# brings the launch later. At three banks a scan stitch between two ring
+# registers missed hold by 2.5 ps at sign-off with 68 ps of skew between
+# their leaves, on two LVT hold cells (run so_r18). A swap is kept only
+# where the path gains, the hold shortfall below the target over all
+# endpoints falls, and the worst setup slack stays where it was or above
+# the kept margin.
+
+# Buffers and inverters of the tree from a register's clock pin up to the
+# clock gate or port that feeds them, nearest first
+proc clock_branch {inst} {
+    set branch {}
+    set dbinst [[ord::get_db_block] findInst [get_full_name $inst]]
+    set net ""
+    foreach iterm [$dbinst getITerms] {
+        set candidate [$iterm getNet]
+        if {[$iterm isInputSignal] && $candidate ne "NULL" && [$candidate getSigType] eq "CLOCK"} {
+            set net $candidate
+            break
+        }
+    }
+    while {$net ne "" && $net ne "NULL" && [llength $branch] < 32} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            break
+        }
+        lappend branch [$driver getName]
+        set input [$driver findITerm A]
+        set net [expr {$input eq "NULL" ? "" : [$input getNet]}]
+    }
+    return $branch
+}
+
+# Sum of the hold shortfall below the target over all endpoints, in ps
+proc hold_shortfall {} {
+    set total 0.0
+    foreach path [find_timing_paths -path_delay min -slack_max $::hold_target -group_path_count 2000 \
+                      -endpoint_path_count 1] {
+        set total [expr {$total + $::hold_target - [get_property $path slack]}]
+    }
+    return $total
+}
+
+set setup_floor [expr {min([worst max], $setup_keep)}]
+set clock_swaps 0
+foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 100 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_property $path endpoint]
+    set capture [get_cells -of_objects [get_property $path endpoint]]
+    set launch [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$launch eq ""} {
+        continue
+    }
+    set capture_branch [clock_branch $capture]
+    set launch_branch [clock_branch $launch]
+    set candidates {}
+    foreach name $capture_branch {
+        if {$name ni $launch_branch} {
+            lappend candidates $name L SL
+        }
+    }
+    foreach name $launch_branch {
+        if {$name ni $capture_branch} {
+            lappend candidates $name SL L
+        }
+    }
+    foreach {name from to} $candidates {
+        set slack [get_property $endpoint slack_min]
+        if {$slack >= $hold_target} {
+            break
+        }
+        set inst [get_cells $name]
+        set master [get_property $inst ref_name]
+        set other [flavor $master $from $to]
+        if {$other eq "" || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+            continue
+        }
+        set shortfall [hold_shortfall]
+        replace_cell $inst [lindex [get_lib_cells */$other] 0]
+        set gained [get_property $endpoint slack_min]
+        set after [hold_shortfall]
+        if {$gained > $slack && $after < $shortfall && [worst max] >= $setup_floor} {
+            puts [format "vt eco  clock %s %s -> %s (hold at %s %.1f -> %.1f ps, shortfall %.1f -> %.1f ps)" \
+                      $name $master $other [get_full_name $endpoint] $slack $gained $shortfall $after]
+            incr swaps
+            incr clock_swaps
+        } else {
+            replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        }
+    }
+}
+puts "vt eco  hold by the clock: $clock_swaps tree cells swapped, setup [worst max] ps, hold [worst min] ps"
+
+# ----------------------------------------------------------------------------
 # Slew
 # ----------------------------------------------------------------------------
 
