@@ -319,59 +319,51 @@ registers, which lies inside the model. The top therefore moves each port
 delay by the model's insertion delay of its clock: inputs by the late
 insertion for setup and the early one for hold, outputs by the other. A top
 that times the block from its models must apply the budgets in the same
-way. The insertion delays of the models are listed below, in ps (release
-run ``so_r13``).
+way. The insertion delays of the models are listed below, in ps (run
+``so_r19``, commit ``19063ed``).
 
 =========== =========================== ===========================
 Corner      ``core_clk``, early / late  ``reg_clk``, early / late
 =========== =========================== ===========================
-Slow        310.5 / 362.0               346.0 / 359.4
-Fast        182.9 / 220.5               199.9 / 208.4
-Typical     229.5 / 270.4               253.8 / 264.2
+Slow        368.4 / 416.2               381.5 / 394.7
+Fast        210.4 / 252.3               222.9 / 230.9
+Typical     267.9 / 310.4               281.7 / 291.5
 =========== =========================== ===========================
 
-The ports are grouped by interface. The check fails when a port's slack
-in the model is more than 25 ps above its flat slack, which the top would
-spend, or more than 50 ps below it, when a port is timed on one side only,
-or when a group has no timed path at a corner. A model reads less slack
-than flat timing where it keeps the clock reconvergence pessimism that flat
-timing removes, and where a register's clock arrives earlier or later than
-the model's one insertion delay. With the root gates placed by their groups
-(run ``so_r9``) those two effects reached 38.5 ps at the triangle port's
-outputs (hold at the fast corner), against 19.9 ps before, so the lower
-bound is wider than the upper one. The check passed in the release run
-``so_r13`` (commit ``6f8ce2a``, release 1.1). Its largest differences are
-listed below, in ps, as the model's slack minus the flat slack.
+Flat timing keeps the clock reconvergence pessimism, as the top must: a
+port path shares no clock wire inside the block with the top's registers,
+and the model carries none. Removed, it gave the outputs of the registers
+on the tree leaf of the budgets' reference register up to 54 ps more slack
+than any model can show (run ``so_r18``). The ports are grouped by
+interface. The check fails when a port's slack in the model is more than
+25 ps above its flat slack, which the top would spend, or more than 25 ps
+below it, when a port is timed on one side only, or when a group has no
+timed path at a corner. The model's one insertion delay for every register
+is what is left between the two sides. Its largest differences in run
+``so_r19`` are listed below, in ps, as the model's slack minus the flat
+slack; the derivative's (run ``so6_r5``) lie between -14.7 and +18.0 ps.
 
 =========================== ======= ======= ======= ======= ======= =======
 Interface                   Slow            Fast            Typical
 --------------------------- --------------- --------------- ---------------
 \                           Setup   Hold    Setup   Hold    Setup   Hold
 =========================== ======= ======= ======= ======= ======= =======
-Tile descriptors            -8.4    -10.2   -13.8   -14.3   -8.5    -9.1
-AXI4 AR channel             -8.7    -10.5   -9.4    -9.8    -8.7    -9.3
-AXI4 R channel              -8.5    -9.9    -14.0   -9.7    -8.8    -8.9
-Triangle port and credits   -8.7    -10.6   -32.6   -33.4   -8.7    -9.6
-AXI4-Lite registers         -31.0   -28.7   -18.1   -16.0   -23.1   -20.6
+Tile descriptors            7.0     7.8     -4.3    -4.2    1.1     2.1
+AXI4 AR channel             8.1     7.8     -4.3    -4.5    2.5     2.1
+AXI4 R channel              7.1     7.8     -4.2    -4.2    1.3     2.1
+Triangle port and credits   7.8     7.8     -4.3    -4.5    2.3     2.1
+AXI4-Lite registers         18.6    18.4    10.0    9.9     13.3    13.2
 =========================== ======= ======= ======= ======= ======= =======
 
-In run ``views_r1`` (on the views of run ``so_r8``) the models' own arcs
-agreed with flat timing to within 1 ps, and the differences came from the
-reference of the budgets. Flat timing counts each budget from one
-reference register, whose early and late arrivals lie some picoseconds
-from the model's insertion delays, and on output paths it removes the clock
-reconvergence pessimism that the launching register shares with the
-reference register, which the model cannot. A positive figure means that
-the model reads more slack than the block has, so the top must keep that
-margin on those ports. In run ``so_r13`` every figure is negative, so the
-models read less slack than the block has, by up to 33.4 ps of hold at the
-triangle port at the fast corner, which the top gives up as margin.
+A positive figure means that the model reads more slack than the block
+has, so the top must keep that margin on those ports: up to 18.6 ps on the
+register port, whose budgets count from ``reg_clk``'s reference register.
 
 The bounds fail a bad model in every interface. In run ``views_r1`` the
 largest difference of each interface was 70.2 to 130.0 ps for a slow model
-written without the parasitics, and 134.4 to 254.2 ps for the fast model
-read as the slow one. On the views of run ``so_r9`` the check failed with
-30 ps of pessimism allowed, at four ports.
+written without the parasitics. On the views of run ``so_r18``, the fast
+model read as the slow one differed by +122.7 to +239.8 ps of setup and
+-52.0 to -101.9 ps of hold, and failed in every interface.
 
 The reset pins are not judged. The block bounds them by a maximum delay of
 one ``core_clk`` period from the pin, without clock latency, while the
