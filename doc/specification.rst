@@ -651,6 +651,8 @@ Run                                    ``amrum_ppf``            ``amrum_ppf6``
 ``so_r16``, ``so6_r2`` (release 1.2)   34.35, 12.81, 1.33       44.95, 15.98, 1.82
 ``so_r17``, ``so6_r3`` (``58027a5``)   31.72, 12.12, 1.47       45.07, 16.01, 1.82
 ``so_r18``, ``so6_r4`` (``b3b8717``)   31.51, 11.96, 1.33       45.12, 16.06, 1.73
+``so_r19``, ``so6_r5``                 31.61, 11.99, 1.33       45.13, 16.06, 1.73
+(``19063ed``, ``c65ca29``)
 ====================================== ======================== ========================
 
 6.2 Static IR drop
@@ -895,7 +897,10 @@ port's read data, and the tile queue's ready and previous-tile registers.
 of release 1.2 (commit ``3da2859``) with these repairs turned off, and with
 two power changes turned off: the data SRAMs' write data held at zero,
 which differ at the macro's pins in cycles without a write, and the
-covered flags' gate enable, with which the proof was undecided.
+covered flags' gate enable, with which the proof was undecided. It
+passed at commit ``c65ca29``. With the repairs, both levels are signed off
+in the whole runs ``so_r19`` (commit ``19063ed``) and ``so6_r5`` (commit
+``c65ca29``), ``runs/so_r19.rst``.
 
 Release 1.1 (commit ``6f8ce2a``) changes no RTL. It changes the layout flow
 only, to recover the hold cells of the scan chains: the chains are

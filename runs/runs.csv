@@ -88,3 +88,7 @@ r18b,b5c8c53,route,18.1,0,-5.1,,0,,,amrum_ppf at the idle repairs: routed clean;
 r18c,b5c8c53,route,,,,,33,,,amrum_ppf6 at the idle repairs: marker rounds 90 and 65 left 33 (30 opens at the AXI R pins) and the final report stopped on the opens; a third round by hand in a scratch copy left 41 near the notch corner (runs/so_r18.rst)
 r18d,b5c8c53,route ECO,6.2,,8.6,,0,,,r18c's third round with flow/route_eco.tcl in a scratch copy: 37 marked nets and 771 changed nets routed again; no marker left (runs/so_r18.rst)
 r18e,b5c8c53,route ECO,,,,,47,,,worst of five route ECO trials on r18b in a scratch copy: hold repair at 12 ps (1499 cells) left 4 opens; at 4 ps 31; at 0 ps 47; a second round 26; one delay cell for each of 6 nets 18; the opens on port nets (runs/so_r18.rst)
+r19a,b3b8717,route ECO,,,,,11,,,scratch: amrum_ppf routed database with a BUFx4 after chain 6's scan input cells and one HB1xp67 on the ring_data[12][111] stitch; routing only the four nets left 11 opens at port nets along the west edge (tile_desc, scan_mode) and two others; a second route made 20 (runs/so_r19.rst)
+r19b,b3b8717,route ECO,,,,,1,,,scratch: amrum_ppf6 with output1652 as BUFx2 left an open on scan_out[2]'s net 88 um away in every trial (seed, first nets, nets held); as BUFx3 none (runs/so_r19.rst)
+r19c,23284f7,route,27.1,0.0,8.7,,0,16247.7,98332,amrum_ppf at the sizes and clock swaps with SCAN_INPUT_REACH 50: nothing to size; 2 data and 0 clock swaps; sign-off setup +18.3 hold +3.9 ps (run so_r19, SIGNOFF PASS)
+r19d,23284f7,route,3.5,0.0,8.6,,0,,,amrum_ppf6 at the sizes and clock swaps: limit ECO variants 0 and 1 left 1 marker each (a short at the notch corner, an open on scan_out[2]'s net), variant 2 routed clean with 5 buffers sized (output1652 BUFx4) (run so6_r5)

@@ -45,19 +45,19 @@ amrum_ppf,bench_steady_end_ns,14447
 amrum_ppf,bench_sustained_fetches,8214
 amrum_ppf,bench_sustained_triangles_per_kcycle,802
 amrum_ppf,bench_warm_end_ns,2702
-amrum_ppf,cell_area_um2,16224.3
+amrum_ppf,cell_area_um2,16247.7
 amrum_ppf,core_area_um2,48581.3
 amrum_ppf,die_area_um2,48581.3
 amrum_ppf,excepted_endpoints,1924
 amrum_ppf,exceptions,11
-amrum_ppf,hold_slack_ns,-0.002506
+amrum_ppf,hold_slack_ns,0.003935
 amrum_ppf,max_delays_ns,0.952
 amrum_ppf,period_ns,0.952
-amrum_ppf,power_mw,86.5086
-amrum_ppf,setup_slack_ns,0.007729
+amrum_ppf,power_mw,86.6306
+amrum_ppf,setup_slack_ns,0.01833
 amrum_ppf,synth_cells,81151
 amrum_ppf,timed_endpoints,102520
-amrum_ppf,wire_length_um,1.08174e+06
+amrum_ppf,wire_length_um,1.08228e+06
 amrum_ppf6,bench_bist_busy_cycles,11196
 amrum_ppf6,bench_bist_busy_ready_low_cycles,11224
 amrum_ppf6,bench_bist_fault_cycles,7174
@@ -104,16 +104,16 @@ amrum_ppf6,bench_steady_end_ns,12601
 amrum_ppf6,bench_sustained_fetches,7075
 amrum_ppf6,bench_sustained_triangles_per_kcycle,939
 amrum_ppf6,bench_warm_end_ns,5402
-amrum_ppf6,cell_area_um2,21541
+amrum_ppf6,cell_area_um2,21541.2
 amrum_ppf6,core_area_um2,71406
 amrum_ppf6,die_area_um2,71406
 amrum_ppf6,excepted_endpoints,1924
 amrum_ppf6,exceptions,11
-amrum_ppf6,hold_slack_ns,0.008546
+amrum_ppf6,hold_slack_ns,0.008544
 amrum_ppf6,max_delays_ns,0.952
 amrum_ppf6,period_ns,0.952
-amrum_ppf6,power_mw,113.572
-amrum_ppf6,setup_slack_ns,0.01158
+amrum_ppf6,power_mw,113.575
+amrum_ppf6,setup_slack_ns,0.011551
 amrum_ppf6,synth_cells,114387
 amrum_ppf6,timed_endpoints,129253
-amrum_ppf6,wire_length_um,1.63703e+06
+amrum_ppf6,wire_length_um,1.63667e+06
