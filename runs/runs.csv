@@ -92,3 +92,5 @@ r19a,b3b8717,route ECO,,,,,11,,,scratch: amrum_ppf routed database with a BUFx4 
 r19b,b3b8717,route ECO,,,,,1,,,scratch: amrum_ppf6 with output1652 as BUFx2 left an open on scan_out[2]'s net 88 um away in every trial (seed, first nets, nets held); as BUFx3 none (runs/so_r19.rst)
 r19c,23284f7,route,27.1,0.0,8.7,,0,16247.7,98332,amrum_ppf at the sizes and clock swaps with SCAN_INPUT_REACH 50: nothing to size; 2 data and 0 clock swaps; sign-off setup +18.3 hold +3.9 ps (run so_r19, SIGNOFF PASS)
 r19d,23284f7,route,3.5,0.0,8.6,,0,,,amrum_ppf6 at the sizes and clock swaps: limit ECO variants 0 and 1 left 1 marker each (a short at the notch corner, an open on scan_out[2]'s net), variant 2 routed clean with 5 buffers sized (output1652 BUFx4) (run so6_r5)
+r19e,95b18b9,signoff,18.3,0.0,3.9,,0,16247.7,98332,amrum_ppf rebuilt from a clean checkout on a replaced machine after CI (4193 s for both levels): same figures as so_r19; SIGNOFF PASS with 29 checks (runs/so_r19.rst section 6)
+r19f,95b18b9,signoff,11.6,0.0,8.5,,0,21541.2,137516,amrum_ppf6 rebuilt in the same checkout: same figures as so6_r5; SIGNOFF PASS with 29 checks (runs/so_r19.rst section 6)

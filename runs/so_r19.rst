@@ -155,11 +155,39 @@ Views check                         FAIL        PASS        FAIL        PASS
 The views check of ``so_r18`` and ``so6_r4`` ran with the bounds of that
 time (+25/-50 ps, flat timing without the reconvergence pessimism).
 
-6. Not checked
+6. Rebuild from a clean checkout
+================================
+
+A clean checkout of commit ``95b18b9``, which differs from the runs'
+commits only in documents, run records and ``signoff/pending``, was built
+on a replaced machine from an empty build folder. ``.ci/run`` passed at
+both levels in 4,193 s. ``make signoff`` then finished both levels from
+CI's build at the default jobs (12 and 6), with the lock beside the
+checkout and without ``--record``, in 6,995 s.
+
+=================================== =========== ===========
+Figure                              ``so_r19``  ``so6_r5``
+                                    rebuilt     rebuilt
+=================================== =========== ===========
+Whole run                           PASS        PASS
+Checks passed (record among them)   29          29
+``power_mw`` of the command         86.631      113.58
+Standard-cell area, um2             16,248      21,541
+Setup slack, sign-off, ps           +18.3       +11.6
+Hold slack, sign-off, ps            +3.9        +8.5
+Flow check, setup and hold, ps      +27.1, +8.7 +3.5, +8.6
+Project checks, views check         pass        pass
+=================================== =========== ===========
+
+Every figure equals that of the first build, so the layouts rebuild
+exactly at 12 threads. The record check, which compares a run's figures
+with ``runs/signoff.csv``, passed here (61 of 61 at three banks) and was
+not applicable in the first runs, which wrote those figures.
+
+7. Not checked
 ==============
 
-No release run (``--release``) was made. CI as a whole was not run here;
-the flow check was run on both builds and passes. The clock swaps of
+No release run (``--release``) was made. The clock swaps of
 ``vt_eco.tcl`` found nothing to do on either final layout (the three-bank
 hold paths gained at the data cells), so their only run is the trial on
 ``so_r18``'s database in section 2. The router's opens on untouched port
